@@ -1,0 +1,671 @@
+.. ============================================================================
+.. specification.rst  Design, floorplan and clocking plan of rsm
+.. ============================================================================
+
+=====================================
+rsm Reassembler: Design Specification
+=====================================
+
+1 Design
+========
+
+``rsm`` is the only MAC reassembler of the power-line access concentrator. The
+four feeder-port PHYs hand it decoded PHY blocks (PBs) for up to 64 stations.
+Each of the four ingress lanes checks a PB's CRC-32 and keeps its 512-byte body
+in a staging SRAM. The tracker judges the PB against its station's receive
+window, sends a SACK record to the MAC controller and writes a descriptor. The
+merge unit writes verified bodies into the packet buffer, where each station
+owns a window of 32 slots. The release unit reads every station's window in
+order from its head, cuts the byte stream into MAC frames, checks each frame's
+ICV and sends the MSDUs on a 128-bit stream. An aging scanner drops windows
+whose head waits too long.
+
+The block is hardened as one level in sky130A with sky130_fd_sc_hd cells and
+eight sky130_sram_macros, at 75 MHz. It is about 36,000 cells, small enough
+for one flat run, so it has no partition. The module hierarchy is kept through
+synthesis so that every cell keeps its unit's name and equal registers of the
+four lanes are not merged. The size parameter ``STATIONS`` (48 to 64) is 64.
+Everything seen at the ports and registers is specified in the interface
+manual (rsm Reassembler: Interface Manual), which this document does not
+repeat.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The units are listed below in data-flow order. The cell counts are planning
+figures, replaced by those of the first synthesis.
+
+==============  =================  ===================================================  ========================  ===========
+Unit            Module             Function                                             Memories                  Cells
+==============  =================  ===================================================  ========================  ===========
+Ingress (4)     ``rsm_ingress``    AXI4-Stream slave, word count, header capture,       ``u_stgN`` port 0         4 x 1,100
+                                   CRC-32, three staging slots, verdict request
+Tracker         ``rsm_tracker``    Window state, verdicts, SACK records, descriptor     ``u_sack``, ``u_descN``   5,500
+                                   writes, landed bitmaps, advances, discards           port 0
+Merge           ``rsm_merge``      Staging read, 32-to-128-bit gearbox, burst           ``u_stgN`` port 1         8,000
+                                   buffers, burst arbiter, AXI4 writes, landing
+Release         ``rsm_release``    Station scheduler, AXI4 reads, frame delineation,    ``u_descN`` port 1,       10,000
+                                   realigner, ICV CRC-32, MSDU stream                   ``u_ctx``
+Aging           ``rsm_aging``      Tick counter, station scan, discard requests         none                      400
+Registers       ``rsm_csr``        AXI4-Lite slave, configuration, status, counters,    none                      4,000
+                                   interrupt
+Clocking        ``rsm_clocking``   clk_cfg gate, reset synchronisers, test bypass       none                      100
+==============  =================  ===================================================  ========================  ===========
+
+The planned total is 32,500 cells before spare cells. Every unit boundary is
+registered, so no path crosses two units without a flop.
+
+2.2 Ingress and merge
+---------------------
+
+Each lane writes one word per cycle into its staging SRAM (``u_stgN``, port 0)
+at address ``{slot[1:0], word[6:0]}`` for body words 0 to 127 of slots 0 to 2.
+The header and check words are not stored. The CRC-32 is computed one word a
+cycle and the lane's status is registered one edge after the last word.
+
+A staging SRAM gives 32 bits per cycle on its read port, so a body needs 128
+cycles to leave staging, and one lane alone cannot fill the 128-bit write bus.
+The merge unit therefore reads each lane's body through a 32-to-128-bit
+gearbox into two 64-byte burst buffers per lane and writes it as eight INCR
+bursts of four beats. The write channel is granted one burst at a time,
+round-robin among lanes that hold a full burst. Four lanes at one word per
+cycle deliver 4 x 128 beats of body in 130 cycles, so they need
+4 x 32 / 130 = 98.5% of the W channel. ``awid`` is the lane number. A PB lands
+when the B response of its eighth burst arrives, and merge then reports
+(station, SSN) to the tracker.
+
+2.3 Tracker pipeline
+--------------------
+
+The tracker is the only owner of ``u_sack``. A station record is two words: the
+head word (head SSN [15:0], age stamp [27:16], active [28]) at address 2s and
+the accepted bitmap at address 2s + 1. Port 1 only reads and port 0 only
+writes. The landed bitmaps (64 x 32 bits) are flops in the tracker, set by
+landing events and read directly by the release unit.
+
+Verdicts, advances and aging requests enter one read-merge-write pipeline, in
+that priority, with the lanes round-robin among the verdicts. Each request
+reads its two words on port 1 in consecutive cycles and writes the changed
+words back on port 0. A request for a station whose write-back is still in the
+pipeline does not read the SRAM but takes the record forwarded from the stages
+ahead, so no read ever meets a write to the same address.
+
+The schedule of a verdict without contention is given below, in clk_core edges
+after the edge that accepts the PB's last word (edge 0).
+
+====  ==========================================================
+Edge  Action
+====  ==========================================================
+1     Lane status (CRC, framing, lane enable) registered
+2     Head-word address on ``u_sack`` port 1
+3     Bitmap address on port 1, head word registered beside the macro
+4     Both words registered, window check
+5     SACK record valid on ``sack_data``, head word written back
+6     Record taken by the MAC, bitmap written back
+====  ==========================================================
+
+Each verdict holds the read port for two edges. A second verdict waiting at
+edge 2 reads at edges 4 and 5 and its record is taken at edge 8, so four
+verdicts whose last words are accepted on one edge are taken at edges 6, 8,
+10 and 12. An advance or aging request that began its reads one edge earlier
+holds the port for one more edge, which gives 13 edges. A second storage read
+in parallel would bring four verdicts back to 9 edges, but it costs a ninth
+SRAM or 2,048 more flops for a case that only four simultaneous last words
+create. The bound of 12 edges, and 13 for any verdict, is specified instead
+and replaces the 9 cycles of the first plan.
+
+2.4 Descriptors
+---------------
+
+The descriptor SRAMs hold one 16-bit entry for each (station, slot): entry
+index e = {station[5:0], slot[4:0]}, in ``u_desc{e[10]}``, word e[9:1], half
+e[0] (bits [15:0] with byte mask 4'b0011 for even slots, bits [31:16] with
+4'b1100 for odd slots). The tracker writes an entry on port 0 for every
+ACCEPTED verdict. The release unit reads on port 1, so two units share every
+word. To keep a read and a write of one word apart, the tracker announces each
+write one cycle before it is on the macro pins (``desc_ann_valid``,
+``desc_ann_select``, ``desc_ann_word``), and the release unit holds a read of
+that word for one cycle. The SRAM wrapper asserts that no read and write of one
+address ever meet, because the macro's read data would not be defined.
+
+2.5 Release
+-----------
+
+The release unit serves the stations in turns. A scanner visits one station a
+cycle, rotates its 32 landed bits to the release unit's own head slot and
+counts the run of landed PBs from the head. A station is ready when that run
+covers what it needs to make progress. A ready station enters a two-entry
+candidate queue, which reads its context from ``u_ctx``. The fetch section
+then reads the turn's PBs, each with one descriptor read and one AXI4 burst of
+up to 32 beats, and the parser follows the R beats, finds the frame headers
+and hands frames to the realigner and the 128-bit ICV CRC.
+
+Each station has one context word in ``u_ctx``, at the station's address. Its
+fields are listed below. Word 0 is the cleared state, so after ``rst_core_n``
+the unit writes 0 to words 0 to STATIONS - 1, one a cycle, and every window
+event (opened or discarded) writes 0 for its station and loads the new head.
+
+=======  ======  ==================================================================
+Bits     Field   Meaning
+=======  ======  ==================================================================
+[1:0]    state   0 resynchronise, 1 header expected, 2 pending frame
+[10:2]   offset  Byte in the head PB: lower bound for resynchronisation, or the
+                 header position
+[24:11]  length  MSDU length of the pending frame (state 2 only)
+[31:25]  ..      Zero
+=======  ======  ==================================================================
+
+The position is always in the head PB, because every PB that the parse
+position has left is advanced. A PB is advanced after its last beat has been
+read, and PBs left without reading (padding, resynchronisation, a read end
+inside the PB) are advanced at the end of the turn. The release unit reports a
+station busy to the tracker until every advance of its turn has been taken,
+and sets the station's stalled mark only after the last one, so aging never
+judges a window whose head is still moving. The mark is cleared when the next
+turn of the station starts or a window event arrives.
+
+When no other station is waiting, a turn reads to the end of the landed run.
+When another station is waiting, a turn reads only what it needs, so that the
+next turn can be prepared while this one drains. The read end by context state
+is listed below.
+
+================  ==============================================================
+Context state     Read end of the turn
+================  ==============================================================
+Pending frame     Beat after the one holding the frame's end (the next header),
+                  or the frame's last beat when it ends at or one byte before
+                  the end of a PB
+Header expected   Beat holding the header's second byte
+Resynchronise     End of the head PB
+================  ==============================================================
+
+A frame with bytes beyond the read end is not streamed. Its header position
+and length are kept as a pending frame, and it is read again later only from
+the beat that holds its header. It is stalled when its last byte lies beyond
+the landed run.
+
+Four full lanes deliver 4 x 512 / 130 = 15.75 body bytes per cycle, so a
+1,506-byte frame (two header bytes, 1,500 MSDU bytes and the ICV) arrives every
+1,506 / 15.75 = 95.6 cycles. Streaming it takes 94.1 beats, and with several
+stations waiting each turn re-reads one beat (the header beat), about 95.2
+beats a frame, which stays below the 95.6 cycles. Turn changes cost no
+latency, because the next turn is prepared while the current one drains. This
+is the margin that lets 64 equally loaded stations run at four-lane input
+without a window filling up.
+
+A station alone cannot reach the goal. Its turn can read only to head + 31,
+where its last frame is always incomplete, and the next turn waits for the
+parse end, the scan, the context and descriptor reads and the read latency.
+A single-station burst therefore stays near 14.3 MSDU bytes per cycle, and the
+goal of at least 15.5 bytes per cycle is defined on a burst from 64 stations.
+A turn that slides on with its own advances would remove this limit, and is
+not built.
+
+2.6 Aging
+---------
+
+The aging unit counts ticks of ``AGE_TICK + 1`` cycles in a 12-bit ``age_now``
+and, while enabled, sends one aging request every four cycles at most,
+visiting the stations in turn. A full scan of 64 stations takes at least 256
+cycles, far less than one tick at the reset value (7,500 cycles). The stamp
+rules and discard conditions are those of the interface manual, section 4.4.
+The condition that lets a window whose head has landed be discarded once the
+release unit has found its next frame incomplete keeps a station from hanging
+when a PB inside a frame is lost for good.
+
+3 Protocol verification
+=======================
+
+The window protocol and the tracker pipeline are model-checked in Murphi
+before the tracker RTL is written, by the two models listed below. ``make
+model`` runs them outside CI.
+
+=================  ==========================================================  ==========================
+Model              Size                                                        Result
+=================  ==========================================================  ==========================
+Window messages    One station, two lanes with one staging slot each, a        622,399 states in 11 s,
+                   window of two slots, SSNs modulo 8 so that the run          no error
+                   crosses the wrap, five PBs from the sender
+Tracker pipeline   Two stations, one lane, one advance and one aging source,   2,571,912 states in 86 s,
+                   a window of two slots, one rule firing per clk_core edge    no error
+=================  ==========================================================  ==========================
+
+In the message model every message that a state does not expect is an error,
+and the model checks that no accepted PB is lost or released twice, that
+frames leave in order and that the protocol cannot deadlock. The cycle model
+holds the pipeline's stages, its history registers and its forwarding, and
+checks that each request sees the record left by every request granted
+before it. Removing either forwarding path gives an error trace.
+
+The message model showed two rules that the plan had left open, and both are
+now part of the design. A discard must wait until every advance that the
+release unit has issued for the station has been taken by the tracker, so the
+release unit reports the station busy until then. A window whose head PB has
+landed must still be discarded at the limit when the release unit has found
+its next frame incomplete, otherwise a lost PB inside a frame blocks the
+station for good. Each of the two counterexamples is a directed testbench
+case.
+
+The models leave out the packet buffer's data and the frame contents, which
+the reference model and the testbench cover. The cycle model has one lane
+instead of four, to finish within five minutes. The forwarding paths do not
+depend on the kind of request, so the three requesters reach every distance
+between grants that two lanes would. It also leaves out PBs ahead of the
+window, which leave the record unchanged as a duplicate does.
+
+4 Memories
+==========
+
+The eight SRAMs are listed below. Each macro type has one wrapper module
+(``rsm_sram_512x32``, ``rsm_sram_256x32``) that holds the macro, its pin
+conventions and the register that captures its read data.
+
+===========  =================================  =============  ===============  ==========================================
+Instance     Macro                              Port 0 (RW)    Port 1 (R)       Contents
+===========  =================================  =============  ===============  ==========================================
+u_stg0..3    sky130_sram_2kbyte_1rw1r_32x512_8  Lane write     Merge read       Three PB bodies of 128 words
+u_sack       sky130_sram_1kbyte_1rw1r_32x256_8  Tracker write  Tracker read     Head word and accepted bitmap per station
+u_desc0, 1   sky130_sram_2kbyte_1rw1r_32x512_8  Tracker write  Release read     Descriptor entries, byte-masked halves
+u_ctx        sky130_sram_1kbyte_1rw1r_32x256_8  Release write  Release read     Frame-in-progress context per station
+===========  =================================  =============  ===============  ==========================================
+
+The macros change their read data about 0.4 ns after the falling clock edge in
+their typical view, which is the only view available. The read data is
+therefore captured by a flop beside the macro before any logic uses it.
+SRAM contents survive a reset. After ``rst_core_n`` the tracker clears the
+2 x STATIONS station words and the release unit clears ``u_ctx`` before any
+lane accepts a word, and no SRAM is read at an address before it was written.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The block's clocks are listed below.
+
+============  ===============================================  ==================================
+Clock         Source                                           Period
+============  ===============================================  ==================================
+``clk_core``  Input port, north edge                           13.333 ns in func, 40 ns in shift
+``clk_cfg``   Clock gate on clk_core, opened by                26.667 ns in func, 40 ns in shift
+              ``clk_cfg_phase``
+============  ===============================================  ==================================
+
+The chip divides its configuration clock from clk_core at its top, and the
+AXI4-Lite master runs on that clock. ``clk_cfg_phase`` comes from the chip's
+divider and is high in the clk_core cycle that ends with a clk_cfg rising edge.
+The block's gate (sky130_fd_sc_hd__sdlclkp behind ``rsm_clock_gate``) passes
+exactly those edges, so its clk_cfg stays in phase with the chip's through
+every reset of either side. A block-made divider would start from its own
+reset and could run on the other clk_core edges after ``rst_core_n`` alone,
+with the AXI4-Lite handshake sampled half a period off while the SDC still
+passes. Only the AXI4-Lite channel logic of ``rsm_csr`` runs on clk_cfg. The
+configuration, status, counters and ``irq`` are clk_core registers.
+
+5.2 Resets
+----------
+
+Each domain has its own asynchronous active-low reset, ``rst_core_n`` and
+``rst_cfg_n``, asserted at once and released through a two-flop synchroniser
+on its own clock (``rsm_reset_sync``). ``rst_cfg_n`` alone clears only the
+AXI4-Lite channel state and leaves the configuration that the core uses
+untouched. The behaviour of each reset, its minimum length and the port states
+during reset and initialisation are given in the interface manual, section 10.
+
+5.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. Every flop is a scan flop, stitched after
+synthesis into eight chains driven by ``scan_en``, ``test_mode``,
+``scan_in[7:0]`` and ``scan_out[7:0]``. In shift, ``scan_en`` opens every clock
+gate, including the clk_cfg gate, and ``test_mode`` bypasses the reset
+synchronisers so that the tester drives every reset pin. Register banks with
+an enable are clock-gated throughout, and the share of gated flops is reported
+by synthesis.
+
+6 Floorplan
+===========
+
+6.1 Core size
+-------------
+
+The outline is a rectangle 1.6 wide to 1 high. Standard cells, taps and macros
+fill 46% of the core at RTL freeze. The floorplan script computes the size from
+the synthesised netlist. The derivation below uses the planning estimate of
+the cell area and is marked as an estimate until synthesis replaces it.
+
+========================================================  =============
+Item                                                      Area
+========================================================  =============
+Six 2 KiB SRAMs, 6 x 683.1 x 416.54 um                    1,707,231 um2
+Two 1 KiB SRAMs, 2 x 479.78 x 397.5 um                    381,425 um2
+Standard cells (estimate): 9,500 flops at 28 um2 and      440,000 um2
+26,500 other cells at 6.5 um2
+Taps, one 0.46 um tap every 28 um of row                  59,000 um2
+Core                                                      5.62 mm2
+========================================================  =============
+
+Taps cover 0.46 / 28 = 1.64% of every row that is not under a macro, so the
+core area is (cells + macros x 0.9836) / (0.46 - 0.0164)
+= (440,000 + 2,054,340) / 0.4436 = 5.62 mm2.
+
+With the 1.6:1 die and core margins of 10.12 um (east and west) and 10.88 um
+(north and south), the core is about 3,007 x 1,871 um and the die about
+3,027 x 1,893 um. The core width is a whole number of 0.46 um sites and the
+height a whole number of 2.72 um rows.
+
+6.2 Macro placement
+-------------------
+
+The layout follows the data flow from west to east along a central horizontal
+corridor. The staging SRAMs form a 2 x 2 block in the west, the tracker,
+descriptor and context SRAMs a 2 x 2 block in the east.
+
+::
+
+   north:  cfg_*, sack_*, irq (east half), clk_core, resets, clk_cfg_phase (gap)
+   +---------------------------------------------------------------------------+
+   | lanes 0,1 logic                 |gap|  tracker, CSR                        |
+   | [u_stg0 FS]  [u_stg1 FS]        |   |  [u_sack FS]  [u_desc0 FS]          |
+   |===== corridor: staging read, gearboxes, merge, W path, release ===========| east:
+   | [u_stg2 N]   [u_stg3 N]         |   |  [u_ctx N]    [u_desc1 N]           | pb_*,
+   | lanes 2,3 logic                 |   |  aging                               | msdu_*
+   +---------------------------------------------------------------------------+
+   west: rx0_*, rx1_* (north band), rx2_*, rx3_* (south band)   south: scan_*, test_mode
+
+The macro positions are listed below, as lower-left corners in die
+coordinates, rounded, for the estimated core of section 6.1. The script finds
+each SRAM by its instance name and derives every position from the core size,
+so the figures move with the synthesised area.
+
+=========  ======  ======  ===========  ===================================
+Instance   x (um)  y (um)  Orientation  Position
+=========  ======  ======  ===========  ===================================
+u_stg0     70      1,130   FS           North of the corridor, west
+u_stg1     814     1,130   FS           North of the corridor, east of u_stg0
+u_stg2     70      343     N            South of the corridor, west
+u_stg3     814     343     N            South of the corridor, east of u_stg2
+u_sack     1,734   1,128   FS           North, west column of the east block
+u_desc0    2,274   1,130   FS           North, east column of the east block
+u_ctx      1,734   362     N            South, west column of the east block
+u_desc1    2,274   343     N            South, east column of the east block
+=========  ======  ======  ===========  ===================================
+
+The script puts each SRAM's top edge 0.8 um above a multiple of 6.9 um, the
+offset at which the met4 pins on the top face fall on routing tracks. North of
+the corridor the SRAMs start at the first such step above the corridor's
+nominal 360 um, south of it at the first step below, so the corridor comes out
+at about 368 um. The 1 KiB SRAMs stand within one step of the corridor face of
+the 2 KiB ones.
+
+Each SRAM has its read port (``dout1``, ``clk1`` and two ``addr1`` bits, met4)
+on its top face and its write port (``din0``, ``dout0``, ``wmask0`` and two
+``addr0`` bits, met4) on its bottom face. The north row is mirrored (FS) and
+the south row upright (N), so all eight read ports face the corridor and every
+write port faces the logic band that writes it. The port 0 controls
+(``clk0``, ``csb0``, ``web0`` and seven ``addr0`` bits, met3) are on the left
+face and the remaining ``addr1`` bits and ``csb1`` on the right face. Seven of
+the nine read-address pins of a 2 KiB SRAM are therefore on faces away from
+the corridor, so read addresses are registered beside the macro and routed
+round it. No SRAM stands closer than 40 um to a core edge, so that the side
+pins have room. West and east SRAMs stand 60 um from their edge. Every SRAM is
+placed on the manufacturing grid with a 10 um halo.
+
+6.3 Corridor and channels
+-------------------------
+
+The SRAMs block met1 to met4, so every signal routes in the corridor, the
+channels and the bands. Their sizes are listed below.
+
+===========================  ==========  ===========================================
+Space                        Size        Contents
+===========================  ==========  ===========================================
+Corridor                     368 um      Staging read, gearboxes, merge, W path,
+                                         release, 135 rows
+Vertical channels            60 um       Between the two SRAMs of each row
+Central gap                  about 237   Clock trunk, tracker-to-release and
+                             um          ``u_desc1`` write wires
+North and south bands        about 333   Lane logic west, tracker and CSR north-east,
+                             um          aging south-east
+===========================  ==========  ===========================================
+
+The corridor must be at least 250 um. A 60 um gap holds 22 rows and about 190
+tracks, against 0.11 mm2 of burst-buffer flops alone (4 lanes x 2 x 512 bits)
+and about 190 wires of the staging read and W paths. At 368 um the corridor
+has 135 rows (0.55 mm2 west of the central gap) and about 1,080 met1 and 540
+met3 tracks for the horizontal buses: 4 x 43 staging read wires, about 200
+AW and W wires and about 290 release read and MSDU wires. Soft placement
+blockages 40 um deep at every channel mouth keep global placement from packing
+logic there and still take buffers and spare cells.
+
+6.4 Pin edges
+-------------
+
+The ports are placed by interface, as listed below. Pins are on met3 on the
+east and west edges and on met2 on the north and south edges, at least two
+tracks apart and 40 um from the corners.
+
+=====  =====  ==========================================================================
+Edge   Pins   Ports and region
+=====  =====  ==========================================================================
+West   196    ``rx0_*``, ``rx1_*`` beside the north band, ``rx2_*``, ``rx3_*`` beside the south band
+East   536    ``pb_*``, ``msdu_*``, over the corridor and 200 um to either side
+North  177    ``cfg_*``, ``sack_*`` and ``irq`` over the east block, ``clk_core`` over the
+              centre of the central gap, resets and ``clk_cfg_phase`` within 80 um of it
+South  18     ``scan_*``, ``test_mode``
+=====  =====  ==========================================================================
+
+At two met3 tracks (1.36 um) the 536 east pins need 729 um of edge, so about
+370 um of them lie beside the east SRAMs. Their wires turn north or south in
+the strip between those SRAMs and the east edge to reach the corridor.
+
+7 Timing budget
+===============
+
+7.1 Register to register
+------------------------
+
+The logic and wire budget of one clk_core cycle at the slow corner (ss, 1.60 V,
+100 C) is derived below. The flop figures are those of the ss Liberty for a
+0.15 ns clock slew and a light load. The clock term is 5% early and 5% late on
+about 1 ns of tree that launch and capture do not share.
+
+=====================================================  ============  ===============
+Term                                                   dfrtp_1 (ns)  sdfrtp_1 (ns)
+=====================================================  ============  ===============
+Period                                                 13.333        13.333
+Setup uncertainty                                      -0.400        -0.400
+Clock variation on the unshared tree                   -0.100        -0.100
+Clock to output, 5% late (0.81 and 0.73 x 1.05)        -0.851        -0.767
+Setup                                                  -0.240        -0.630
+Left for logic and wire before derate                  11.742        11.436
+Logic and wire at 5% late derate (divide by 1.05)      11.18         10.89
+=====================================================  ============  ===============
+
+The plan's 11.2 ns is the figure for a plain flop. Scan replacement costs about
+0.3 ns through the scan flop's input multiplexer, so synthesis and placement
+work to about 10.9 ns. Placed timing at the slow corner, with scan flops,
+clock gates, derates and uncertainty, must reach a worst slack of -0.67 ns
+(5% of the period) or better before the first full run.
+
+7.2 SRAM paths
+--------------
+
+The SRAM read data changes about 0.4 ns after the falling edge, 6.667 + 0.41 =
+7.1 ns into the cycle, and 10% derates apply to the typical-only view. Only the
+register beside the macro may capture it. With the setup of a plain scan flop
+(0.42 ns) that leaves 13.333 - 7.1 - 0.4 - 0.42 = 5.4 ns for the wire from
+``dout1`` to that register. The address and control pins need
+0.10 ns of setup. Every SRAM figure rests on the typical view and is an
+estimate.
+
+7.3 Long paths and fan-out
+--------------------------
+
+The staging-to-east write path is about 2.5 mm long and has register stages at
+the gearbox, in the middle of the corridor and at the east edge, so no stage
+is longer than about 1.2 mm. The realigner's shift amounts and the ICV CRC's
+byte enables are registered per 32-bit slice to limit fan-out.
+
+7.4 Port budgets
+----------------
+
+The internal share of each port path is derived below from the interface
+budgets, for a port register with the scan flop figures above.
+
+===================  ==========  =============================  ===============================
+Interface            Budget      Input pin to register (ns)     Register to output pin (ns)
+===================  ==========  =============================  ===============================
+Lanes                5.3 ns      13.333 - 5.3 - 0.4 - 0.63      13.333 - 5.3 - 0.4 - 0.77
+                                 = 7.0                          = 6.9
+Packet buffer        6.7 ns      5.6                            5.5
+MSDU stream          6.0 ns      6.3                            6.2
+SACK, irq, phase     5.3 ns      7.0                            6.9
+AXI4-Lite            9.3 ns      26.667 - 9.3 - 0.4 - 0.63      26.667 - 9.3 - 0.4 - 0.77
+                                 = 16.3                         = 16.2
+===================  ==========  =============================  ===============================
+
+Every port is registered in the band or corridor next to its pins, so each of
+these paths is a short wire and one or two gates. The registers on port paths
+are kept within 500 ps of the mean clock arrival.
+
+8 Clock tree
+============
+
+The clk_core root enters at the north edge over the central gap. A trunk runs
+south down the gap to the corridor and branches west to the staging block and
+east to the release side. The farthest sinks are about 3 mm of route from the
+root (0.8 mm down the gap, 1.7 mm west along the corridor and 0.5 mm into a
+band). The trunk is built by script from sky130_fd_sc_hd__clkbuf_16 cells
+about every 0.8 to 1 mm on met3 and met4 with a double-width rule. The clock
+gates sit at the trunk taps, and the tree builder makes the leaf level below
+them.
+
+The insertion budget to the farthest sink is derived below from the ss
+Liberty, with the loads of the planned stages. It is an estimate until the
+clock tree run measures it.
+
+================================================  ===============  ============
+Stage                                             Load             Delay (ns)
+================================================  ===============  ============
+Root buffer, clkbuf_16, north edge                0.25 pF          0.52
+Trunk buffer, clkbuf_16, corridor junction        0.25 pF          0.63
+Trunk buffer, clkbuf_16, branch tap               0.10 pF          0.47
+Clock gate, sdlclkp_4                             0.08 pF          0.61
+Leaf buffer, clkbuf_8                             0.06 pF          0.46
+Wire, input slew and margin                                        0.31
+Target at the slow corner                                          3.00
+With 5% late derate                                                3.15
+================================================  ===============  ============
+
+The limit is 3.5 ns to every sink, SRAM clock pins included, so the target
+keeps 0.35 ns after derate. Skew is at most 0.6 ns. The tree is built to the
+same target as every other tree of the chip. The project's clock script
+measures insertion and skew at every sink, SRAM clock pins included, at every
+corner after clock tree synthesis and after routing.
+
+9 Power grid
+============
+
+The grid has met4 straps running north to south (1.6 um wide, 36.8 um pitch)
+and met5 straps running east to west (3.0 um wide, 150 um pitch, both nets),
+with met5 straps over the macros reaching their met4 supply pins
+(``vccd1``, ``vssd1``). The chip joins the block only at the ends of its met5
+straps on the west and east edges, so IR drop is analysed with the supply fed
+there and not over the whole grid.
+
+Each met5 strap is a line loaded evenly and fed from both ends, whose largest
+drop, at the middle, is I x L x Rs / (8 x n x w). The estimate is below.
+
+==============================================  ======================
+Term                                            Value
+==============================================  ======================
+SRAMs, 8 x 6 mW                                 48 mW
+Logic (estimate, replaced by the power run)     60 mW
+Current at 1.8 V                                60 mA
+Strap length L                                  3,050 um
+Sheet resistance of met5, Rs                    0.0285 ohm/sq
+Straps per net n, width w                       12, 3.0 um
+Drop on met5                                    18 mV (1.0%)
+Met4 straps and rails                           below 0.1%
+Limit                                           2.5% (45 mV) per rail
+==============================================  ======================
+
+The met5 share of the limit was set to 1.5% (27 mV), which asks for
+n x w of at least 24 um. Twelve straps of 3.0 um give 36 um and about 1.0%,
+which leaves room for the chip's own drop above the block. The met4 pitch is
+set by the 40 um rows in the macro channels, each of which must be crossed by
+a strap of both nets.
+
+10 Spare cells and revision B
+=============================
+
+10.1 Spare cells
+----------------
+
+A spare group holds two nand2_2, two nor2_2, two inv_2, one mux2_2, one scan
+flop (sdfrtp_1) and one tie cell (conb_1), 79 um2 in all. Groups are placed by query in free rows on
+a grid of 75 um, so that any point of open rows is within 75 / sqrt(2) = 53 um
+of a group. Extra groups go along every macro edge and down every channel,
+until the project's script finds no site more than 60 um (straight line) from
+a group. About 1,000 grid points fall on the core, of which about 37% are on
+macros, and the edge and channel rows add about 200, so the plan is 700 to
+900 groups, 6,300 to 8,100 cells. The 60 um rule, not the 2% rule, sets the
+count. The groups take about 0.06 mm2, 1% of the core.
+
+Spare flops are on the clock tree and in the scan chains from revision A, with
+their D inputs tied, so a metal-only change needs neither a new leaf nor a new
+chain position.
+
+10.2 Revision B
+---------------
+
+Revision B has two changes. First, a lane with no free staging slot takes the
+next burst grant ahead of round-robin. Each lane's NO_FREE_SLOT flag is a
+status bit in revision A, so its net already reaches the arbiter's region.
+Second, a sticky status bit is set when aging discards a window that still
+holds received PBs. The discard-with-data event already drives
+``CNT_DISCARD_DATA``, and the register bit and interrupt position (bit 6 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``) are reserved in revision A.
+
+The change is an ECO script on the frozen revision-A database that reconnects
+spare cells on mcon and above, with the RTL change as a patch. It uses at most
+30 gates, all from spare cells, the new flop joins an existing leaf and chain,
+and a layer XOR below mcon must come out empty. Revision B is proved
+equivalent to the revised RTL and signed off on its own with the same targets.
+
+11 Scan
+=======
+
+The flop count is about 9,500 plus about 800 spare flops, so each of the eight
+chains holds about 1,290 flops. Chains are stitched by location and their
+lengths differ by at most one flop, well within the 5% limit. A chain that
+passes from one clock branch to another carries a lockup latch
+(sky130_fd_sc_hd__dlxtn), and no chain ends on the first stage of a reset
+synchroniser. A load at 25 MHz takes 1,290 x 40 ns = 52 us.
+
+12 Sign-off names
+=================
+
+The names used by sign-off are listed below.
+
+==================================  ==============================================================
+Name                                Meaning
+==================================  ==============================================================
+``rsm``                             The level, configured in ``signoff/rsm.toml`` with the locked
+                                    limits in ``signoff/rsm.limits.toml``
+``func``, ``shift``                 Modes, from one SDC that takes the mode by name
+``bench_lane_stall_cycles``         Workload, sustained four-lane phase, goal 0
+``bench_release_bytes_per_cycle``   Workload, release of 1,500-byte MSDUs from 64 stations,
+                                    goal at least 15.5
+``bench_sack_latency_cycles``       Contention-free run, goal at most 6
+``rsm_revb``                        Revision B, ``signoff/rsm_revb.toml``, same limits and a
+                                    [frozen] table
+==================================  ==============================================================
+
+Each design-review finding has a test or run, named in the design review
+record (rsm Reassembler: Design Review).
