@@ -1,0 +1,19 @@
+// ============================================================================
+// rsm_clock_gate.sv  Scan-aware clock gate around the kit cell
+// ============================================================================
+
+module rsm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

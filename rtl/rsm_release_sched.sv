@@ -1,0 +1,334 @@
+// ============================================================================
+// rsm_release_sched.sv  Release station scanner and candidate queue
+// ============================================================================
+
+module rsm_release_sched #(
+  parameter int STATIONS = 64
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   run,
+  input  logic [STATIONS*32-1:0] landed,
+
+  input  logic                   upd_valid,
+  input  logic [5:0]             upd_station,
+  input  logic [4:0]             upd_head,
+  input  logic [4:0]             upd_need,
+
+  input  logic                   unclaim_valid,
+  input  logic [5:0]             unclaim_station,
+  input  logic                   kill_valid,
+  input  logic [5:0]             kill_station,
+  output logic [STATIONS-1:0]    claimed,
+
+  input  logic                   probe_valid,
+  input  logic [5:0]             probe_station,
+  output logic [31:0]            probe_row,
+
+  // A context word holds 25 bits; the upper bits are written as zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  output logic                   ctx_ren,
+  output logic [7:0]             ctx_raddr,
+  input  logic [31:0]            ctx_rdata,
+  input  logic                   ctx_wload,
+  input  logic [7:0]             ctx_wload_addr,
+  input  logic [31:0]            ctx_wload_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic                   cand_valid,
+  output logic                   cand_dead,
+  output logic                   cand_ready,
+  output logic [5:0]             cand_station,
+  output logic [4:0]             cand_head,
+  output logic [5:0]             cand_landed,
+  output logic [24:0]            cand_ctx,
+  output logic                   cand_others,
+  input  logic                   cand_pop
+);
+
+  // ---------------------------------------------------------------- station summary
+  logic [4:0] head_q [STATIONS];
+  logic [4:0] need_q [STATIONS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STATIONS; s++) begin
+        head_q[s] <= '0;
+        need_q[s] <= '0;
+      end
+    end else if (upd_valid) begin
+      head_q[upd_station] <= upd_head;
+      need_q[upd_station] <= upd_need;
+    end
+  end
+
+  // ---------------------------------------------------------------- scan counter
+  // With no candidate waiting, a station whose turn just retired is scanned
+  // next, so a lone busy station does not wait for a full sweep.
+  logic [5:0] scan;
+  logic [5:0] row_station;
+  logic       queue_empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scan <= '0;
+    else if (run && unclaim_valid && queue_empty)
+      scan <= unclaim_station;
+    else if (run && !probe_valid)
+      scan <= (scan == 6'(STATIONS - 1)) ? '0 : scan + 6'd1;
+  end
+
+  // A probe of the sliding turn's station borrows the row select for a cycle.
+  assign row_station = probe_valid ? probe_station : scan;
+
+  // ---------------------------------------------------------------- stage 1: row select
+  logic        s1_valid;
+  logic [5:0]  s1_station;
+  logic [31:0] s1_row;
+  logic [4:0]  s1_head;
+  logic [4:0]  s1_need;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s1_valid <= 1'b0;
+    else
+      s1_valid <= run && !probe_valid && !claimed[scan] && !(upd_valid && upd_station == scan);
+  end
+
+  always_ff @(posedge clk) begin
+    s1_station <= scan;
+    s1_row     <= landed[row_station*32 +: 32];
+    s1_head    <= head_q[scan];
+    s1_need    <= need_q[scan];
+  end
+
+  // ---------------------------------------------------------------- stage 2: rotate to head
+  logic        s2_valid;
+  logic [5:0]  s2_station;
+  logic [31:0] s2_rot;
+  logic [4:0]  s2_head;
+  logic [4:0]  s2_need;
+  logic [31:0] s1_rot;
+
+  assign s1_rot    = 32'({s1_row, s1_row} >> s1_head);
+  assign probe_row = s1_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s2_valid <= 1'b0;
+    else
+      s2_valid <= s1_valid && !(upd_valid && upd_station == s1_station);
+  end
+
+  always_ff @(posedge clk) begin
+    s2_station <= s1_station;
+    s2_rot     <= s1_rot;
+    s2_head    <= s1_head;
+    s2_need    <= s1_need;
+  end
+
+  // ---------------------------------------------------------------- stage 3: landed run length
+  logic        s3_valid;
+  logic [5:0]  s3_station;
+  logic [5:0]  s3_run;
+  logic [4:0]  s3_head;
+  logic [4:0]  s3_need;
+  logic [5:0]  s2_run;
+
+  always_comb begin
+    s2_run = 6'd32;
+    for (int i = 31; i >= 0; i--) begin
+      if (!s2_rot[i])
+        s2_run = 6'(i);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s3_valid <= 1'b0;
+    else
+      s3_valid <= s2_valid && !(upd_valid && upd_station == s2_station);
+  end
+
+  always_ff @(posedge clk) begin
+    s3_station <= s2_station;
+    s3_run     <= s2_run;
+    s3_head    <= s2_head;
+    s3_need    <= s2_need;
+  end
+
+  logic s3_ready;
+
+  assign s3_ready = s3_valid && (s3_run > {1'b0, s3_need}) && !(upd_valid && upd_station == s3_station);
+
+  // ---------------------------------------------------------------- candidate queue
+  logic        q_valid [2];
+  logic        q_dead  [2];
+  logic        q_ok    [2];
+  logic [5:0]  q_station [2];
+  logic [4:0]  q_head  [2];
+  logic [5:0]  q_run   [2];
+  logic [24:0] q_ctx   [2];
+
+  logic        n_valid [2];
+  logic        n_dead  [2];
+  logic        n_ok    [2];
+  logic [5:0]  n_station [2];
+  logic [4:0]  n_head  [2];
+  logic [5:0]  n_run   [2];
+  logic [24:0] n_ctx   [2];
+
+  logic        push;
+  logic        forward;
+  logic        read_1;
+  logic        read_2;
+  logic        read_3;
+  logic [5:0]  read_1_station;
+  logic [5:0]  read_2_station;
+  logic [5:0]  read_3_station;
+  logic        dead_pop;
+
+  assign push        = s3_ready && !(q_valid[1] && !cand_pop);
+  assign queue_empty = !q_valid[0] && !s3_ready;
+  assign forward  = ctx_wload && ctx_wload_addr == {2'b00, s3_station};
+  assign dead_pop = cand_pop && q_dead[0];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      n_valid[i]   = q_valid[i];
+      n_dead[i]    = q_dead[i];
+      n_ok[i]      = q_ok[i];
+      n_station[i] = q_station[i];
+      n_head[i]    = q_head[i];
+      n_run[i]     = q_run[i];
+      n_ctx[i]     = q_ctx[i];
+    end
+
+    // returning context read
+    for (int i = 0; i < 2; i++) begin
+      if (read_3 && q_valid[i] && !q_ok[i] && q_station[i] == read_3_station) begin
+        n_ok[i]  = 1'b1;
+        n_ctx[i] = ctx_rdata[24:0];
+      end
+    end
+
+    // window event kill
+    for (int i = 0; i < 2; i++) begin
+      if (kill_valid && q_valid[i] && q_station[i] == kill_station)
+        n_dead[i] = 1'b1;
+    end
+
+    // pop
+    if (cand_pop) begin
+      n_valid[0]   = n_valid[1];
+      n_dead[0]    = n_dead[1];
+      n_ok[0]      = n_ok[1];
+      n_station[0] = n_station[1];
+      n_head[0]    = n_head[1];
+      n_run[0]     = n_run[1];
+      n_ctx[0]     = n_ctx[1];
+      n_valid[1]   = 1'b0;
+    end
+
+    // push behind the last valid entry
+    if (push) begin
+      if (!n_valid[0]) begin
+        n_valid[0]   = 1'b1;
+        n_dead[0]    = 1'b0;
+        n_ok[0]      = forward;
+        n_station[0] = s3_station;
+        n_head[0]    = s3_head;
+        n_run[0]     = s3_run;
+        n_ctx[0]     = ctx_wload_data[24:0];
+      end else begin
+        n_valid[1]   = 1'b1;
+        n_dead[1]    = 1'b0;
+        n_ok[1]      = forward;
+        n_station[1] = s3_station;
+        n_head[1]    = s3_head;
+        n_run[1]     = s3_run;
+        n_ctx[1]     = ctx_wload_data[24:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        q_valid[i] <= 1'b0;
+        q_dead[i]  <= 1'b0;
+        q_ok[i]    <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        q_valid[i] <= n_valid[i];
+        q_dead[i]  <= n_dead[i];
+        q_ok[i]    <= n_ok[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      q_station[i] <= n_station[i];
+      q_head[i]    <= n_head[i];
+      q_run[i]     <= n_run[i];
+      q_ctx[i]     <= n_ctx[i];
+    end
+  end
+
+  // ---------------------------------------------------------------- context read
+  // The pins are loaded at the push edge, the macro samples them one edge later
+  // and the wrapper register holds the word from the edge after that.
+  // A read that meets a write to the same word in one cycle is not issued;
+  // the entry takes the write data instead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_ren        <= 1'b0;
+      ctx_raddr      <= '0;
+      read_1         <= 1'b0;
+      read_2         <= 1'b0;
+      read_3         <= 1'b0;
+      read_1_station <= '0;
+      read_2_station <= '0;
+      read_3_station <= '0;
+    end else begin
+      ctx_ren        <= push && !forward;
+      read_1         <= push && !forward;
+      read_2         <= read_1;
+      read_3         <= read_2;
+      read_1_station <= s3_station;
+      read_2_station <= read_1_station;
+      read_3_station <= read_2_station;
+      if (push)
+        ctx_raddr <= {2'b00, s3_station};
+    end
+  end
+
+  // ---------------------------------------------------------------- claims
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claimed <= '0;
+    end else begin
+      for (int s = 0; s < STATIONS; s++) begin
+        if (push && s3_station == 6'(s))
+          claimed[s] <= 1'b1;
+        else if (unclaim_valid && unclaim_station == 6'(s))
+          claimed[s] <= 1'b0;
+        else if (dead_pop && q_station[0] == 6'(s))
+          claimed[s] <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- candidate view
+  assign cand_valid   = q_valid[0];
+  assign cand_dead    = q_dead[0];
+  assign cand_ready   = q_ok[0];
+  assign cand_station = q_station[0];
+  assign cand_head    = q_head[0];
+  assign cand_landed  = q_run[0];
+  assign cand_ctx     = q_ctx[0];
+  assign cand_others  = (q_valid[1] && !q_dead[1]) || s3_ready;
+
+endmodule
