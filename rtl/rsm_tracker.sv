@@ -358,6 +358,13 @@ module rsm_tracker
   assign window_offset = request_ssn - head_word_select[15:0];
   assign stamp_age     = age_now - head_word_select[27:16];
 
+  // head slot masks for the discard, one stage early
+  logic [31:0] head_bit_select;
+  logic [31:0] below_head_select;
+
+  assign head_bit_select   = 32'd1 << head_word_select[4:0];
+  assign below_head_select = ~(32'hffff_ffff << head_word_select[4:0]);
+
   // ==========================================================================
   // Pipeline stage 3: bitmap select and decision
   // ==========================================================================
@@ -367,6 +374,9 @@ module rsm_tracker
   logic        p3_forward1;
   logic        p3_reserve;
   logic [28:0] p3_head_word;
+  logic [31:0] p3_head_bit;
+  logic [31:0] p3_below_head;
+  logic [10:0] p3_head_upper_next;
   logic        p3_in_window;
   logic        p3_behind;
   logic        p3_expired;
@@ -407,20 +417,23 @@ module rsm_tracker
 
   always_ff @(posedge clk) begin
     if (p2_valid) begin
-      p3_head_word <= head_word_select;
-      p3_in_window <= (window_offset < 16'd32);
-      p3_behind    <= window_offset[15];
-      p3_expired   <= (stamp_age > age_limit);
-      p3_landed    <= landed_bits[p2_station];
-      p3_stalled   <= stalled[p2_station];
-      p3_busy      <= busy_valid & (busy_station == p2_station);
-      p3_lane      <= request_lane;
-      p3_ssn       <= request_ssn;
-      p3_tag       <= request_tag;
-      p3_status    <= request_status;
-      p3_oldest    <= request_oldest;
-      p3_boundary  <= request_boundary;
-      p3_offset    <= request_offset;
+      p3_head_word       <= head_word_select;
+      p3_head_bit        <= head_bit_select;
+      p3_below_head      <= below_head_select;
+      p3_head_upper_next <= head_word_select[15:5] + 11'd1;
+      p3_in_window       <= (window_offset < 16'd32);
+      p3_behind          <= window_offset[15];
+      p3_expired         <= (stamp_age > age_limit);
+      p3_landed          <= landed_bits[p2_station];
+      p3_stalled         <= stalled[p2_station];
+      p3_busy            <= busy_valid & (busy_station == p2_station);
+      p3_lane            <= request_lane;
+      p3_ssn             <= request_ssn;
+      p3_tag             <= request_tag;
+      p3_status          <= request_status;
+      p3_oldest          <= request_oldest;
+      p3_boundary        <= request_boundary;
+      p3_offset          <= request_offset;
     end
   end
 
@@ -449,7 +462,7 @@ module rsm_tracker
   assign slot         = p3_ssn[4:0];
   assign head_slot    = head[4:0];
   assign slot_bit     = 32'd1 << slot;
-  assign head_bit     = 32'd1 << head_slot;
+  assign head_bit     = p3_head_bit;
   assign bitmap_empty = (bitmap == 32'd0);
 
   // verdict
@@ -487,10 +500,13 @@ module rsm_tracker
   // aging decision
   logic        blocked;
   logic        in_flight;
+  logic        head_landed;
+  logic        hole;
   logic        closes;
   logic        discards;
-  logic [31:0] below_head;
+  logic [31:0] run_start;
   logic [31:0] wrapped;
+  logic        wrapped_any;
   logic [31:0] search;
   logic [4:0]  highest;
   logic [15:0] discard_head;
@@ -501,15 +517,21 @@ module rsm_tracker
                  | (adv_valid & (adv_station == p3_station))
                  | (p1_valid & (p1_kind == KIND_ADVANCE) & (p1_station == p3_station));
 
-  assign in_flight = ((bitmap & ~p3_landed) != 32'd0);
-  assign closes    = is_age & active & p3_expired & bitmap_empty & ~blocked;
-  assign discards  = is_age & active & p3_expired & ~bitmap_empty & ~in_flight & ~blocked
-                   & (~p3_landed[head_slot] | p3_stalled);
+  // The window has a hole exactly when a run of accepted slots starts at a
+  // slot other than the head, so the bitmap needs no rotation by the head.
+  assign run_start   = bitmap & ~{bitmap[30:0], bitmap[31]};
+  assign hole        = ((run_start & ~head_bit) != 32'd0);
+  assign head_landed = ((p3_landed & head_bit) != 32'd0);
+  assign in_flight   = ((bitmap & ~p3_landed) != 32'd0);
+
+  assign closes   = is_age & active & p3_expired & bitmap_empty & ~blocked;
+  assign discards = is_age & active & p3_expired & ~bitmap_empty & ~in_flight & ~blocked
+                  & (~head_landed | (p3_stalled & hole));
 
   // Accepted slots below the head slot lie at the top of the window.
-  assign below_head = head_bit - 32'd1;
-  assign wrapped    = bitmap & below_head;
-  assign search     = (wrapped != 32'd0) ? wrapped : bitmap;
+  assign wrapped     = bitmap & p3_below_head;
+  assign wrapped_any = (wrapped != 32'd0);
+  assign search      = wrapped_any ? wrapped : bitmap;
 
   always_comb begin
     highest = 5'd0;
@@ -520,7 +542,9 @@ module rsm_tracker
     end
   end
 
-  assign discard_head = {head[15:5] + {10'd0, (wrapped != 32'd0)}, 5'd0} + {11'd0, highest} + 16'd1;
+  // A wrapped search ends below the head slot, so it never carries out of slot 31.
+  assign discard_head[4:0]  = highest + 5'd1;
+  assign discard_head[15:5] = (wrapped_any | (highest == 5'd31)) ? p3_head_upper_next : head[15:5];
 
   // new record
   logic [28:0] next_head_word;
@@ -705,9 +729,10 @@ module rsm_tracker
   logic [51:0]            sack_record;
   logic [EVENT_BITS-1:0]  event_data;
 
-  assign active_after = next_head_word[28] & p3_record;
+  // Built from the verdict alone, so the discard arithmetic stays off this path.
+  assign active_after = opens | active;
   assign record = {active_after, code, p3_tag, p3_lane, p3_station,
-                   active_after ? next_head_word[15:0] : 16'd0, p3_ssn};
+                   active_after ? (opens ? p3_ssn : head) : 16'd0, p3_ssn};
 
   rsm_tracker_queue #(
     .WIDTH (RECORD_BITS),

@@ -206,6 +206,9 @@ begin
             waiting := true;
           end;
         end;
+        -- r.stalled stands for stalled[s] with a hole in the window. A window
+        -- of two slots has no hole above a landed head, so the flag is a free
+        -- input here, which still covers every discard the RTL can make.
         if !waiting & !blocked & (!snapshot[old.head % WINDOW] | r.stalled) then
           highest := 0;
           for j : slot_t do
@@ -309,7 +312,7 @@ end;
 -- ---------------------------------------------------------------- one clock edge
 -- Inputs for the edge: a new verdict request on the lane (station, SSN)
 -- and one side input, which is an advance, an age visit (always past the
--- limit, with or without the station's frame-incomplete flag), a landing, or
+-- limit, with or without leave to discard a landed head), a landing, or
 -- the station that the release unit works on (busy_valid and busy_station). A full SACK or event buffer only delays
 -- grants, which requests arriving later also do, so it is left out.
 const

@@ -2,8 +2,8 @@
 -- window.m  Message model of the station receive window
 -- ============================================================================
 
--- One station, two lanes with one staging slot each, a window of two slots
--- and sequence numbers modulo 8. The sender numbers its PBs 0..PBS-1 (the
+-- One station, two lanes with one staging slot each, a window of three slots
+-- and sequence numbers modulo 12. The sender numbers its PBs 0..PBS-1 (the
 -- ghost "abs" number) and puts SSN = (SSN_BASE + abs) mod SSN_MOD on the
 -- wire, so the run crosses the SSN wrap. Time is abstract: the head's age
 -- stamp may expire at any moment. A window is closed only once the sender
@@ -12,9 +12,9 @@
 
 const
   LANES         : 2;
-  WINDOW        : 2;
-  SSN_MOD       : 8;
-  SSN_BASE      : 6;
+  WINDOW        : 3;
+  SSN_MOD       : 12;
+  SSN_BASE      : 10;
   PBS           : 5;
   SENDER_WINDOW : 2;
   EVENT_DEPTH   : 2;
@@ -25,6 +25,9 @@ const
 
   -- aging may discard a landed head whose next frame is incomplete
   STALLED_DISCARD : true;
+
+  -- that discard also needs a hole, since the stalled mark may be stale
+  HOLE_DISCARD : true;
 
 type
   lane_t    : 0..LANES-1;
@@ -134,6 +137,44 @@ begin
     end;
   end;
   return false;
+end;
+
+-- A slot between the head and the highest accepted PB holds no PB.
+function hole() : boolean;
+var gap : boolean;
+begin
+  gap := false;
+  for j : slot_t do
+    if accepted[(head + j) % WINDOW] then
+      if gap then
+        return true;
+      end;
+    else
+      gap := true;
+    end;
+  end;
+  return false;
+end;
+
+-- The station holds landed PBs from its head without a hole, and the last
+-- of them starts a frame that continues into a PB the sender gave up. Only
+-- a later PB from the sender, which makes a hole, lets aging discard it.
+function cut_short() : boolean;
+var top : head_abs_t;
+begin
+  if sender_base < PBS | !active | window_empty() | in_flight() | hole() then
+    return false;
+  end;
+  top := head_abs;
+  for j : slot_t do
+    if accepted[(head + j) % WINDOW] then
+      top := head_abs + j;
+    end;
+  end;
+  if !continues(top) then
+    return false;
+  end;
+  return fate[top + 1] = NONE;
 end;
 
 -- Release sees a slot only inside the tracker's window, that is, behind its
@@ -375,11 +416,16 @@ end;
 
 rule "aging discards window"
   active & expired & !window_empty() & !in_flight() & !busy
-  & (!landed[head % WINDOW] | (STALLED_DISCARD & stalled))
+  & (!landed[head % WINDOW] | (STALLED_DISCARD & stalled & (hole() | !HOLE_DISCARD)))
   & event_count < EVENT_DEPTH
 ==>
 var highest : ssn_t;
 begin
+  if landed[head % WINDOW] then
+    assert continues(head_abs)
+           & !(accepted[(head + 1) % WINDOW] & landed[(head + 1) % WINDOW])
+           "discard of a landed head whose frame is complete";
+  end;
   highest := 0;
   for j : slot_t do
     if accepted[(head + j) % WINDOW] then
@@ -498,5 +544,8 @@ invariant "one staging slot per accepted PB"
 invariant "release never runs ahead of the window"
   release_head_abs <= PBS;
 
-liveness "every accepted PB is released or discarded"
-  sender_base = PBS & forall n : abs_t do fate[n] != ACCEPTED end;
+-- A station whose last frame the sender cut short and never followed keeps
+-- its PBs (cut_short), since nothing tells an old frame from a late one.
+liveness "every accepted PB is released or discarded, or waits for the sender"
+  (sender_base = PBS & forall n : abs_t do fate[n] != ACCEPTED end)
+  | cut_short();

@@ -314,6 +314,7 @@ module tracker_tb;
     logic [11:0] age;
     logic [4:0]  head_slot;
     int          highest;
+    bit          hole;
     age       = age_now - model_stamp[station];
     head_slot = model_head[station][4:0];
     if (!model_active[station] || age <= age_limit || blocked) begin
@@ -327,14 +328,20 @@ module tracker_tb;
     if ((model_bitmap[station] & ~model_landed[station]) != 32'd0) begin
       return;
     end
-    if (model_landed[station][head_slot] && !stalled[station]) begin
-      return;
-    end
     highest = 0;
     for (int offset = 0; offset < 32; offset++) begin
       if (model_bitmap[station][(int'(head_slot) + offset) % 32]) begin
         highest = offset;
       end
+    end
+    hole = 1'b0;
+    for (int offset = 0; offset < highest; offset++) begin
+      if (!model_bitmap[station][(int'(head_slot) + offset) % 32]) begin
+        hole = 1'b1;
+      end
+    end
+    if (model_landed[station][head_slot] && !(stalled[station] && hole)) begin
+      return;
     end
     model_head[station]   = model_head[station] + 16'(highest) + 16'd1;
     model_bitmap[station] = '0;
@@ -864,7 +871,8 @@ module tracker_tb;
     age(31);
     expect_record(31, 1'b1, 531, 32'h0010_0000);
 
-    // a landed head is kept until release reports the frame incomplete
+    // A landed head is kept unless release reports the frame incomplete and
+    // the window has a hole: PB 11 is missing, then PB 12 lands above it.
     bench_age_now = 12'd500;
     verdict(0, 32, 10, 1'b1);
     land(32, 10);
@@ -873,8 +881,47 @@ module tracker_tb;
     expect_record(32, 1'b1, 10, 32'h400);
     stalled[32] = 1'b1;
     age(32);
-    expect_record(32, 1'b1, 11, 0);
+    expect_record(32, 1'b1, 10, 32'h400);
+    verdict(1, 32, 12, 1'b0);
+    land(32, 12);
+    age(32);
+    expect_record(32, 1'b1, 13, 0);
+    check_landed();
     stalled[32] = 1'b0;
+
+    // A stale stalled mark: set while PB 11 was missing, after which PB 11
+    // lands and completes the frame while release is held. No hole, no discard.
+    bench_age_now = 12'd500;
+    verdict(0, 39, 10, 1'b1);
+    land(39, 10);
+    stalled[39] = 1'b1;
+    verdict(2, 39, 11, 1'b0);
+    land(39, 11);
+    bench_age_now = 12'd520;
+    age(39);
+    expect_record(39, 1'b1, 10, 32'h0c00);
+    check_landed();
+    stalled[39] = 1'b0;
+
+    // the same pair across slot 31: no hole in 62..64, a hole at 63..64
+    for (int station = 24; station < 26; station++) begin
+      bench_age_now = 12'd500;
+      verdict(0, station, 62, 1'b1);
+      land(station, 62);
+      stalled[station] = 1'b1;
+      if (station == 24) begin
+        verdict(1, station, 63, 1'b0);
+        land(station, 63);
+      end
+      verdict(2, station, 64 + (station - 24), 1'b0);
+      land(station, 64 + (station - 24));
+      bench_age_now = 12'd520;
+      age(station);
+      stalled[station] = 1'b0;
+    end
+    expect_record(24, 1'b1, 62, 32'hc000_0001);
+    expect_record(25, 1'b1, 66, 0);
+    check_landed();
 
     // release busy on the station holds the discard
     verdict(0, 33, 10, 1'b1);
@@ -898,8 +945,8 @@ module tracker_tb;
       bench_age_now = 12'd560;
       verdict(0, station, 10, 1'b1);
       land(station, 10);
-      verdict(0, station, 11, 1'b0);
-      land(station, 11);
+      verdict(0, station, 12, 1'b0);
+      land(station, 12);
       stalled[station] = 1'b1;
       bench_age_now = 12'd580;
       age_blocked = 1'b1;
@@ -915,7 +962,7 @@ module tracker_tb;
       adv_station = 6'(station);
       settle();
       stalled[station] = 1'b0;
-      expect_record(station, 1'b1, 11, 32'h800);
+      expect_record(station, 1'b1, 11, 32'h1000);
     end
 
     // a PB in flight holds the discard
