@@ -26,11 +26,14 @@ def macro(unit):
     sys.exit(f"no SRAM under {unit}")
 
 
-# core grown by a tenth in each direction
+# floorplan core grown by a tenth in each direction
+floorplan_db = odb.dbDatabase.create()
+odb.read_db(floorplan_db, os.path.join(os.path.dirname(placed), "1_floorplan.odb"))
+floorplan = floorplan_db.getChip().getBlock()
 grow_x = (core.xMax() - core.xMin()) // 20
 grow_y = (core.yMax() - core.yMin()) // 20
-block.setCoreArea(odb.Rect(core.xMin() - grow_x, core.yMin() - grow_y, core.xMax() + grow_x, core.yMax() + grow_y))
-core = block.getCoreArea()
+floorplan.setCoreArea(odb.Rect(core.xMin() - grow_x, core.yMin() - grow_y, core.xMax() + grow_x, core.yMax() + grow_y))
+odb.write_db(floorplan_db, os.path.join(out, "1_floorplan.odb"))
 
 # u_stg0 20 um from the west core edge
 stg0 = macro("u_stg0")
@@ -72,7 +75,7 @@ def next_flop(net):
             continue
         if iterm.getMTerm().getName() == "SCD":
             return iterm.getInst()
-        if re.search(r"__buf_\d+$", iterm.getInst().getMaster().getName()):
+        if re.search(r"__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$", iterm.getInst().getMaster().getName()):
             found = next_flop(iterm.getInst().findITerm("X").getNet())
             if found is not None:
                 return found

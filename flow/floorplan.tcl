@@ -1,0 +1,212 @@
+# ============================================================================
+# floorplan.tcl  Outline, SRAM placement, blockages and ports
+# ============================================================================
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- core size
+set cell_area  0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+
+# Checkerboard taps put one tap every two tap distances in each row, and
+# rows stop at the macros.
+set tap       [[ord::get_db] findMaster $tap_master]
+set tap_share [expr {[um [$tap getWidth]] / (2.0 * $tap_distance)}]
+set util      [expr {$target_util_pct / 100.0}]
+set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($util - $tap_share)}]
+
+# Die of the given aspect ratio whose core, inside the margins, has that area
+set a [expr {1.0 / $aspect_ratio}]
+set b [expr {-(2.0 * $die_margin_y + 2.0 * $die_margin_x / $aspect_ratio)}]
+set c [expr {4.0 * $die_margin_x * $die_margin_y - $core_area}]
+set die_width_estimate [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set core_width  [expr {round(($die_width_estimate - 2.0 * $die_margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($die_width_estimate / $aspect_ratio - 2.0 * $die_margin_y) / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2.0 * $die_margin_x}]
+set die_height  [expr {$core_height + 2.0 * $die_margin_y}]
+
+set core_rounded [expr {$core_width * $core_height}]
+set util_rounded [expr {100.0 * ($cell_area + $macro_area + $tap_share * ($core_rounded - $macro_area)) / $core_rounded}]
+puts [format "floorplan: %d cells %.0f um2, macros %.0f um2, taps %.2f%% of free rows" \
+        $cell_count $cell_area $macro_area [expr {100.0 * $tap_share}]]
+puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um, aspect %.3f, utilisation %.2f%%" \
+        $core_width $core_height [expr {$core_rounded / 1e6}] \
+        $die_width $die_height [expr {$die_width / $die_height}] $util_rounded]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin_x $die_margin_y \
+                   [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+source $platform_dir/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                   -clock  $min_clock_layer-$max_routing_layer
+
+set core_x0 $die_margin_x
+set core_y0 $die_margin_y
+set core_x1 [expr {$die_margin_x + $core_width}]
+set core_y1 [expr {$die_margin_y + $core_height}]
+
+# ---------------------------------------------------------------- SRAM placement
+proc find_macro {unit} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "^${unit}\[./\]" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no SRAM found under $unit"
+}
+
+proc macro_size {unit} {
+  set master [[find_macro $unit] getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+proc on_site {x} {
+  upvar core_x0 core_x0 site_width site_width
+  return [expr {$core_x0 + ceil(($x - $core_x0) / $site_width - 1e-6) * $site_width}]
+}
+
+# Bottom edge that puts the top edge on the SRAM rule, first at or above
+# (north of the corridor) or at or below (south of it) the requested top.
+proc sram_y {top height direction} {
+  upvar sram_y_pitch pitch sram_top_offset offset
+  set steps [expr {($top - $offset) / $pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {round(($steps * $pitch + $offset - $height) * 200.0) / 200.0}]
+}
+
+set corridor_height [expr {max($corridor_height, $corridor_min)}]
+set corridor_mid    [expr {($core_y0 + $core_y1) / 2.0}]
+set corridor_lo     [expr {$corridor_mid - $corridor_height / 2.0}]
+set corridor_hi     [expr {$corridor_mid + $corridor_height / 2.0}]
+
+lassign [macro_size u_stg0] stg_w stg_h
+lassign [macro_size u_sack] sack_w sack_h
+lassign [macro_size u_desc0] desc_w desc_h
+
+# Staging block on the west, descriptor and context SRAMs on the east
+set x_stg_west   [on_site [expr {$core_x0 + $macro_edge_west}]]
+set x_stg_east   [on_site [expr {$x_stg_west + $stg_w + $channel_width}]]
+set x_desc       [on_site [expr {$core_x1 - $macro_edge_east - $desc_w - $site_width}]]
+set x_sack       [on_site [expr {$x_desc - $channel_width - $sack_w - $site_width}]]
+set central_gap  [expr {$x_sack - ($x_stg_east + $stg_w)}]
+if {$central_gap < $channel_width} {
+  error [format "core too narrow: %.1f um between the staging block and the east SRAMs" $central_gap]
+}
+
+# The SRAM's read port (dout1, clk1 and two addr1 bits, met4) is on its top
+# face and the write port (din0, dout0, wmask0, two addr0 bits, met4) on its
+# bottom face. Port 0 control (clk0, csb0, web0, seven addr0 bits, met3) is on
+# the left face and the remaining addr1 bits and csb1 (met3) on the right.
+# North of the corridor the SRAMs are mirrored (MX, FS in DEF) so that the
+# read port faces down into the corridor and the write port up to the lane
+# logic; south of it they stand upright (R0, N in DEF).
+set sram_plan [list \
+  u_stg0  $x_stg_west  north \
+  u_stg1  $x_stg_east  north \
+  u_stg2  $x_stg_west  south \
+  u_stg3  $x_stg_east  south \
+  u_sack  $x_sack      north \
+  u_desc0 $x_desc      north \
+  u_ctx   $x_sack      south \
+  u_desc1 $x_desc      south ]
+
+foreach {unit x side} $sram_plan {
+  lassign [macro_size $unit] width height
+  if {$side eq "north"} {
+    set y [sram_y [expr {$corridor_hi + $height}] $height up]
+    set orientation MX
+  } else {
+    set y [sram_y $corridor_lo $height down]
+    set orientation R0
+  }
+  place_macro -macro_name [[find_macro $unit] getName] -location [list $x $y] \
+    -orientation $orientation -exact
+}
+
+# ---------------------------------------------------------------- SRAM check
+set north_bottom $core_y1
+set south_top    $core_y0
+puts "floorplan: SRAM          master                               x        y  orient  west  east south north  top%6.9"
+foreach {unit x side} $sram_plan {
+  set inst [find_macro $unit]
+  set box  [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  set edges [list [expr {$x0 - $core_x0}] [expr {$core_x1 - $x1}] [expr {$y0 - $core_y0}] [expr {$core_y1 - $y1}]]
+  set top_rule [expr {fmod($y1, $sram_y_pitch)}]
+  puts [format "floorplan: %-7s %-36s %8.2f %8.2f  %-6s %5.1f %5.1f %5.1f %5.1f  %6.2f" \
+          $unit [[$inst getMaster] getName] $x0 $y0 [$inst getOrient] {*}$edges $top_rule]
+  if {[tcl::mathfunc::min {*}$edges] < $macro_edge_min} {
+    error "$unit stands closer than $macro_edge_min um to a core edge"
+  }
+  if {abs($top_rule - $sram_top_offset) > 0.01} {
+    error "$unit top edge is off the SRAM row rule"
+  }
+  if {$side eq "north"} {
+    set north_bottom [expr {min($north_bottom, $y0)}]
+  } else {
+    set south_top [expr {max($south_top, $y1)}]
+  }
+  $inst setPlacementStatus FIRM
+}
+puts [format "floorplan: corridor %.2f to %.2f um (%.1f um), central gap %.1f um" \
+        $south_top $north_bottom [expr {$north_bottom - $south_top}] $central_gap]
+if {$north_bottom - $south_top < $corridor_min} {
+  error "corridor below $corridor_min um"
+}
+
+# ---------------------------------------------------------------- channel mouths
+# Global placement packs logic into the mouths of the channels between SRAMs
+# and routing then overflows there. Soft blockages keep the mouths for wires
+# but still take buffers and spare cells.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+set mouths 0
+foreach left $macro_boxes {
+  foreach right $macro_boxes {
+    lassign $left  lx0 ly0 lx1 ly1
+    lassign $right rx0 ry0 rx1 ry1
+    set gap [expr {$rx0 - $lx1}]
+    set y0  [expr {max($ly0, $ry0)}]
+    set y1  [expr {min($ly1, $ry1)}]
+    if {$gap <= 0 || $gap > 2.0 * $channel_width || $y1 <= $y0} continue
+    create_blockage -soft -region [list $lx1 [expr {max($core_y0, $y0 - $mouth_overhang)}] $rx0 [expr {$y0 + $mouth_depth}]]
+    create_blockage -soft -region [list $lx1 [expr {$y1 - $mouth_depth}] $rx0 [expr {min($core_y1, $y1 + $mouth_overhang)}]]
+    incr mouths 2
+  }
+}
+puts "floorplan: $mouths soft blockages at channel mouths"
+
+# ---------------------------------------------------------------- ports
+source flow/pins.tcl
+
+write_db $build_dir/1_1_floorplan.odb

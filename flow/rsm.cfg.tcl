@@ -1,0 +1,129 @@
+# ============================================================================
+# rsm.cfg.tcl  Physical flow settings for rsm, by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- design and kit
+set design_name       rsm
+set thread_count      4
+set platform_dir      $::env(FLOW_HOME)/platforms/sky130hd
+set cell_dir          $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef          $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef          $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set site_name         unithd
+set tap_master        sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master        sky130_fd_sc_hd__conb_1
+set clock_port        clk_core
+set sram_masters      {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_corner       TT_1p8V_25C
+
+# Probe cells carry a met5 pad and the lpflow cells a separate supply.
+set dont_use_cells    {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# The SRAMs have a typical view only, so the same view serves both corners.
+set corners {
+  slow  ss_100C_1v60
+  fast  ff_n40C_1v95
+}
+
+# ---------------------------------------------------------------- inputs and build folder
+set netlist_file      build/synth/rsm.v
+set sdc_files         {constraints/rsm.sdc}
+set views_dir         build/views
+set build_dir         build/pnr
+
+# Bring-up runs point these at a scratch folder.
+if {[info exists ::env(RSM_NETLIST)]} { set netlist_file $::env(RSM_NETLIST) }
+if {[info exists ::env(RSM_SDC)]}     { set sdc_files    $::env(RSM_SDC) }
+if {[info exists ::env(RSM_VIEWS)]}   { set views_dir    $::env(RSM_VIEWS) }
+if {[info exists ::env(RSM_BUILD)]}   { set build_dir    $::env(RSM_BUILD) }
+
+# ---------------------------------------------------------------- routing layers
+set min_routing_layer met1
+set max_routing_layer met4
+set min_clock_layer   met3
+set pin_hor_layer     met3
+set pin_ver_layer     met2
+
+# ---------------------------------------------------------------- floorplan
+set aspect_ratio      1.6
+set target_util_pct   46.0
+set util_tolerance    1.0
+set die_margin_x      10.12
+set die_margin_y      10.88
+set macro_edge_min    40.0
+set macro_edge_west   60.0
+set macro_edge_east   60.0
+set channel_width     60.0
+set corridor_min      250.0
+set corridor_height   360.0
+set macro_halo        10.0
+set mouth_depth       40.0
+set mouth_overhang    20.0
+
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um. That offset is known
+# to route on sky130, and offsets of 2.5 and 3.6 um overflowed.
+set sram_y_pitch      6.9
+set sram_top_offset   0.8
+
+# ---------------------------------------------------------------- ports
+set port_sides {
+  west   {rx0_* rx1_* rx2_* rx3_*}
+  east   {pb_* msdu_*}
+  north  {cfg_* sack_* irq clk_core rst_core_n rst_cfg_n clk_cfg_phase}
+  south  {scan_* test_mode}
+}
+set pin_corner_keepout 40.0
+set pin_spacing_tracks 2
+
+# ---------------------------------------------------------------- power grid
+set power_net         VPWR
+set ground_net        VGND
+set tap_distance      14
+set row_min_width     14
+set rail_width        0.48
+
+# The grid is fed only at the ends of the met5 straps on the west and east
+# edges, so each strap is a line loaded evenly and fed from both ends. With
+# n straps of width w per net across a die of width L, the drop at the middle
+# is I*L*Rs/(8*n*w). For 8 SRAMs at 6 mW and 60 mW of logic, I = 60 mA at
+# 1.8 V, L = 3050 um and Rs(met5) = 0.0285 ohm/sq, the limit of 2.5% leaves
+# 1.5% (27 mV) for met5 and asks for n*w >= 24 um. Twelve 3.0 um straps a net
+# give 36 um and about 1.0%. Met4 and the rails add under 0.1% at these
+# pitches, so the met4 pitch is set by the 40 um rows in the macro channels,
+# each of which must be crossed by a strap of both nets.
+set m5_width          3.0
+set m5_pitch          150.0
+set m5_offset         75.0
+set m4_width          1.6
+set m4_pitch          36.8
+set m4_offset         18.4
+set feed_length       8.0
+
+# ---------------------------------------------------------------- placement
+set place_density     0.60
+set place_pad_tie     1
+set fanout_trigger    200
+set fanout_limit      32
+set fanout_buffer     sky130_fd_sc_hd__buf_8
+set spare_grid        75.0
+set spare_reach       60.0
+set spare_target      54.0
+set spare_sample      5.0
+set spare_prefix      spare_
+set spare_group {
+  sky130_fd_sc_hd__nand2_2   2
+  sky130_fd_sc_hd__nor2_2    2
+  sky130_fd_sc_hd__inv_2     2
+  sky130_fd_sc_hd__mux2_2    1
+  sky130_fd_sc_hd__sdfrtp_1  1
+  sky130_fd_sc_hd__conb_1    1
+}
+set spare_min_pct     2.0
+
+# ---------------------------------------------------------------- scan
+set scan_chains       8
+set scan_balance_pct  5.0
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_band         50.0
