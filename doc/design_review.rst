@@ -192,7 +192,7 @@ functions of the model test suite.
      - High
      - The next station's reads start while the current one drains. A
        pending frame's length is kept in ``u_ctx`` and it is re-read only from
-       the beat that holds its start. The rate is measured with 64 stations.
+       the beat that holds its start. The rate is measured with every station receiving.
      - ``test=workload`` (figure ``release_bytes_per_cycle`` with 64
        stations) and ``test=stations``.
    * - R2-6

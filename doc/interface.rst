@@ -20,8 +20,8 @@ each frame's integrity value (ICV) and sends the MSDUs on a 128-bit AXI4-Stream.
 Configuration, status, counters and the interrupt are reached over a 32-bit
 AXI4-Lite slave.
 
-The number of stations tracked is the parameter ``STATIONS`` (48 to 64, 64 in
-the delivered block). It is readable in the ID register. All multi-byte values
+The number of stations tracked is the parameter ``STATIONS`` (48 to 64, 48 in
+the delivered block, the value nearest the planned cell count). It is readable in the ID register. All multi-byte values
 on every interface are little-endian: byte 0 of a 32-bit word is bits [7:0],
 and byte 0 of a 128-bit beat is bits [7:0].
 
@@ -411,8 +411,8 @@ position. The body of a PB lands at
 
     PB_BASE + station x 16,384 + (SSN mod 32) x 512
 
-where PB_BASE is ``{PB_BASE.BASE, 20'h0}``, a 1 MiB aligned base. With 64
-stations the area is exactly 1 MiB. ``PB_BASE`` is used for every write and
+where PB_BASE is ``{PB_BASE.BASE, 20'h0}``, a 1 MiB aligned base. The area is
+STATIONS x 16 KiB, at most 1 MiB. ``PB_BASE`` is used for every write and
 read burst, so it must be changed only while every lane and the release side
 are disabled and no PB is in flight.
 
@@ -471,9 +471,13 @@ end of a PB is followed by a frame boundary at byte 0 of the next PB, which the
 sender marks with FBF and OFFSET 0.
 
 A header with L greater than ``MAX_MSDU``, or one whose frame would end beyond
-window slot head + 31, is a framing error of the release side. Such a frame
-can never complete in the window, so it is counted in ``CNT_FRAME_ERROR``, sets
-``IRQ_STATUS.FRAMING_ERROR``, and the release side resynchronises.
+window slot head + 30 (the PB that holds the header counts as head), is a
+framing error of the release side. It is counted in ``CNT_FRAME_ERROR``, sets
+``IRQ_STATUS.FRAMING_ERROR``, and the release side resynchronises. The last
+slot of the window stays free because a frame that ended there could wait for
+good: with its last PB lost, every later PB would be AHEAD and none could make
+the hole that lets aging discard the window (section 4.4). Every MSDU of up to
+15,356 bytes fits, wherever its header lies in the PB.
 
 7.2 Descriptors
 ---------------
@@ -546,8 +550,9 @@ mismatch is counted in ``CNT_ICV_ERROR`` and sets ``IRQ_STATUS.ICV_ERROR``.
 8.1 Access rules
 ----------------
 
-The AXI4-Lite slave has a 12-bit byte address and 32-bit data. All 12
-address bits are decoded, so an address with bits [1:0] not zero is unmapped.
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data. Address bits
+[1:0] select a byte lane and are ignored, so 0x00D reaches the register at
+0x00C.
 One write and one read are handled at a time, independently of each other,
 and AW and W may arrive in either order or together, with any gap. Writes
 honour ``wstrb`` byte by byte, and a write with no strobe bit set changes
@@ -851,13 +856,13 @@ Figure                                 Measurement                              
 ``lane_stall_cycles``                  Cycles with ``tvalid`` high and ``tready`` low on     0
                                        any lane during the sustained four-lane phase
 ``release_bytes_per_cycle``            MSDU bytes over cycles of a release burst of two      at least
-                                       1,500-byte MSDUs from each of 64 stations, every PB   15.5
+                                       1,500-byte MSDUs from every station, every PB         15.5
                                        landed before the release is enabled, with a fixed
                                        read latency and ``msdu_tready`` high
 ``sack_latency_cycles``                Largest latency of section 5.2 in a run without       at most 6
                                        contention
 ``sack_contended_latency_cycles``      Largest latency of four lanes whose last words are    at most 12
                                        accepted on one edge
-``stations_release_bytes_per_cycle``   MSDU bytes over cycles with 64 stations receiving     no AHEAD
-                                       and releasing at once                                 verdict
+``stations_release_bytes_per_cycle``   MSDU bytes over cycles with every station             no AHEAD
+                                       receiving and releasing at once                       verdict
 =====================================  ====================================================  ===========

@@ -705,7 +705,7 @@ class RsmModel:
 
             end = start + HEADER_BYTES + length + ICV_BYTES
             last_index = (end - 1) // BODY_BYTES
-            if length > self.max_msdu or last_index >= WINDOW_SLOTS:
+            if length > self.max_msdu or last_index >= WINDOW_SLOTS - 1:
                 self._frame_error(station, start)
                 moved = True
                 continue

@@ -359,7 +359,7 @@ module rsm_release #(
       end
 
       for (int s = 0; s < STATIONS; s++) begin
-        if (turn_push && turn_station == 6'(s))
+        if (cand_pop && !cand_dead && cand_station == 6'(s))
           stalled[s] <= 1'b0;
         else if (ev_apply && ev_station == 6'(s))
           stalled[s] <= 1'b0;

@@ -67,6 +67,7 @@ module rsm_release_fetch #(
   output logic [8:0]        info_offset
 );
 
+  localparam logic [1:0] CTX_RESYNC  = 2'd0;
   localparam logic [1:0] CTX_HEADER  = 2'd1;
   localparam logic [1:0] CTX_PENDING = 2'd2;
 
@@ -108,6 +109,9 @@ module rsm_release_fetch #(
   logic [6:0]  final_pb;
   logic [4:0]  final_beat;
   logic        final_short;
+  logic        resync_short;
+  logic        resync_hit;
+  logic [4:0]  resync_beat;
 
   assign cand_pop = (state == F_IDLE) && cand_valid
                     && (cand_dead || (cand_ready && start && !turn_full));
@@ -115,11 +119,19 @@ module rsm_release_fetch #(
   assign slot        = head + pb[4:0];
   assign first_beat  = (pb == 7'd0) ? ctx_offset[8:4] : 5'd0;
   assign final_now   = ending && pb == final_pb;
-  assign last_beat   = !final_now ? 5'd31 : final_short ? first_beat : final_beat;
+  assign last_beat   = !final_now ? 5'd31 : final_short ? first_beat : resync_short ? resync_beat : final_beat;
   assign desc_select = station[5];
   assign desc_word   = {station[4:0], slot[4:1]};
   assign ann_hit     = desc_ann_valid && desc_ann_select == desc_select && desc_ann_word == desc_word;
   assign desc_entry  = slot[0] ? desc_rdata[desc_select][25:16] : desc_rdata[desc_select][9:0];
+
+  // ---------------------------------------------------------------- short resynchronising turn
+  // With others waiting, a turn that resynchronises reads the head PB only up
+  // to the beat holding the boundary's second byte, or one beat without a
+  // usable boundary. Its turn record is pushed once the descriptor is known.
+  assign resync_short = others && ctx_state == CTX_RESYNC;
+  assign resync_hit   = desc_entry[9] && desc_entry[8:0] != 9'd511 && desc_entry[8:0] >= ctx_offset;
+  assign resync_beat  = resync_hit ? 5'(({1'b0, desc_entry[8:0]} + 10'd1) >> 4) : first_beat;
 
   // ---------------------------------------------------------------- read end of a fixed turn
   // With other stations waiting, a turn reads only what is known to be needed,
@@ -241,7 +253,7 @@ module rsm_release_fetch #(
           state <= F_PREP2;
         end
         F_PREP2: begin
-          turn_push <= 1'b1;
+          turn_push <= !resync_short;
           pb        <= '0;
           ending    <= !slide;
           state     <= F_NEXT;
@@ -265,8 +277,9 @@ module rsm_release_fetch #(
         end
         F_WAIT3: begin
           if (info_room) begin
-            arvalid <= 1'b1;
-            state   <= F_ADDR;
+            arvalid   <= 1'b1;
+            turn_push <= resync_short && pb == 7'd0;
+            state     <= F_ADDR;
           end
         end
         F_ADDR: begin
@@ -387,6 +400,8 @@ module rsm_release_fetch #(
       turn_state   <= ctx_state;
       turn_offset  <= ctx_offset;
       turn_limit   <= limit_bytes;
+    end else if (state == F_WAIT3 && resync_short && pb == 7'd0) begin
+      turn_limit   <= {7'd0, resync_beat, 4'd0} + 16'd10;
     end
   end
 

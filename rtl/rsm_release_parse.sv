@@ -163,36 +163,54 @@ module rsm_release_parse (
   end
 
   // ---------------------------------------------------------------- burst records
+  // The record of the burst being parsed is held in its own flops, with the
+  // beat index counted there, so the pop decision starts from flops and not
+  // from the queue's read select.
   logic [27:0] info_mem [4];
   logic [1:0]  info_wptr;
   logic [1:0]  info_rptr;
   logic [2:0]  info_count;
   logic        info_pop;
+  logic        info_load;
   logic [27:0] info_head;
 
+  logic        i_valid;
   logic        i_last;
   logic [6:0]  i_pb;
-  logic [4:0]  i_b0;
+  logic [4:0]  i_beat;
   logic [4:0]  i_b1;
   logic        i_fbf;
   logic [8:0]  i_doff;
 
-  assign info_room = (info_count < 3'd4);
+  assign info_room = (info_count + {2'd0, i_valid}) < 3'd4;
   assign info_head = info_mem[info_rptr];
-  assign {i_last, i_pb, i_b0, i_b1, i_fbf, i_doff} = info_head;
+  assign info_load = (!i_valid || info_pop) && info_count != 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       info_wptr  <= '0;
       info_rptr  <= '0;
       info_count <= '0;
+      i_valid    <= 1'b0;
     end else begin
       if (info_push)
         info_wptr <= info_wptr + 2'd1;
-      if (info_pop)
+      if (info_load)
         info_rptr <= info_rptr + 2'd1;
-      info_count <= info_count + {2'd0, info_push} - {2'd0, info_pop};
+      info_count <= info_count + {2'd0, info_push} - {2'd0, info_load};
+      if (info_load)
+        i_valid <= 1'b1;
+      else if (info_pop)
+        i_valid <= 1'b0;
     end
+  end
+
+  // current record and running beat index
+  always_ff @(posedge clk) begin
+    if (info_load)
+      {i_last, i_pb, i_beat, i_b1, i_fbf, i_doff} <= info_head;
+    else if (pop)
+      i_beat <= i_beat + 5'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -225,7 +243,6 @@ module rsm_release_parse (
   logic [13:0] pend_len;
   logic        pend_stall;
   logic        sticky;
-  logic [4:0]  beat_count;
   logic [7:0]  prev_byte;
   logic        prev_error;
   logic [6:0]  adv_done;
@@ -245,8 +262,8 @@ module rsm_release_parse (
 
   assign beat       = r_data[0];
   assign beat_err   = r_error[0];
-  assign beat_valid = t_valid && r_count != 2'd0 && info_count != 3'd0;
-  assign cur_b      = 5'(fast_sum({11'd0, i_b0}, {11'd0, beat_count}));
+  assign beat_valid = t_valid && r_count != 2'd0 && i_valid;
+  assign cur_b      = i_beat;
   assign bidx       = {i_pb, cur_b};
   assign burst_end  = (cur_b == i_b1);
   assign turn_last  = i_last && burst_end;
@@ -447,14 +464,11 @@ module rsm_release_parse (
       mode              <= M_RESYNC;
       ready             <= 1'b0;
       sticky            <= 1'b0;
-      beat_count        <= '0;
       frame_error_event <= 1'b0;
       stop_valid        <= 1'b0;
     end else begin
       frame_error_event <= step && bad_event;
       stop_valid        <= step && unread;
-      if (pop)
-        beat_count <= burst_end ? 5'd0 : beat_count + 5'd1;
       if (step)
         sticky <= pop ? 1'b0 : (sticky || in_region || (accept && start_here));
       if (load) begin
@@ -542,7 +556,7 @@ module rsm_release_parse (
     next_lane_hot    <= 16'(1) << turn_nxt_offset[3:0];
     next_read_room   <= fast_diff(turn_nxt_limit, next_offset);
     next_landed_room <= fast_diff(next_landed_limit, next_offset);
-    next_window_room <= 14'(fast_diff(16'd16378, next_offset));
+    next_window_room <= 14'(fast_diff(16'd15866, next_offset));
     next_end_base    <= fast_sum(next_offset, 16'd6);
   end
 
@@ -557,7 +571,7 @@ module rsm_release_parse (
       lane_hot     <= 16'(1) << pos[3:0];
       read_room    <= fast_diff(t_limit, pos);
       landed_room  <= fast_diff(t_landed_limit, pos);
-      window_room  <= 14'(fast_diff(16'd16378, {7'd0, pos[8:0]}));
+      window_room  <= 14'(fast_diff(16'd15866, {7'd0, pos[8:0]}));
       pos_end_base <= fast_sum(pos, 16'd6);
     end
   end

@@ -159,7 +159,10 @@ module rsm_release_sched #(
 
   logic s3_ready;
 
-  assign s3_ready = s3_valid && (s3_run > {1'b0, s3_need}) && !(upd_valid && upd_station == s3_station);
+  // The jump back to a retired station can scan a station a second time
+  // before its first pass is pushed, so a claimed station is dropped here.
+  assign s3_ready = s3_valid && (s3_run > {1'b0, s3_need}) && !claimed[s3_station]
+                    && !(upd_valid && upd_station == s3_station);
 
   // ---------------------------------------------------------------- candidate queue
   logic        q_valid [2];

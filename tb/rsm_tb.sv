@@ -311,8 +311,8 @@ module rsm_tb;
     if ((!rst_core_n || !rst_cfg_n) && (cfg_bvalid || cfg_rvalid))
       fail($sformatf("AXI4-Lite response valid (B %0b R %0b) while a reset is asserted", cfg_bvalid, cfg_rvalid));
 
-    // Clearing 2 x 64 station words through one write port takes at least 128 cycles.
-    if (rst_core_n && accepted && cycle_now < core_release + 128)
+    // Clearing 2 x STATIONS station words through one write port takes as many cycles.
+    if (rst_core_n && accepted && cycle_now < core_release + 2 * stations)
       fail($sformatf("a lane accepted a word %0d cycles after rst_core_n ended, before initialisation can be done",
                      cycle_now - core_release));
     if (rst_core_n && accepted)
@@ -552,9 +552,27 @@ module rsm_tb;
     rst_cfg_n = 1'b1;
     core_release = cycle_now;
     core_in_reset = 1'b0;
-    csr_expect(R_ID, {24'h52534D, 8'(STATIONS)}, "ID after reset");
+    read_id();
     wait_ready();
   endtask
+
+  // The block's size comes from ID[7:0], and every station loop of the run uses it.
+  task automatic read_id();
+    logic [31:0] value;
+    csr_read(R_ID, value);
+    if (value[31:8] !== 24'h52534D)
+      fail($sformatf("ID reads %08h, expected 52534Dxx", value));
+    if (value[7:0] < 8'd48 || value[7:0] > 8'd64) begin
+      fail($sformatf("ID reads %08h: STATIONS %0d outside 48 to 64", value, value[7:0]));
+      return;
+    end
+    stations = int'(value[7:0]);
+    $display("ID %08h: %0d stations", value, stations);
+  endtask
+
+  function automatic logic [31:0] id_value();
+    return {24'h52534D, 8'(stations)};
+  endfunction
 
   task automatic configure(logic [31:0] ctrl, logic [11:0] base = 12'h123, int tick = 7499, int limit = 500,
                            int max_msdu = 1536, logic [5:0] irq_enable = 6'h3F);
@@ -965,8 +983,8 @@ module rsm_tb;
     configure(32'h1F);
     backpressure(0);
     u_score.latency_bound = SACK_ANY_LIMIT;
-    min_records = 500;
-    min_msdus = 200;
+    min_records = 128 + 6 * stations;
+    min_msdus = 64 + 2 * stations;
 
     // sustained four-lane phase
     gen_len_min = 40;
@@ -988,11 +1006,11 @@ module rsm_tb;
     wait_quiet(30000, "sustained four-lane phase");
     $display("FIGURE lane_stall_cycles %0d", stalls);
 
-    // release burst from 64 stations
+    // release burst from every station
     csr_write(R_CTRL, 32'h0F);
     msdus_at_hold = u_score.counts[C_MSDU];
     plan_clear();
-    for (int s = 0; s < STATIONS; s++) begin
+    for (int s = 0; s < stations; s++) begin
       if (seg_total(s) == 0)
         ssn_base[s] = rnd_range(RS_GEN, 0, 65535);
       unused = gen_frame(s, 1500);
@@ -1153,7 +1171,7 @@ module rsm_tb;
     while (monitor_on) begin
       index = rnd_range(RS_TEST, 0, COUNTERS);
       if (index == COUNTERS) begin
-        csr_expect(R_ID, {24'h52534D, 8'(STATIONS)}, "ID during traffic");
+        csr_expect(R_ID, id_value(), "ID during traffic");
       end else begin
         csr_read(R_COUNTERS + 12'(4 * index), value);
         if (value < last[index])
@@ -1173,7 +1191,7 @@ module rsm_tb;
 
   task automatic test_random();
     int s;
-    int used [STATIONS];
+    int used [MAX_STATIONS];
     bring_up(seed[0]);
     configure(32'h1F, 12'(rnd_range(RS_TEST, 0, 4095)));
     min_records = 150;
@@ -1195,11 +1213,11 @@ module rsm_tb;
     imp_dup = 5;
     imp_ahead = 4;
     plan_clear();
-    for (int i = 0; i < STATIONS; i++)
+    for (int i = 0; i < stations; i++)
       used[i] = 0;
     for (int i = 0; i < 16; i++) begin
       do
-        s = rnd_range(RS_TEST, 0, STATIONS - 1);
+        s = rnd_range(RS_TEST, 0, stations - 1);
       while (used[s] != 0);
       used[s] = 1;
       plan_station(s, 20, (i % 3 == 0) ? 65536 - rnd_range(RS_TEST, 1, 12) : -1);
@@ -1229,6 +1247,7 @@ module rsm_tb;
     int          s;
     int          f;
     int          slot;
+    int          bad_stations;
     logic [31:0] value;
     bring_up(1'b0);
     configure(32'h1F);
@@ -1289,8 +1308,38 @@ module rsm_tb;
     id = send_seg(2, s, 0, 1'b1, V_LANE_DISABLED, 0, 0, K_CRC_BODY);
     id = send_seg(2, s, 0, 1'b1, V_LANE_DISABLED, 0, 0, K_SHORT, 7);
     id = send_seg(2, s, 0, 1'b1, V_LANE_DISABLED, 0, 0, K_LONG, 150);
+    if (stations < MAX_STATIONS) begin
+      id = tx_probe(2, MAX_STATIONS - 1, 16'd7, 1'b1);
+      tx_expect(id, V_LANE_DISABLED, 0, 0);
+      tx_send(id);
+    end
     wait_lanes(4000, "disabled lane");
     csr_write(R_CTRL, 32'h1F);
+
+    // stations at or above STATIONS, lane status first
+    bad_stations = 0;
+    for (int b = stations; b < MAX_STATIONS; b++) begin
+      id = tx_probe(b % LANES, b, 16'(100 * b), 1'b1);
+      tx_expect(id, V_BAD_STATION, 0, 0);
+      tx_send(id);
+      bad_stations++;
+    end
+    if (stations < MAX_STATIONS) begin
+      id = tx_probe(0, MAX_STATIONS - 1, 16'd7, 1'b1, K_CRC_CHECK);
+      tx_expect(id, V_CRC_ERROR, 0, 0);
+      tx_send(id);
+      id = tx_probe(1, stations, 16'd7, 1'b1, K_SHORT, 20);
+      tx_expect(id, V_FRAMING_ERROR, 0, 0);
+      tx_send(id);
+    end
+    wait_lanes(4000, "stations beyond STATIONS");
+    wait_cycles(8);
+    csr_expect(R_COUNTERS + 12'(4 * V_BAD_STATION), 32'(bad_stations), "CNT_BAD_STATION");
+    u_score.expect_count[V_BAD_STATION] = bad_stations;
+    if (bad_stations > 0)
+      $display("errors: %0d PBs for stations %0d to %0d", bad_stations, stations, MAX_STATIONS - 1);
+    else
+      $display("errors: %0d stations, so no station number is out of range", stations);
 
     // ICV mismatches
     s = 3;
@@ -1309,7 +1358,7 @@ module rsm_tb;
     f = gen_frame(s, 200);
     gen_to_segs(s, 4);
     slot = (5000 + 1) % WINDOW;
-    pbm_werr_burst = s * 16384 + slot * BODY_BYTES + 3 * 64;
+    pbm_werr_burst = s * STATION_SPAN + slot * BODY_BYTES + 3 * 64;
 
     feed_mode = 1;
     run_traffic(60000, "error cases");
@@ -1351,7 +1400,7 @@ module rsm_tb;
     run_traffic(20000, "read error load");
     wait_landed(10000, "read error load");
     slot = (6000 + 1) % WINDOW;
-    pbm_rerr_beat = s * 16384 + slot * BODY_BYTES + 10 * 16;
+    pbm_rerr_beat = s * STATION_SPAN + slot * BODY_BYTES + 10 * 16;
     csr_write(R_CTRL, 32'h1F);
     wait_quiet(30000, "read error");
     if (pbm_rerr_count != 1)
@@ -1362,7 +1411,7 @@ module rsm_tb;
       plan.push_back(s);
     final_probes("errors");
     check_counters("errors");
-    check_irq("errors", 6'h3A);
+    check_irq("errors", (stations < MAX_STATIONS) ? 6'h3B : 6'h3A);
     csr_write(R_IRQ_STATUS, 32'h3F);
     check_irq("errors after clearing", 6'h00);
   endtask
@@ -1594,7 +1643,7 @@ module rsm_tb;
     data_discards++;
   endtask
 
-  // DR-6: fresh burst before the limit
+  // DR-6: stale stalled mark, complete window landed while the release is held
   task automatic aging_fresh_burst();
     int     id;
     int     s;
@@ -1603,6 +1652,7 @@ module rsm_tb;
     plan_clear();
     new_station(s, 900);
     gen_to_segs(s, 2);
+    void'(gen_frame(s, 800));
     gen_to_segs(s, 6);
     id = send_seg(0, s, 0, 1'b1, V_ACCEPTED, 900, 1);
     wait_verdict(id);
@@ -1612,20 +1662,28 @@ module rsm_tb;
     wait_cycles(100);
     id = probe(0, s, V_DUPLICATE, 902, 1);
     wait_verdict(id);
-    stamp = cycle_now;
-    csr_write(R_CTRL, 32'h2F);
-    wait_until(stamp + STAMP_SAFE - 500);
-    for (int seg = 2; seg < 6; seg++)
-      id = send_seg(seg - 2, s, seg, 1'b0, V_ACCEPTED, 902, 1);
+
+    // PB 902 alone holds the start of a frame that ends in PB 903, so the station is marked stalled
+    id = send_seg(0, s, 2, 1'b0, V_ACCEPTED, 902, 1);
     wait_verdict(id);
-    wait_until(tx[id].last_cycle + STAMP_AFTER);
+    stamp = tx[id].last_cycle;
+    wait_cycles(600);
+    csr_write(R_CTRL, 32'h2F);
+
+    // rest of the window lands before the limit
+    wait_until(stamp + STAMP_SAFE - 500);
+    for (int seg = 3; seg < 6; seg++)
+      id = send_seg(seg - 3, s, seg, 1'b0, V_ACCEPTED, 902, 1);
+    wait_verdict(id);
+    wait_landed(1000, "window completed while the release is held");
+    wait_until(stamp + STAMP_AFTER);
     id = probe(0, s, V_DUPLICATE, 902, 1);
     wait_verdict(id);
     csr_write(R_CTRL, 32'h3F);
-    wait_station(s, 6000, "burst after the limit");
+    wait_station(s, 6000, "complete window after the limit");
   endtask
 
-  // discard while the release is busy
+  // discard waits for the release's turn
   task automatic aging_busy_release();
     int          id;
     int          s;
@@ -1639,37 +1697,42 @@ module rsm_tb;
     new_station(s, 1000);
     first = gen_frame(s, 800);
     void'(gen_frame(s, 600));
-    gen_to_segs(s, 5);
+    gen_to_segs(s, 6);
     frame_fate[s][first] = FATE_MUST;
     csr_read(R_COUNTERS + 12'(4 * C_DISCARD_DATA), before_count);
+
+    // PB 1002 is lost, and the MSDU receiver holds the first frame in mid-transfer
     msdu_hold = 1'b1;
     id = send_seg(0, s, 0, 1'b1, V_ACCEPTED, 1000, 1);
     wait_verdict(id);
     stamp = tx[id].last_cycle;
     id = send_seg(1, s, 1, 1'b0, V_ACCEPTED, 1000, 1);
+    id = send_seg(2, s, 3, 1'b0, V_ACCEPTED, 1000, 1);
     wait_verdict(id);
     wait_until(stamp + STAMP_AFTER);
     id = probe(2, s, V_DUPLICATE, -1, 1);
     wait_verdict(id);
+    if (tx[id].head_seen != 1000 && tx[id].head_seen != 1001)
+      fail($sformatf("busy release case: head %0d while the first frame is held, expected 1000 or 1001",
+                     tx[id].head_seen));
     msdu_hold = 1'b0;
     released = cycle_now;
     wait_frame(s, first, 3000, "frame streamed while the limit ran out");
 
     // The stamp moved when the first PB was consumed, which may have been during the hold, so
-    // the discard is found through its counter and read back at once, before the empty window
-    // can reach its own limit.
+    // the discard is found through its counter and read back at once.
     count = before_count;
     while (count == before_count && cycle_now < released + STAMP_AFTER + 600)
       csr_read(R_COUNTERS + 12'(4 * C_DISCARD_DATA), count);
     if (count != before_count + 1)
       fail($sformatf("busy release case: CNT_DISCARD_DATA went from %0d to %0d, expected one discard", before_count,
                      count));
-    u_score.note_discard(s, 16'd1002);
-    id = probe(0, s, V_DUPLICATE, 1002, 1);
+    id = probe(0, s, V_DUPLICATE, 1004, 1);
     wait_verdict(id);
-    id = send_seg(0, s, 2, 1'b0, V_ACCEPTED, 1002, 1);
+    id = send_seg(0, s, 4, 1'b0, V_ACCEPTED, 1004, 1);
     wait_verdict(id);
-    send_rest(s, 3);
+    send_rest(s, 5);
+    seg_abandoned[s][2] = 1'b1;
     data_discards++;
   endtask
 
@@ -1923,7 +1986,7 @@ module rsm_tb;
       join
 
     // DR-1: one station on four lanes
-    s = 50;
+    s = 7;
     new_station(s, 40000);
     gen_len_min = 40;
     gen_len_max = 400;
@@ -1982,7 +2045,7 @@ module rsm_tb;
       csr_read(R_IRQ_ENABLE, value);
       if (epoch == reset_epoch && value != data)
         fail($sformatf("IRQ_ENABLE reads %08h after writing %08h with no reset between", value, data));
-      csr_expect(R_ID, {24'h52534D, 8'(STATIONS)}, "ID during resets");
+      csr_expect(R_ID, id_value(), "ID during resets");
       wait_cycles(rnd_range(RS_TEST, 0, 30));
     end
     csr_write(R_IRQ_ENABLE, 32'h3F);
@@ -1990,7 +2053,7 @@ module rsm_tb;
   endtask
 
   task automatic restart(logic [11:0] base);
-    csr_expect(R_ID, {24'h52534D, 8'(STATIONS)}, "ID in the first cycle after a reset");
+    csr_expect(R_ID, id_value(), "ID in the first cycle after a reset");
     wait_ready();
     configure(32'h1F, base);
   endtask
@@ -2004,10 +2067,8 @@ module rsm_tb;
   endtask
 
   task automatic test_reset_core();
-    longint     start;
-    longint     aw_before;
-    logic [1:0] resp;
-    bit         done;
+    longint start;
+    longint aw_before;
     bring_up(1'b0);
     configure(32'h1F, 12'h2A5);
     min_records = 300;
@@ -2059,23 +2120,15 @@ module rsm_tb;
     // register write in flight
     stop_rw_monitor();
     aw_before = u_cfg.aw_cycle;
-    fork
-      begin
-        cfg_lock();
-        cfg_write_raw(R_AGE_LIMIT, 32'd321, 4'hF, 0, resp, done);
-        cfg_busy = 1'b0;
-        if (!done)
-          fail("register write with rst_core_n alone got no response");
-      end
-      begin
-        while (u_cfg.aw_cycle == aw_before)
-          @(negedge clk_core);
-        reset_epoch++;
-        $display("core reset at cycle %0d: register write in flight", cycle_now);
-        reset_pulse(4, 0, 1'b0, 1'b1);
-        reset_epoch++;
-      end
-    join
+    flight_write_on = 1'b1;
+    while (u_cfg.aw_cycle == aw_before)
+      @(negedge clk_core);
+    reset_epoch++;
+    $display("core reset at cycle %0d: register write in flight", cycle_now);
+    reset_pulse(4, 0, 1'b0, 1'b1);
+    reset_epoch++;
+    while (flight_write_on)
+      @(posedge clk_core);
     restart(12'h2A9);
     rw_monitor_on = 1'b1;
     fork
@@ -2105,6 +2158,22 @@ module rsm_tb;
     final_probes("reset_core");
     check_counters("reset_core");
   endtask
+
+  // The write runs in a process of its own and not in a fork joined at the top level of the test,
+  // because Verilator's function splitting can put such a join in another function than its fork.
+  bit flight_write_on = 1'b0;
+
+  initial begin
+    logic [1:0] resp;
+    bit         done;
+    wait (flight_write_on);
+    cfg_lock();
+    cfg_write_raw(R_AGE_LIMIT, 32'd321, 4'hF, 0, resp, done);
+    cfg_busy = 1'b0;
+    if (!done)
+      fail("register write with rst_core_n alone got no response");
+    flight_write_on = 1'b0;
+  end
 
   task automatic stop_rw_monitor();
     rw_monitor_on = 1'b0;
@@ -2253,7 +2322,7 @@ module rsm_tb;
           end
         join
       end
-      csr_expect(R_ID, {24'h52534D, 8'(STATIONS)}, "ID in the first cycle after both resets");
+      csr_expect(R_ID, id_value(), "ID in the first cycle after both resets");
       csr_expect(R_CTRL, 32'h0, "CTRL after reset");
       csr_expect(R_PB_BASE, 32'h0, "PB_BASE after reset");
       csr_expect(R_AGE_LIMIT, 32'd500, "AGE_LIMIT after reset");
@@ -2278,6 +2347,7 @@ module rsm_tb;
   // ================================================================ registers
   task automatic test_registers();
     logic [31:0] value;
+    logic [31:0] last_count;
     logic [31:0] prior;
     logic [31:0] data;
     logic [1:0]  resp;
@@ -2290,7 +2360,7 @@ module rsm_tb;
     longint      records_at;
     longint      lasts_at;
     logic [11:0] rw_regs [6];
-    logic [11:0] ro_regs [4];
+    logic [11:0] ro_regs [5];
     bring_up(1'b1);
     min_records = 200;
     min_msdus = 1;
@@ -2298,7 +2368,7 @@ module rsm_tb;
     cfg_delay_max = 4;
 
     // reset values
-    csr_expect(R_ID, {24'h52534D, 8'(STATIONS)}, "ID");
+    csr_expect(R_ID, id_value(), "ID");
     csr_expect(R_CTRL, 32'h0, "CTRL reset value");
     csr_expect(R_PB_BASE, 32'h0, "PB_BASE reset value");
     csr_expect(R_AGE_LIMIT, 32'd500, "AGE_LIMIT reset value");
@@ -2330,19 +2400,20 @@ module rsm_tb;
     csr_expect(R_AGE_LIMIT, 32'd345, "AGE_LIMIT after an unaligned write");
 
     // unmapped and read-only addresses
-    ro_regs = '{R_ID, R_STATUS, R_COUNTERS, R_COUNTERS + 12'h3C};
+    ro_regs = '{R_ID, R_STATUS, R_COUNTERS, R_COUNTERS + 12'h3C, R_ID + 12'd3};
     foreach (ro_regs[i]) begin
       csr_read(ro_regs[i], prior);
       csr_write(ro_regs[i], 32'hA5A5_5A5A, 4'hF, 0, 2'b10);
       csr_expect(ro_regs[i], prior, "read-only register after a write");
     end
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 6; i++) begin
       logic [11:0] address;
       case (i)
         0: address = 12'h024;
         1: address = 12'h03C;
         2: address = 12'h080;
         3: address = 12'hFFC;
+        4: address = 12'h026;
         default: address = 12'h100;
       endcase
       csr_write(address, 32'h1234_5678, 4'hF, i % 3, 2'b10);
@@ -2393,37 +2464,30 @@ module rsm_tb;
     end
 
     // counter read during increments
-    fork
-      begin
-        for (int i = 0; i < 160; i++) begin
-          id = tx_probe(i % LANES, i % 4, 16'(i), 1'b0, K_SHORT, 1);
-          tx_send(id);
-        end
+    for (int i = 0; i < 160; i++) begin
+      id = tx_probe(i % LANES, i % 4, 16'(i), 1'b0, K_SHORT, 1);
+      tx_send(id);
+    end
+    last_count = 0;
+    wait_cycles(20);
+    while (!lanes_idle()) begin
+      longint lasts;
+      csr_read(R_COUNTERS + 12'(4 * V_FRAMING_ERROR), value);
+      records_at = 0;
+      lasts = 0;
+      foreach (tx[i]) begin
+        if (tx[i].sack_cycle >= 0 && tx[i].sack_cycle + 8 < u_cfg.ar_cycle && tx[i].status == V_FRAMING_ERROR)
+          records_at++;
+        if (tx[i].last_cycle >= 0 && tx[i].last_cycle < u_cfg.r_cycle && tx[i].status == V_FRAMING_ERROR)
+          lasts++;
       end
-      begin
-        logic [31:0] last;
-        last = 0;
-        wait_cycles(20);
-        while (!lanes_idle()) begin
-          longint lasts;
-          csr_read(R_COUNTERS + 12'(4 * V_FRAMING_ERROR), value);
-          records_at = 0;
-          lasts = 0;
-          foreach (tx[i]) begin
-            if (tx[i].sack_cycle >= 0 && tx[i].sack_cycle + 8 < u_cfg.ar_cycle && tx[i].status == V_FRAMING_ERROR)
-              records_at++;
-            if (tx[i].last_cycle >= 0 && tx[i].last_cycle < u_cfg.r_cycle && tx[i].status == V_FRAMING_ERROR)
-              lasts++;
-          end
-          if (value < last)
-            fail($sformatf("CNT_FRAMING_ERROR went back from %0d to %0d", last, value));
-          if (longint'(value) < records_at || longint'(value) > lasts)
-            fail($sformatf("CNT_FRAMING_ERROR reads %0d; %0d records were out before the read and %0d PBs had ended",
-                           value, records_at, lasts));
-          last = value;
-        end
-      end
-    join
+      if (value < last_count)
+        fail($sformatf("CNT_FRAMING_ERROR went back from %0d to %0d", last_count, value));
+      if (longint'(value) < records_at || longint'(value) > lasts)
+        fail($sformatf("CNT_FRAMING_ERROR reads %0d, but %0d records were out before the read and %0d PBs had ended",
+                       value, records_at, lasts));
+      last_count = value;
+    end
     wait_lanes(4000, "counter increments");
     csr_expect(R_COUNTERS + 12'(4 * V_FRAMING_ERROR), 32'(u_score.counts[V_FRAMING_ERROR]), "CNT_FRAMING_ERROR at rest");
 
@@ -2507,13 +2571,13 @@ module rsm_tb;
     configure(32'h1F, 12'h9AB);
     backpressure(0);
     u_score.latency_bound = SACK_ANY_LIMIT;
-    min_records = 600;
-    min_msdus = 400;
+    min_records = 320 + 6 * (stations - 8);
+    min_msdus = min_records / 2;
     gen_len_min = 40;
     gen_len_max = 1536;
     gen_pad_pct = 10;
     plan_clear();
-    for (int s = 0; s < STATIONS; s++) begin
+    for (int s = 0; s < stations; s++) begin
       plan_station(s, (s < 8) ? 40 : 6);
       lane_stations[s % LANES].push_back(s);
     end
@@ -2537,8 +2601,13 @@ module rsm_tb;
              rel_last, last_word, drain);
     if (u_score.counts[V_AHEAD] != 0)
       fail($sformatf("%0d PBs rejected as ahead of the window", u_score.counts[V_AHEAD]));
-    if (drain > 1040)
+    if (drain > 1040) begin
       fail($sformatf("release fell behind: the last MSDU beat came %0d cycles after the last PB word", drain));
+      for (int s = 0; s < stations; s++)
+        if (u_score.msdu_last[s] > last_word + 1040)
+          $display("stations: station %0d last MSDU beat at cycle %0d, %0d PBs, %0d frames", s, u_score.msdu_last[s],
+                   seg_total(s), frames[s].size());
+    end
     final_probes("stations");
     check_counters("stations");
     check_irq("stations", 6'h00);

@@ -101,7 +101,7 @@ module rsm_tb_pbmem (
   function automatic bit in_area(logic [31:0] address);
     logic [31:0] offset;
     offset = address - pb_base_addr;
-    return address >= pb_base_addr && offset < 32'(PB_SPAN);
+    return address >= pb_base_addr && offset < 32'(stations * STATION_SPAN);
   endfunction
 
   // ---------------------------------------------------------------- burst commit

@@ -5,13 +5,13 @@
 package rsm_tb_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int STATIONS   = 64;
-  localparam int LANES      = 4;
-  localparam int PB_WORDS   = 130;
-  localparam int BODY_BYTES = 512;
-  localparam int WINDOW     = 32;
-  localparam int SLOTS      = STATIONS * WINDOW;
-  localparam int PB_SPAN    = STATIONS * 16384;
+  localparam int MAX_STATIONS = 64;
+  localparam int LANES        = 4;
+  localparam int PB_WORDS     = 130;
+  localparam int BODY_BYTES   = 512;
+  localparam int WINDOW       = 32;
+  localparam int STATION_SPAN = 16384;
+  localparam int SLOTS        = MAX_STATIONS * WINDOW;
 
   // ---------------------------------------------------------------- verdict codes
   localparam int V_ACCEPTED      = 0;
@@ -78,6 +78,8 @@ package rsm_tb_pkg;
   localparam int RS_FILL  = 10;
 
   // ---------------------------------------------------------------- run state
+  // Stations tracked by the block, read from ID[7:0] at bring-up. Storage is sized for the largest block.
+  int     stations     = MAX_STATIONS;
   longint cycle_now    = 0;
   int     errors       = 0;
   string  first_error  = "";
@@ -163,20 +165,20 @@ package rsm_tb_pkg;
     int header;
   } frame_t;
 
-  byte unsigned stream        [STATIONS][$];
-  frame_t       frames        [STATIONS][$];
-  int           frame_err     [STATIONS][$];
-  int           frame_fate    [STATIONS][$];
-  int           frame_got     [STATIONS][$];
-  int           seg_boundary  [STATIONS][$];
-  bit           seg_ack       [STATIONS][$];
-  int           seg_inflight  [STATIONS][$];
-  bit           seg_abandoned [STATIONS][$];
-  bit           seg_sent      [STATIONS][$];
-  int           seg_epoch     [STATIONS][$];
-  int           ssn_base      [STATIONS];
-  int           snd_oldest    [STATIONS];
-  int           snd_plan      [STATIONS];
+  byte unsigned stream        [MAX_STATIONS][$];
+  frame_t       frames        [MAX_STATIONS][$];
+  int           frame_err     [MAX_STATIONS][$];
+  int           frame_fate    [MAX_STATIONS][$];
+  int           frame_got     [MAX_STATIONS][$];
+  int           seg_boundary  [MAX_STATIONS][$];
+  bit           seg_ack       [MAX_STATIONS][$];
+  int           seg_inflight  [MAX_STATIONS][$];
+  bit           seg_abandoned [MAX_STATIONS][$];
+  bit           seg_sent      [MAX_STATIONS][$];
+  int           seg_epoch     [MAX_STATIONS][$];
+  int           ssn_base      [MAX_STATIONS];
+  int           snd_oldest    [MAX_STATIONS];
+  int           snd_plan      [MAX_STATIONS];
 
   int gen_len_min = 40;
   int gen_len_max = 1536;
@@ -586,11 +588,11 @@ package rsm_tb_pkg;
   // sender then starts a new section at its first PB not yet acknowledged that a lane still holds,
   // or past everything it has sent, and gives up the PBs below it.
   function automatic void traffic_core_reset();
-    int held [STATIONS];
+    int held [MAX_STATIONS];
     int id;
     int s;
     int start;
-    for (int i = 0; i < STATIONS; i++)
+    for (int i = 0; i < MAX_STATIONS; i++)
       held[i] = -1;
 
     for (int l = 0; l < LANES; l++) begin
@@ -619,7 +621,7 @@ package rsm_tb_pkg;
       end
     end
 
-    for (s = 0; s < STATIONS; s++) begin
+    for (s = 0; s < stations; s++) begin
       if (seg_ack[s].size() == 0)
         continue;
       start = held[s];

@@ -9,15 +9,16 @@ module rsm_tb_scoreboard (
   import rsm_tb_pkg::*;
 
   // ---------------------------------------------------------------- station windows
-  bit          st_active    [STATIONS];
-  logic [15:0] st_head      [STATIONS];
-  int          st_epoch     [STATIONS];
-  int          st_epoch_seg [STATIONS];
-  int          acc_tx       [STATIONS][WINDOW];
-  logic [15:0] acc_ssn      [STATIONS][WINDOW];
-  bit          acc_landed   [STATIONS][WINDOW];
+  bit          st_active    [MAX_STATIONS];
+  logic [15:0] st_head      [MAX_STATIONS];
+  int          st_epoch     [MAX_STATIONS];
+  int          st_epoch_seg [MAX_STATIONS];
+  int          acc_tx       [MAX_STATIONS][WINDOW];
+  logic [15:0] acc_ssn      [MAX_STATIONS][WINDOW];
+  bit          acc_landed   [MAX_STATIONS][WINDOW];
   landing_t    early        [SLOTS][$];
-  int          next_frame   [STATIONS];
+  int          next_frame   [MAX_STATIONS];
+  longint      msdu_last    [MAX_STATIONS];
 
   // ---------------------------------------------------------------- counts since the last core reset
   longint counts      [COUNTERS];
@@ -37,12 +38,13 @@ module rsm_tb_scoreboard (
     if ($test$plusargs("trace"))
       trace_station = -1;
     void'($value$plusargs("trace=%d", trace_station));
-    for (int s = 0; s < STATIONS; s++) begin
+    for (int s = 0; s < MAX_STATIONS; s++) begin
       st_active[s] = 1'b0;
       st_head[s] = '0;
       st_epoch[s] = 0;
       st_epoch_seg[s] = -1;
       next_frame[s] = 0;
+      msdu_last[s] = -1;
       for (int k = 0; k < WINDOW; k++) begin
         acc_tx[s][k] = -1;
         acc_ssn[s][k] = '0;
@@ -196,7 +198,9 @@ module rsm_tb_scoreboard (
     st_epoch_seg[s] = ssn_seg(s, head);
   endfunction
 
-  // head moves by advances or a discard
+  // Head moves by advances or a discard. A discard needs a PB short of the landed run (head not
+  // landed, or a hole), so a move within the run is always taken as advances and the frames in it
+  // stay due.
   function automatic void move_head(int s, logic [15:0] head, int id);
     int          distance;
     int          run;
@@ -235,15 +239,6 @@ module rsm_tb_scoreboard (
                    aging_on ? $sformatf(" and highest accepted offset %0d", high) : ""));
     clear_slots(s);
     st_head[s] = head;
-  endfunction
-
-  // A case that knows a window was discarded with its head PB landed says so here.
-  function automatic void note_discard(int s, logic [15:0] head);
-    discards_seen++;
-    close_epoch(s, ssn_seg(s, head), FATE_MAY, 1'b1);
-    clear_slots(s);
-    st_head[s] = head;
-    start_epoch(s, head);
   endfunction
 
   function automatic void deactivate(int s);
@@ -422,6 +417,11 @@ module rsm_tb_scoreboard (
           fail($sformatf("%s: verdict %s, expected %s (%0d words)", pb_name(id), verdict_name(verdict),
                          verdict_name(tx[id].status), tx[id].nwords));
         check_untouched(id, head, active);
+      end else if (s >= stations) begin
+        if (verdict != V_BAD_STATION)
+          fail($sformatf("%s: verdict %s, expected BAD_STATION with %0d stations", pb_name(id), verdict_name(verdict),
+                         stations));
+        check_untouched(id, head, active);
       end else begin
         window_verdict(id, verdict, head, active);
       end
@@ -484,6 +484,7 @@ module rsm_tb_scoreboard (
       data.push_back(msdu_bytes.pop_front());
     counts[C_MSDU]++;
     msdu_total++;
+    msdu_last[s] = ev.last_cycle;
     if (trace_station == -1 || trace_station == s)
       $display("trace %0d: MSDU station %0d, %0d bytes, error %0b, first bytes %02h %02h", ev.last_cycle, s, ev.len,
                ev.error, (ev.len > 0) ? data[0] : 8'h0, (ev.len > 1) ? data[1] : 8'h0);
@@ -499,11 +500,7 @@ module rsm_tb_scoreboard (
         found = i;
         break;
       end
-      // With aging on, a discard of a window whose head PB had landed looks like advances at the
-      // ports, so an open frame may be skipped; the discard counters are held to the cases instead.
-      if (frame_fate[s][i] == FATE_MAY || (aging_on && frame_fate[s][i] == FATE_OPEN)) begin
-        if (frame_fate[s][i] == FATE_OPEN)
-          frame_fate[s][i] = FATE_MAY;
+      if (frame_fate[s][i] == FATE_MAY) begin
         i++;
         continue;
       end
@@ -552,7 +549,7 @@ module rsm_tb_scoreboard (
   endfunction
 
   // Summaries for the tests' wait loops, refreshed every eight cycles.
-  int  missing_of   [STATIONS];
+  int  missing_of   [MAX_STATIONS];
   int  missing_all  = 0;
   int  unlanded_all = 0;
   bit  is_quiet     = 1'b0;
@@ -561,7 +558,7 @@ module rsm_tb_scoreboard (
 
   function automatic void refresh();
     missing_all = 0;
-    for (int s = 0; s < STATIONS; s++) begin
+    for (int s = 0; s < stations; s++) begin
       missing_of[s] = missing_station(s, 1'b0);
       missing_all += missing_of[s];
     end
@@ -608,7 +605,7 @@ module rsm_tb_scoreboard (
   function automatic int missing_frames(bit report);
     int missing;
     missing = 0;
-    for (int s = 0; s < STATIONS; s++)
+    for (int s = 0; s < stations; s++)
       missing += missing_station(s, report);
     return missing;
   endfunction
@@ -616,7 +613,7 @@ module rsm_tb_scoreboard (
   function automatic int unlanded(bit report);
     int count;
     count = 0;
-    for (int s = 0; s < STATIONS; s++)
+    for (int s = 0; s < stations; s++)
       for (int k = 0; k < WINDOW; k++)
         if (acc_tx[s][k] >= 0 && !acc_landed[s][k]) begin
           count++;
@@ -650,7 +647,7 @@ module rsm_tb_scoreboard (
   // ---------------------------------------------------------------- core reset
   // Called just after a falling edge, when this process has taken every event of the last cycle.
   function automatic void core_reset();
-    for (int s = 0; s < STATIONS; s++) begin
+    for (int s = 0; s < stations; s++) begin
       st_active[s] = 1'b0;
       st_head[s] = '0;
       st_epoch[s]++;

@@ -267,8 +267,9 @@ module rsm_csr_tb;
   int          writes_open;
   int          reads_open;
 
+  // Address bits [1:0] select no register.
   function automatic logic write_is_error(input logic [11:0] address);
-    case (address)
+    case ({address[11:2], 2'b00})
       ADDR_CTRL, ADDR_PB_BASE, ADDR_AGE_LIMIT, ADDR_AGE_TICK,
       ADDR_MAX_MSDU, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE: return 1'b0;
       default:                                         return 1'b1;
@@ -276,10 +277,10 @@ module rsm_csr_tb;
   endfunction
 
   function automatic logic [32:0] model_read(input logic [11:0] address);
-    if (address[11:6] == 6'h01 && address[1:0] == 2'b00) begin
+    if (address[11:6] == 6'h01) begin
       return {1'b0, m_count[address[5:2]]};
     end
-    case (address)
+    case ({address[11:2], 2'b00})
       ADDR_ID:         return {1'b0, 32'h52534D40};
       ADDR_CTRL:       return {1'b0, 26'h0, m_ctrl};
       ADDR_PB_BASE:    return {1'b0, m_pb_base, 20'h0};
@@ -460,7 +461,7 @@ module rsm_csr_tb;
       irq_clear = '0;
       m_irq = |(m_irq_status & m_irq_enable);
       if (m_write_go) begin
-        case (m_waddr)
+        case ({m_waddr[11:2], 2'b00})
           ADDR_CTRL: begin
             merged = merge_bytes({26'h0, m_ctrl}, m_wdata, m_wstrb);
             m_ctrl = merged[5:0];
@@ -926,7 +927,7 @@ module rsm_csr_tb;
   task automatic test_errors();
     logic [11:0] unmapped [8];
     $display("test error responses");
-    unmapped = '{12'h024, 12'h03C, 12'h080, 12'h0FC, 12'h100, 12'hFFC, 12'h005, 12'h042};
+    unmapped = '{12'h024, 12'h03C, 12'h080, 12'h0FC, 12'h100, 12'hFFC, 12'h027, 12'h0FE};
     foreach (unmapped[i]) begin
       read_expect(unmapped[i], 32'h0, SLVERR);
       write_expect(unmapped[i], 32'hFFFFFFFF, 4'hF, SLVERR);
@@ -936,9 +937,17 @@ module rsm_csr_tb;
     end
     read_expect(ADDR_COUNT + 12'h3C, 32'h0, OKAY);
     write_expect(ADDR_ID, 32'h0, 4'h0, SLVERR);
-    read_expect(ADDR_CTRL + 12'h1, 32'h0, SLVERR);
-    write_expect(ADDR_CTRL + 12'h2, 32'hFFFFFFFF, 4'hF, SLVERR);
+    write_expect(ADDR_COUNT + 12'h2, 32'hFFFFFFFF, 4'hF, SLVERR);
+    write_expect(ADDR_ID + 12'h3, 32'hFFFFFFFF, 4'hF, SLVERR);
+    read_expect(ADDR_ID + 12'h1, 32'h52534D40, OKAY);
+    read_expect(ADDR_CTRL + 12'h1, 32'h0, OKAY);
+    write_expect(ADDR_CTRL + 12'h2, 32'hFFFFFFFF, 4'hF, OKAY);
+    read_expect(ADDR_CTRL, 32'h3F, OKAY);
+    read_expect(ADDR_CTRL + 12'h3, 32'h3F, OKAY);
+    write_expect(ADDR_CTRL + 12'h1, 32'h0, 4'hF, OKAY);
     read_expect(ADDR_CTRL, 32'h0, OKAY);
+    write_expect(ADDR_AGE_LIMIT + 12'h1, 32'h00000159, 4'hF, OKAY);
+    read_expect(ADDR_AGE_LIMIT + 12'h2, 32'h00000159, OKAY);
   endtask
 
   task automatic test_orders();

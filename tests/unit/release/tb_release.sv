@@ -14,7 +14,10 @@ endclass
 
 module tb_release;
 
-  localparam int STATIONS = 64;
+  localparam int STATIONS = 48;
+  // Station tables keep 64 rows, because Verilator 5.046 built the byte
+  // queues wrongly when their array had 48 rows.
+  localparam int ROWS     = 64;
   localparam int MAX_PB   = 2048;
 
   // ---------------------------------------------------------------- clock and reset
@@ -201,11 +204,11 @@ module tb_release;
   endfunction
 
   // ---------------------------------------------------------------- station streams
-  byte unsigned stream [STATIONS][$];
-  int           fbf    [STATIONS][$];
-  int           base   [STATIONS];
-  frame_t       expect_q [STATIONS][$];
-  frame_t       all_frames [STATIONS][$];
+  byte unsigned stream [ROWS][$];
+  int           fbf    [ROWS][$];
+  int           base   [ROWS];
+  frame_t       expect_q [ROWS][$];
+  frame_t       all_frames [ROWS][$];
   int           icv_corrupt_count;
   int           bad_header_count;
 
@@ -274,15 +277,15 @@ module tb_release;
   endfunction
 
   // ---------------------------------------------------------------- tracker model
-  int  trk_head   [STATIONS];
-  int  pb_count   [STATIONS];
-  bit  pb_sent    [STATIONS][MAX_PB];
-  bit  pb_landed  [STATIONS][MAX_PB];
-  bit  pb_lost    [STATIONS][MAX_PB];
-  int  slot_pb    [STATIONS][32];
-  byte unsigned pbmem [STATIONS][32][512];
-  bit  err_beat   [STATIONS][MAX_PB][32];
-  int  advances   [STATIONS];
+  int  trk_head   [ROWS];
+  int  pb_count   [ROWS];
+  bit  pb_sent    [ROWS][MAX_PB];
+  bit  pb_landed  [ROWS][MAX_PB];
+  bit  pb_lost    [ROWS][MAX_PB];
+  int  slot_pb    [ROWS][32];
+  byte unsigned pbmem [ROWS][32][512];
+  bit  err_beat   [ROWS][MAX_PB][32];
+  int  advances   [ROWS];
   int  rejects;
 
   typedef struct {
@@ -522,7 +525,7 @@ module tb_release;
   end
 
   // ---------------------------------------------------------------- MSDU receiver
-  byte unsigned rx_bytes [STATIONS][$];
+  byte unsigned rx_bytes [ROWS][$];
   int           rx_frames;
   int           rx_icv_events;
   int           rx_msdu_events;
@@ -675,7 +678,7 @@ module tb_release;
   // where only the data is checked.
   task automatic test_burst(int nst, bit measure);
     int   frames;
-    int   next_pb [STATIONS];
+    int   next_pb [ROWS];
     int   busy;
     real  rate;
     frames = 120 / nst;
@@ -724,7 +727,7 @@ module tb_release;
   // ---------------------------------------------------------------- test 2: 64 stations at four-lane rate
   task automatic test_stations();
     int     pbs_each;
-    int     next_pb [STATIONS];
+    int     next_pb [ROWS];
     int     st;
     int     sent;
     int     total;
@@ -789,8 +792,8 @@ module tb_release;
   // sliding turn also yields to the other. Jumbo frames outrun the read
   // lookahead and stop a sliding turn.
   task automatic test_random(int nst, int mid_st, int bad_st, int hole_st, bit jumbo);
-    int   next_pb [8];
-    int   open_pb [8];
+    int   next_pb [ROWS];
+    int   open_pb [ROWS];
     int   hole_pb;
     int   hole_wait;
     int   bad_frame;
@@ -936,6 +939,135 @@ module tb_release;
       fail("no ICV error seen");
   endtask
 
+  // ---------------------------------------------------------------- test 12: a station ready as another retires
+  // Station 4 gets one whole-PB frame, stations 5 and 6 get theirs k cycles
+  // later, for k from 0 to 119. Some k makes the scanner jump back to station
+  // 4 at its retirement just as it passes station 5 or 6.
+  task automatic test_retire_race();
+    int rounds;
+    rounds = 120;
+    for (int s = 4; s <= 6; s++) begin
+      base[s] = 65520 + s;
+      for (int i = 0; i < rounds; i++)
+        void'(put_frame(s, 506, 1'b0, 1'b0));
+      pb_count[s] = stream[s].size() / 512;
+      build_expect(s, 0);
+      open_window(s, 0);
+    end
+    repeat (20) @(posedge clk);
+    enable = 1'b1;
+    for (int k = 0; k < rounds; k++) begin
+      void'(send_pb(4, k));
+      repeat (k) @(posedge clk);
+      void'(send_pb(5, k));
+      void'(send_pb(6, k));
+      for (int i = 0; i < 2000 && !(trk_head[4] > k && trk_head[5] > k && trk_head[6] > k); i++)
+        @(posedge clk);
+      repeat (20 + $urandom % 30) @(posedge clk);
+    end
+    wait_idle(20000);
+    for (int s = 4; s <= 6; s++)
+      check_drained(s);
+  endtask
+
+  // ---------------------------------------------------------------- test 9, 10: frame across a late PB after the SSN wrap
+  // Every window opens at SSN 65535. The third frame starts at byte 446 of SSN 3
+  // and ends in SSN 6; SSN 5 arrives only long after the station has stalled,
+  // so no turn may advance past SSN 3 until then.
+  task automatic test_late(int nst);
+    int next_pb [8];
+    int late_pb;
+    int head_pb;
+    int done;
+    longint stall_since;
+    bit     all_stalled;
+    late_pb = 6;
+    head_pb = 4;
+    for (int s = 0; s < nst; s++) begin
+      base[s] = 65535;
+      void'(put_frame(s, 1500, 1'b0, 1'b0));
+      void'(put_frame(s, 982, 1'b0, 1'b0));
+      void'(put_frame(s, 1241, 1'b0, 1'b0));
+      while (stream[s].size() < 44 * 512) begin
+        int len;
+        len = (($urandom % 3) == 0) ? 1 + $urandom % 60 : 1 + $urandom % 1536;
+        void'(put_frame(s, len, ($urandom % 19) == 0, 1'b0));
+      end
+      pad_pb(s);
+      pb_count[s] = stream[s].size() / 512;
+      build_expect(s, 0);
+      pb_lost[s][late_pb] = 1'b1;
+      open_window(s, 0);
+      next_pb[s] = 0;
+    end
+    if (all_frames[0][2].start != head_pb * 512 + 446 || all_frames[0][2].stop / 512 != late_pb + 1)
+      fail("late-PB case laid out wrongly");
+    repeat (20) @(posedge clk);
+    enable = 1'b1;
+
+    done = 0;
+    stall_since = -1;
+    while (done < nst) begin
+      @(posedge clk);
+      done = 0;
+      all_stalled = 1'b1;
+      for (int s = 0; s < nst; s++) begin
+        if (pb_lost[s][late_pb] && trk_head[s] > head_pb)
+          fail($sformatf("station %0d advanced to pb %0d over an incomplete frame", s, trk_head[s]));
+        if (!(pb_lost[s][late_pb] && trk_head[s] == head_pb && stalled[s]))
+          all_stalled = 1'b0;
+        if (next_pb[s] >= pb_count[s]) begin
+          done++;
+        end else if (($urandom % 8) == 0) begin
+          int pick;
+          pick = next_pb[s] + $urandom % 4;
+          if (pick < pb_count[s] && pick <= trk_head[s] + 31 && !pb_sent[s][pick] && !pb_lost[s][pick])
+            void'(send_pb(s, pick));
+          while (next_pb[s] < pb_count[s] && (pb_sent[s][next_pb[s]] || pb_lost[s][next_pb[s]]))
+            next_pb[s]++;
+        end
+      end
+      // the late PB arrives once every station has sat stalled for a while
+      if (all_stalled && stall_since < 0)
+        stall_since = cycle;
+      if (!all_stalled)
+        stall_since = -1;
+      if (stall_since >= 0 && cycle - stall_since > 2000) begin
+        for (int s = 0; s < nst; s++) begin
+          pb_lost[s][late_pb] = 1'b0;
+          void'(send_pb(s, late_pb));
+          next_pb[s] = late_pb;
+        end
+        $display("late pb sent at %0d", cycle);
+        stall_since = -1;
+      end
+    end
+    wait_idle(400000);
+    for (int s = 0; s < nst; s++) begin
+      check_drained(s);
+      if (pb_lost[s][late_pb])
+        fail($sformatf("station %0d never stalled on the late pb", s));
+    end
+    $display("late: %0d frames, %0d flagged", rx_frames, rx_flagged);
+  endtask
+
+  // ---------------------------------------------------------------- one turn per station
+  // A station may not be taken again before its previous turn has retired,
+  // or the second turn starts from the old head and repeats its advances.
+  bit turn_open [ROWS];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.u_fetch.cand_pop && !dut.cand_dead) begin
+        if (turn_open[dut.cand_station])
+          fail($sformatf("station %0d taken while its previous turn is in flight", dut.cand_station));
+        turn_open[dut.cand_station] = 1'b1;
+      end
+      if (dut.retire)
+        turn_open[dut.unclaim_station] = 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------- hang watchdog
   longint last_progress;
   int     trace;
@@ -1036,6 +1168,10 @@ module tb_release;
       6: test_random(1, -1, -1, 0, 1'b0);
       7: test_burst(1, 1'b0);
       8: test_random(2, 0, 1, -1, 1'b1);
+      9: test_late(8);
+      10: test_late(1);
+      11: test_random(STATIONS, 1, 2, 3, 1'b0);
+      12: test_retire_race();
       default: test_random(8, 1, 2, 3, 1'b0);
     endcase
     if (rx_msdu_events != rx_frames)
