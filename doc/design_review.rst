@@ -12,11 +12,17 @@ rsm Reassembler: Design Review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. The first review gave the findings DR-1 to DR-12,
 a second review of the plan the findings R2-1 to R2-6. Every finding showed a
-real fault of the plan, and the fix is now part of the specification. The
-findings are listed below with the test or run that covers each.
+real fault of the plan, and the fix is now part of the specification. R2-5 is
+still open, because the block does not yet meet its rate over many stations.
+The findings L-1 and L-2 were made later, when the window message model was
+run against the built aging rule. The findings are listed below with the test
+or run that covers each.
 
-Bench runs are named by their plusargs. Reference model tests are the
-functions of the model test suite.
+Block testbench runs are named by their plusargs. Reference model tests are
+the functions of the model test suite. The Murphi models are the window
+message model (``window.m``) and the tracker pipeline cycle model
+(``tracker_pipeline.m``). Unit testbench cases are named as in their benches.
+A run record is cited by its title.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +41,11 @@ functions of the model test suite.
      - Two words a station, port 1 reads and port 0 writes, landed bitmaps in
        flops, and a request for a station with a pending write-back takes the
        forwarded record instead of reading.
-     - Tracker pipeline cycle model. ``test=window_cases`` (four lanes, an
+     - ``tracker_pipeline.m``. ``test=window_cases`` (four lanes, an
        advance and an aging request on one station in consecutive cycles).
-       Model test ``test_dr1_four_lanes_advance_and_aging_on_one_station_are_serialised``.
+       Tracker unit testbench cases ``test_same_station`` and
+       ``test_distance``. Model test
+       ``test_dr1_four_lanes_advance_and_aging_on_one_station_are_serialised``.
    * - DR-2
      - A frame ends in PB 202 followed by padding, and the release waited for
        PB 203, which never comes. A frame ending exactly at the end of PB 202
@@ -53,7 +61,9 @@ functions of the model test suite.
      - High
      - A read pointer ahead of the head, reads back to back, head advances
        beside the stream and landed bits read from flops.
-     - ``test=workload``, figure ``release_bytes_per_cycle`` of at least 15.5.
+     - ``test=workload``, figure ``release_bytes_per_cycle`` of at least 15.5
+       (15.57 with a 64-station top). Release unit testbench tests 1 and 4
+       (15.938 and 15.536 bytes per cycle).
    * - DR-4
      - After idle, PB 100 fails its CRC and PB 101 opens the window, so the
        repeated PB 100 is taken as a duplicate and lost. After a discard, a
@@ -63,7 +73,8 @@ functions of the model test suite.
      - A window opens only at a PB with the oldest-pending flag, other PBs of
        an inactive station get NO_WINDOW. A discard moves the head past the
        highest accepted SSN and keeps the station active.
-     - Window message model. ``test=errors`` and ``test=aging``. Model tests
+     - ``window.m``. ``test=errors`` and ``test=aging``. Tracker unit
+       testbench cases DR-4 and DR-4b. Model tests
        ``test_dr4_crc_error_on_first_pb_after_reset`` and
        ``test_dr4_late_hole_after_discard_is_duplicate``.
    * - DR-5
@@ -75,6 +86,7 @@ functions of the model test suite.
        gate follows it in every cycle.
      - ``test=registers`` (phase starting on either clk_core edge) and
        ``test=reset_core`` (``rst_core_n`` alone during AXI4-Lite traffic).
+       Register unit testbench runs ``csr_phase0`` and ``csr_phase1``.
    * - DR-6
      - A station idle since T0 sends a complete frame just before
        T0 + limit while the release side is busy, and aging discards it
@@ -84,8 +96,10 @@ functions of the model test suite.
        window whose head PB has landed is not discarded while its next frame
        can complete, and an empty window's timeout only makes the station
        inactive.
-     - ``test=aging``. Model tests ``test_dr6_burst_just_before_limit_restarts_the_stamp``
-       and ``test_empty_window_timeout_only_closes_the_window``.
+     - ``test=aging``. Tracker unit testbench case DR-6. Model tests
+       ``test_dr6_burst_just_before_limit_restarts_the_stamp``,
+       ``test_dr6_stamp_restarts_when_an_empty_window_accepts`` and
+       ``test_empty_window_timeout_only_closes_the_window``.
    * - DR-7
      - ``rst_cfg_n`` pulses between bursts 4 and 5 of a PB, PB_BASE returns to
        its reset value and bursts 5 to 8 land outside the reassembly area.
@@ -93,7 +107,9 @@ functions of the model test suite.
      - Configuration, status and counters are clk_core registers reset only
        by ``rst_core_n``. ``rst_cfg_n`` clears only the AXI4-Lite channel.
      - ``test=reset_cfg`` (minimum-length pulse in every cycle of a PB's eight
-       bursts). Model test ``test_dr7_cfg_reset_keeps_configuration_and_counters``.
+       bursts). Register unit testbench (``rst_cfg_n`` alone in each cycle of
+       a transfer). Model test
+       ``test_dr7_cfg_reset_keeps_configuration_and_counters``.
    * - DR-8
      - On an 80 um spare grid, grid points that fall on a macro are lost, so a
        site beside ``u_stg0`` is 67 um from a group and a channel that no grid
@@ -101,24 +117,28 @@ functions of the model test suite.
      - Medium
      - Groups on a 75 um grid by query, plus rows along macro edges and down
        channels, until no site is farther than 60 um.
-     - Floorplan check script, which reports the largest site-to-group
-       distance and fails above 60 um.
+     - ``scripts/check_floorplan.py``, which reports the largest
+       site-to-group distance and fails above 60 um. The placement run has
+       831 groups and 53.6 um.
    * - DR-9
      - Each SRAM has met3 control pins on its left and right faces, and a
        macro flush with or 14 um from a core edge leaves them no room.
      - Medium
      - No SRAM closer than 40 um to a core edge, and read addresses
        registered beside the macro and routed round it.
-     - Floorplan check script (keep-outs) and the global-route overflow of
-       the first placed run.
+     - ``scripts/check_floorplan.py`` (macro edges and keep-outs). The
+       global-route overflow is not yet measured, as the run record
+       "Placement: tracker logic depth" notes.
    * - DR-10
      - A 60 um gap between the staging pairs holds 22 rows and about 190
        tracks, against 0.11 mm2 of burst-buffer flops and about 190 wires.
      - Medium
      - A corridor of at least 250 um (360 um nominal), 60 um channels and
        soft blockages at the channel mouths.
-     - Placement density map and global-route overflow of the first placed
-       run, kept with its run record.
+     - ``scripts/check_floorplan.py`` (corridor of at least 250 um, 368.4 um
+       built). The run record "Placement: tracker logic depth", whose global
+       route overflow is not yet checked (the placer estimated about 36% of
+       tiles overflowed).
    * - DR-11
      - Sinks about 3.2 mm from a north root, with a clkbuf_8 trunk, one gate
        level and a leaf level, give 3.3 to 3.6 ns, over the 3.5 ns cap with
@@ -126,8 +146,9 @@ functions of the model test suite.
      - Medium
      - A scripted clkbuf_16 trunk about every 0.8 to 1 mm on met3 and met4
        with a double-width rule and gates at the trunk taps, aiming at 3.0 ns.
-     - The project's clock insertion and skew script at every corner, after
-       clock tree synthesis and after routing.
+     - The sign-off clock check of insertion and skew at every corner, after
+       clock tree synthesis and after routing. Not yet run, because no clock
+       tree has been built.
    * - DR-12
      - Four last words on one edge share the one SACK port, so the fourth
        record cannot leave within the 6 cycles claimed without condition.
@@ -135,8 +156,9 @@ functions of the model test suite.
      - Contention is defined, 6 cycles hold without it, and the contended
        bound is specified (now 12 edges, see R2-6).
      - ``test=sack_latency`` (figure ``sack_latency_cycles`` of at most 6, and
-       four lanes ending on one edge held to 12). Model test
-       ``test_dr12_and_second_review_case_6_sack_bounds``.
+       four lanes ending on one edge held to 12). Tracker unit testbench
+       cases ``test_latency`` and ``test_contention`` (6, 12 and 13 edges).
+       Model test ``test_dr12_and_second_review_case_6_sack_bounds``.
    * - R2-1
      - A frame starts in landed head PB 10 and its PB 11 is lost for good,
        while PBs 12 to 41 land. The frame never completes, aging never
@@ -144,10 +166,13 @@ functions of the model test suite.
        frame longer than the 16 KiB window hangs the station the same way.
      - High
      - Aging also discards a window whose head has landed when the release
-       side has found the next frame incomplete. A frame that cannot end
-       within the window is a release framing error.
-     - Window message model. ``test=aging`` and ``test=window_cases``. Model
-       tests ``test_r2_1_landed_head_with_lost_pb_is_discarded`` and
+       side has found the next frame incomplete and the window has a hole
+       (see L-1). A frame that cannot end within the window is a release
+       framing error (see L-2).
+     - ``window.m`` (liveness). ``test=aging`` and ``test=window_cases``.
+       Tracker unit testbench case 4.1. Release unit testbench tests 3 and 6
+       (lost PB with discard). Model tests
+       ``test_r2_1_landed_head_with_lost_pb_is_discarded`` and
        ``test_r2_1_frame_longer_than_window_is_a_framing_error``.
    * - R2-2
      - Two slots share each descriptor word. The release side reads slot 4's
@@ -158,8 +183,9 @@ functions of the model test suite.
      - The tracker announces each descriptor write a cycle ahead and the
        release side holds a read of that word for one cycle. The SRAM
        wrapper asserts that no read and write of one address meet.
-     - Wrapper assertion in every bench run, exercised by ``test=workload``
-       and ``test=random``. Model test
+     - Wrapper assertion ``a_no_collision`` in every bench run, exercised by
+       ``test=workload`` and ``test=random``. A forced collision in the SRAM
+       wrapper testbench fires it. Model test
        ``test_r2_2_descriptor_halves_share_one_word``.
    * - R2-3
      - ``rst_core_n`` alone after two of four W beats, with a read
@@ -185,16 +211,20 @@ functions of the model test suite.
        ``test_r2_4_reopened_window_starts_at_first_boundary`` and
        ``test_r2_4_core_reset_between_pbs_of_one_frame``.
    * - R2-5
-     - With 64 loaded stations a turn drains one window of 1,024 beats while
-       1,040 cycles of input arrive, so at most 16 cycles may be lost per
-       station change. A full read latency at each change, and re-reading an
-       incomplete frame's landed PBs, exceed that.
+     - With every station loaded a turn drains one window of 1,024 beats
+       while 1,040 cycles of input arrive, so at most 16 cycles may be lost
+       per station change. A full read latency at each change, and re-reading
+       an incomplete frame's landed PBs, exceed that.
      - High
      - The next station's reads start while the current one drains. A
        pending frame's length is kept in ``u_ctx`` and it is re-read only from
-       the beat that holds its start. The rate is measured with every station receiving.
-     - ``test=workload`` (figure ``release_bytes_per_cycle`` with 64
-       stations) and ``test=stations``.
+       the beat that holds its start. A station alone streams in a sliding
+       turn. The rate is measured with every station receiving. This finding
+       is open.
+     - Open. ``test=stations`` misses its drain limit with 13.19 bytes per
+       cycle and a drain of 3,498 cycles against 1,040 (64-station top).
+       ``test=workload`` passes with 15.57. Release unit testbench test 2
+       (48 stations at four-lane input, no window-full rejection).
    * - R2-6
      - Four verdicts on one edge each read two words on the one read port,
        so their records are valid from edges 5, 7, 9 and 11 and the last is
@@ -203,5 +233,29 @@ functions of the model test suite.
      - Medium
      - No second storage. The contended bound is specified as 12 edges for
        four verdicts on one edge and 13 edges for any verdict.
-     - Tracker pipeline cycle model. ``test=sack_latency``. Model test
+     - ``tracker_pipeline.m``. ``test=sack_latency``. Tracker unit
+       testbench cases ``test_latency`` and ``test_contention``. Model test
        ``test_dr12_and_second_review_case_6_sack_bounds``.
+   * - L-1
+     - PB 1 lands and the release turn ends with PB 2 accepted but not
+       landed, so the station is marked stalled. PB 2 then lands, no new turn
+       starts, and aging drops the window although its frame is complete.
+     - High
+     - A window whose head has landed is discarded only when the station is
+       stalled and the window has a hole.
+     - ``window.m``, whose check of a complete frame fails with the old rule
+       after 149,763 states. ``test=aging``. Tracker unit testbench cases 4.7
+       and 4.7 wrap. Model test
+       ``test_dr6_stale_stall_mark_does_not_discard_a_complete_window``.
+   * - L-2
+     - A stalled frame ends in slot head + 31 and its last PB is lost. Every
+       later PB is AHEAD and can never make a hole, so with the hole rule of
+       L-1 the station hangs. The case needs an MSDU of at least 15,357 bytes.
+     - Medium
+     - A frame must end by slot head + 30, and a longer one is a release
+       framing error. The release unit checks a window room of 15,866 bytes
+       from the start of the head PB.
+     - The reference model applies the same rule. ``test=aging`` and model
+       test ``test_r2_1_frame_longer_than_window_is_a_framing_error`` cover a
+       length beyond the window. No directed case yet ends a frame exactly in
+       slot head + 31, and ``window.m`` does not model the case.

@@ -15,7 +15,8 @@ bridge (east edge) and the MAC controller (north edge). Its ports, formats and
 registers are specified in the interface manual (rsm Reassembler: Interface
 Manual), and its floorplan and budgets in the design specification (rsm
 Reassembler: Design Specification). These notes cover what the chip must
-provide.
+provide. The outline of the placement run is 3,064.52 x 1,914.88 um, and
+``STATIONS`` is 48.
 
 2 Clocks
 ========
@@ -110,14 +111,16 @@ load at a port needs a buffer in the chip.
 
 The block has one supply pair, VPWR and VGND, which also feed the SRAMs'
 ``vccd1`` and ``vssd1``. Its grid has met5 straps running east to west (3.0 um
-every 150 um for each net) and met4 straps running north to south. The chip
+every 150 um for each net) and met4 straps running north to south (1.6 um
+every 36.8 um). The chip
 connects to the block only at the ends of the met5 straps on the west and east
 edges. The north and south edges carry no supply connection, and the chip must
 not drop vias onto the block's grid elsewhere, because the block's IR analysis
 assumes the feed at the strap ends.
 
 The block's static drop is at most 2.5% of the supply per rail, with 6 mW for
-each SRAM. The chip's own drop up to the strap ends adds to it, so the chip's
+each SRAM. The estimate for the met5 straps is 1.0%, and the drop of the built
+grid has not been analysed yet. The chip's own drop up to the strap ends adds to it, so the chip's
 grid is planned with its own share of the chip-level limit and the block's
 2.5% on top.
 
@@ -147,8 +150,8 @@ Port           Functional mode                 Shift mode
 ``scan_out``   Driven, value not used          Chain outputs, one per chain
 =============  ==============================  ===============================================
 
-Shift runs at 25 MHz (40 ns). The eight chains differ in length by at most
-one flop, about 1,290 flops each, so one load takes about 52 us. During shift
+Shift runs at 25 MHz (40 ns). The eight chains hold 14,111 scan flops, 1,763
+to 1,764 each in the placement run, so one load takes about 71 us. During shift
 both reset ports must be held high, because ``test_mode`` passes them straight
 to the flops. In capture the tester drives ``rst_core_n`` and ``rst_cfg_n`` as
 ordinary inputs.
@@ -171,4 +174,6 @@ SDC         Constraints for the func and shift modes
 ==========  ==============================================================
 
 The hand-off also notes the spare cells left after revision B, by type and
-location, for later metal-only changes.
+location, for later metal-only changes. Revision A has 831 spare groups of
+7,479 cells in the placement run, with no site farther than 53.6 um from a
+group.

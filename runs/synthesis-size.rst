@@ -16,8 +16,8 @@ leave out buffers and tie cells, as the sign-off size check does.
 ========  =======  ===========  =======  =====  ==========  ==========
 STATIONS  cells    logic cells  buffers  ties   flip-flops  area (um2)
 ========  =======  ===========  =======  =====  ==========  ==========
-48        47,972   41,949       5,484    551    13,155      499,353
-64        52,526   45,527       6,445    584    13,859      537,534
+48        47,972   41,949       5,464    559    13,280      502,446
+64        52,526   45,527       6,407    592    13,984      540,476
 ========  =======  ===========  =======  =====  ==========  ==========
 
 The count by unit is set against the plan's estimates in the next table.

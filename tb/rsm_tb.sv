@@ -863,7 +863,7 @@ module rsm_tb;
       $finish;
     end
 
-  // ---------------------------------------------------------------- test helpers
+  // ---------------------------------------------------------------- test tasks
   task automatic wait_verdict(int id, longint limit = 6000);
     longint start;
     start = cycle_now;

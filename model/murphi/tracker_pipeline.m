@@ -109,7 +109,7 @@ var
   -- ghost architectural record
   arch : array [station_t] of record_t;
 
--- ---------------------------------------------------------------- helpers
+-- ---------------------------------------------------------------- functions
 procedure clear_request(var r : request_t);
 begin
   r.valid := false;

@@ -92,7 +92,7 @@ var
   fate          : array [abs_t] of fate_t;
   next_release  : 0..PBS;
 
--- ---------------------------------------------------------------- helpers
+-- ---------------------------------------------------------------- functions
 function ssn_of(n : abs_t) : ssn_t;
 begin
   return (SSN_BASE + n) % SSN_MOD;

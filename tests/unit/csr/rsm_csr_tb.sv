@@ -142,7 +142,7 @@ module rsm_csr_tb;
     .irq                (irq)
   );
 
-  // ---------------------------------------------------------------- checking helpers
+  // ---------------------------------------------------------------- checking tasks
   task automatic fail(input string text);
     errors++;
     $display("BENCH ERROR at %0t: %s", $realtime, text);

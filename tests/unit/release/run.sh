@@ -22,7 +22,7 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   tail -40 "$build/build.log"; exit 1; }
 
 status=0
-for test in ${TESTS:-1 4 2 3 5 6 7 8 9 10 11 12}; do
+for test in ${TESTS:-1 4 13 2 3 5 6 7 8 9 10 11 12}; do
   "$build/obj/Vtb_release" +test=$test +verilator+seed+${SEED:-1} | tee "$build/test$test.log"
   grep -q "^PASS" "$build/test$test.log" || status=1
 done

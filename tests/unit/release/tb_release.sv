@@ -673,9 +673,10 @@ module tb_release;
                      st, expect_q[st].size(), expect_q[st][0].start));
   endfunction
 
-  // ---------------------------------------------------------------- test 1, 4 and 7: burst of 1500-byte MSDUs
+  // ---------------------------------------------------------------- test 1, 4, 7 and 13: burst of 1500-byte MSDUs
   // Test 7 runs the single-station burst under random latency and stalls,
-  // where only the data is checked.
+  // where only the data is checked. Test 13 gives every station two MSDUs,
+  // so each stream is landed whole before release starts.
   task automatic test_burst(int nst, bit measure);
     int   frames;
     int   next_pb [ROWS];
@@ -693,9 +694,9 @@ module tb_release;
     end
     repeat (20) @(posedge clk);
     for (int s = 0; s < nst; s++) begin
-      for (int pb = 0; pb < 32; pb++)
+      next_pb[s] = (pb_count[s] < 32) ? pb_count[s] : 32;
+      for (int pb = 0; pb < next_pb[s]; pb++)
         void'(send_pb(s, pb));
-      next_pb[s] = 32;
     end
     repeat (3 * land_delay) @(posedge clk);
     enable = 1'b1;
@@ -1153,6 +1154,7 @@ module tb_release;
       1: begin lat_min = 20; lat_max = 20; ar_stall = 0;  r_gap = 0;  t_stall = 0;  adv_stall = 0;  end
       2: begin lat_min = 20; lat_max = 20; ar_stall = 0;  r_gap = 0;  t_stall = 0;  adv_stall = 10; end
       4: begin lat_min = 20; lat_max = 20; ar_stall = 0;  r_gap = 0;  t_stall = 0;  adv_stall = 0;  end
+      13: begin lat_min = 20; lat_max = 20; ar_stall = 0;  r_gap = 0;  t_stall = 0;  adv_stall = 0;  end
       7: begin lat_min = 4;  lat_max = 30; ar_stall = 20; r_gap = 10; t_stall = 20; adv_stall = 40; end
       default: begin lat_min = 4; lat_max = 30; ar_stall = 30; r_gap = 15; t_stall = 25; adv_stall = 30; end
     endcase
@@ -1172,6 +1174,7 @@ module tb_release;
       10: test_late(1);
       11: test_random(STATIONS, 1, 2, 3, 1'b0);
       12: test_retire_race();
+      13: test_burst(STATIONS, 1'b1);
       default: test_random(8, 1, 2, 3, 1'b0);
     endcase
     if (rx_msdu_events != rx_frames)

@@ -482,7 +482,7 @@ module tracker_tb;
   endtask
 
   // ==========================================================================
-  // Cycle helpers
+  // Cycle tasks
   // ==========================================================================
 
   // Inputs change just after an edge and are sampled just ahead of the next.
