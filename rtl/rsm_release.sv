@@ -438,6 +438,7 @@ module rsm_release #(
     .rst_n           (rst_n),
     .start           (enable && init_done),
     .pb_base         (pb_base),
+    .max_msdu        (max_msdu),
     .cand_valid      (cand_valid),
     .cand_dead       (cand_dead),
     .cand_ready      (cand_ready),

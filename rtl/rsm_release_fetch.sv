@@ -10,6 +10,7 @@ module rsm_release_fetch #(
   input  logic              rst_n,
   input  logic              start,
   input  logic [11:0]       pb_base,
+  input  logic [13:0]       max_msdu,
 
   input  logic              cand_valid,
   input  logic              cand_dead,
@@ -74,6 +75,10 @@ module rsm_release_fetch #(
   typedef enum logic [3:0] {
     F_IDLE,
     F_PREP1,
+    F_LOOK,
+    F_LOOK_WAIT,
+    F_CHOOSE,
+    F_EXTEND,
     F_PREP2,
     F_NEXT,
     F_DESC,
@@ -112,6 +117,8 @@ module rsm_release_fetch #(
   logic        resync_short;
   logic        resync_hit;
   logic [4:0]  resync_beat;
+  logic [9:0]  pending_end;
+  logic        look_taken;
 
   assign cand_pop = (state == F_IDLE) && cand_valid
                     && (cand_dead || (cand_ready && start && !turn_full));
@@ -129,36 +136,177 @@ module rsm_release_fetch #(
   // With others waiting, a turn that resynchronises reads the head PB only up
   // to the beat holding the boundary's second byte, or one beat without a
   // usable boundary. Its turn record is pushed once the descriptor is known.
-  assign resync_short = others && ctx_state == CTX_RESYNC;
+  // A boundary found in a later landed PB makes the turn a full one.
+  assign resync_short = others && ctx_state == CTX_RESYNC && !look_taken;
   assign resync_hit   = desc_entry[9] && desc_entry[8:0] != 9'd511 && desc_entry[8:0] >= ctx_offset;
   assign resync_beat  = resync_hit ? 5'(({1'b0, desc_entry[8:0]} + 10'd1) >> 4) : first_beat;
+
+  // ---------------------------------------------------------------- last landed boundary
+  // A fixed turn first reads the descriptors of its last five landed PBs
+  // (three words). Every frame that starts before the latest boundary found
+  // there has landed whole, so the turn streams all of them. The frame in
+  // progress at the end of the run starts in one of those PBs for every MSDU
+  // of up to 2,044 bytes.
+  logic              look_wanted;
+  logic              look_useless;
+  logic [5:0]        pending_last_pb;
+  logic [1:0]        look_count;
+  logic [1:0]        capture_count;
+  logic [2:0]        look_line;
+  logic [4:0]        last_slot;
+  logic [3:0]        look_pair;
+  logic [8:0]        look_word;
+  logic              look_ann_hit;
+  logic              look_issue;
+  logic [2:0][9:0]   word_low;
+  logic [2:0][9:0]   word_high;
+  logic [4:0][9:0]   entry;
+  logic [4:0]        usable;
+  logic [4:0]        last_pb;
+  logic [4:0]        look_pb;
+  logic [8:0]        look_offset;
+  logic              look_hit;
+  logic [9:0]        look_end;
+
+  assign look_wanted     = others && landed_run > 6'd1;
+  assign last_slot       = head + landed_run[4:0] - 5'd1;
+  assign look_pair       = last_slot[4:1] - {2'd0, look_count};
+  assign look_word       = {station[4:0], look_pair};
+  assign look_ann_hit    = desc_ann_valid && desc_ann_select == desc_select && desc_ann_word == look_word;
+  assign pending_last_pb = 6'(({6'd0, ctx_offset} + {1'b0, ctx_length} + 15'd5) >> 9);
+  assign look_useless    = ctx_state == CTX_PENDING && pending_last_pb == {1'b0, last_pb};
+  assign look_issue      = state == F_LOOK && !look_ann_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      look_line <= '0;
+    else
+      look_line <= {look_line[1:0], look_issue};
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == F_PREP1) begin
+      look_count    <= '0;
+      capture_count <= '0;
+    end else begin
+      if (look_issue)
+        look_count <= look_count + 2'd1;
+      if (look_line[2])
+        capture_count <= capture_count + 2'd1;
+    end
+    if (look_line[2]) begin
+      word_low[capture_count]  <= desc_rdata[desc_select][9:0];
+      word_high[capture_count] <= desc_rdata[desc_select][25:16];
+    end
+  end
+
+  // entry d is the descriptor of PB last_pb - d
+  always_comb begin
+    if (last_slot[0])
+      entry = {word_high[2], word_low[1], word_high[1], word_low[0], word_high[0]};
+    else
+      entry = {word_low[2], word_high[2], word_low[1], word_high[1], word_low[0]};
+    for (int d = 0; d < 5; d++)
+      usable[d] = entry[d][9] && entry[d][8:0] != 9'd511 && landed_run > 6'(d);
+  end
+
+  assign last_pb = landed_run[4:0] - 5'd1;
+
+  // latest usable boundary wins
+  always_comb begin
+    look_pb     = last_pb;
+    look_offset = entry[0][8:0];
+    for (int d = 4; d >= 0; d--) begin
+      if (usable[d]) begin
+        look_pb     = last_pb - 5'(d);
+        look_offset = entry[d][8:0];
+      end
+    end
+  end
+
+  assign look_hit = look_wanted && usable != 5'd0;
+  assign look_end = {look_pb, 5'(({1'b0, look_offset} + 10'd1) >> 4)};
 
   // ---------------------------------------------------------------- read end of a fixed turn
   // With other stations waiting, a turn reads only what is known to be needed,
   // so a station whose next frame turns out incomplete wastes no read beats.
+  // The last frame whose header is known is read as well when even an MSDU
+  // of max_msdu bytes from that header would lie inside the landed run.
   logic [9:0]  landed_end;
-  logic [9:0]  pending_end;
+  logic [9:0]  base_end;
+  logic [9:0]  base_end_q;
   logic [9:0]  chosen_end;
+  logic [14:0] base_start;
+  logic [14:0] frame_span;
+  logic        extend_ok;
+  logic        extend_q;
+  logic [9:0]  extend_end_q;
+  logic [9:0]  look_end_q;
+  logic [14:0] last_start;
+  logic [15:0] span_end;
+  logic        span_landed;
+  logic [9:0]  span_beat;
+  logic [9:0]  extend_end;
 
   assign landed_end  = {landed_run[4:0] - 5'd1, 5'h1f};
   assign pending_end = (frame_end[8:0] == 9'd0 || frame_end[8:0] == 9'd511) ? 10'((frame_end - 15'd1) >> 4)
                                                                             : 10'((frame_end + 15'd1) >> 4);
 
   always_comb begin
+    base_end   = landed_end;
+    base_start = {6'd0, ctx_offset};
+    case (ctx_state)
+      CTX_PENDING: begin
+        base_start = frame_end;
+        if (pending_end < base_end)
+          base_end = pending_end;
+      end
+      CTX_HEADER: begin
+        base_end = {5'd0, 5'(({1'b0, ctx_offset} + 10'd1) >> 4)};
+      end
+      default: begin
+        base_end = 10'd31;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == F_PREP1) begin
+      frame_span  <= {1'b0, max_msdu} + 15'd6;
+      look_taken  <= 1'b0;
+      extend_ok   <= 1'b0;
+    end else if (state == F_LOOK) begin
+      base_end_q  <= base_end;
+    end else if (state == F_CHOOSE) begin
+      look_taken  <= look_hit && look_end > base_end_q;
+      extend_ok   <= (look_hit && look_end > base_end_q) || ctx_state != CTX_RESYNC;
+      look_end_q  <= look_end;
+      last_start  <= (look_hit && look_end > base_end_q) ? {1'b0, look_pb, look_offset} : base_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == F_PREP1)
+      extend_q <= 1'b0;
+    else if (state == F_EXTEND)
+      extend_q <= extend_ok && span_landed;
+    if (state == F_EXTEND)
+      extend_end_q <= extend_end;
+  end
+
+  assign span_end    = {1'b0, last_start} + {1'b0, frame_span};
+  assign span_landed = span_end <= {1'b0, landed_run, 9'd0};
+  assign span_beat   = 10'((span_end + 16'd1) >> 4);
+  assign extend_end  = (span_beat < landed_end) ? span_beat : landed_end;
+
+  always_comb begin
     chosen_end = landed_end;
     if (others) begin
-      case (ctx_state)
-        CTX_PENDING: begin
-          if (pending_end < chosen_end)
-            chosen_end = pending_end;
-        end
-        CTX_HEADER: begin
-          chosen_end = {5'd0, 5'(({1'b0, ctx_offset} + 10'd1) >> 4)};
-        end
-        default: begin
-          chosen_end = 10'd31;
-        end
-      endcase
+      chosen_end = base_end;
+      if (look_taken)
+        chosen_end = look_end_q;
+      if (extend_q && extend_end_q > chosen_end)
+        chosen_end = extend_end_q;
     end
   end
 
@@ -184,7 +332,8 @@ module rsm_release_fetch #(
   logic        stop_hit;
   logic        dry;
 
-  assign open      = slide && !ending && state != F_IDLE && state != F_PREP1 && state != F_PREP2;
+  assign open      = slide && !ending && state != F_IDLE && state != F_PREP1 && state != F_PREP2
+                     && state != F_LOOK && state != F_LOOK_WAIT && state != F_CHOOSE && state != F_EXTEND;
   assign settle_ok = (verified - settled) < 7'd32;
   assign can_probe = open && !probe_valid && !probe_sample && (verified - pb) <= 7'(LOOKAHEAD + 1) && settle_ok;
   assign hold      = state == F_NEXT && (verified - pb) == 7'd1;
@@ -250,6 +399,25 @@ module rsm_release_fetch #(
             state <= F_PREP1;
         end
         F_PREP1: begin
+          // A pending frame that ends in the last landed PB leaves nothing to look for.
+          state <= (look_wanted && !look_useless) ? F_LOOK : F_PREP2;
+        end
+        F_LOOK: begin
+          // Hold a read a cycle while the tracker writes its word.
+          if (!look_ann_hit) begin
+            desc_ren[desc_select] <= 1'b1;
+            if (look_count == 2'd2)
+              state <= F_LOOK_WAIT;
+          end
+        end
+        F_LOOK_WAIT: begin
+          if (look_line[2] && capture_count == 2'd2)
+            state <= F_CHOOSE;
+        end
+        F_CHOOSE: begin
+          state <= F_EXTEND;
+        end
+        F_EXTEND: begin
           state <= F_PREP2;
         end
         F_PREP2: begin
@@ -369,6 +537,11 @@ module rsm_release_fetch #(
     if (state == F_DESC && !ann_hit) begin
       desc_raddr[0] <= desc_word;
       desc_raddr[1] <= desc_word;
+    end
+
+    if (look_issue) begin
+      desc_raddr[0] <= look_word;
+      desc_raddr[1] <= look_word;
     end
 
     if (state == F_WAIT3 && info_room) begin
