@@ -179,10 +179,11 @@ if {$north_bottom - $south_top < $corridor_min} {
   error "corridor below $corridor_min um"
 }
 
-# ---------------------------------------------------------------- channel mouths
-# Global placement packs logic into the mouths of the channels between SRAMs
-# and routing then overflows there. Soft blockages keep the mouths for wires
-# but still take buffers and spare cells.
+# ---------------------------------------------------------------- channel blockages
+# Soft blockages cover every channel between SRAMs and every gap between an
+# SRAM and the west or east core edge, 20 um past each end. Logic placed there
+# filled the vertical tracks beside the SRAM side pins, and buffers and spare
+# cells may still use the space.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -190,21 +191,30 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
-set mouths 0
+set gaps {}
 foreach left $macro_boxes {
+  lassign $left lx0 ly0 lx1 ly1
+  if {$lx0 - $core_x0 <= 2.0 * $channel_width} {
+    lappend gaps [list $core_x0 $ly0 $lx0 $ly1]
+  }
+  if {$core_x1 - $lx1 <= 2.0 * $channel_width} {
+    lappend gaps [list $lx1 $ly0 $core_x1 $ly1]
+  }
   foreach right $macro_boxes {
-    lassign $left  lx0 ly0 lx1 ly1
     lassign $right rx0 ry0 rx1 ry1
     set gap [expr {$rx0 - $lx1}]
     set y0  [expr {max($ly0, $ry0)}]
     set y1  [expr {min($ly1, $ry1)}]
     if {$gap <= 0 || $gap > 2.0 * $channel_width || $y1 <= $y0} continue
-    create_blockage -soft -region [list $lx1 [expr {max($core_y0, $y0 - $mouth_overhang)}] $rx0 [expr {$y0 + $mouth_depth}]]
-    create_blockage -soft -region [list $lx1 [expr {$y1 - $mouth_depth}] $rx0 [expr {min($core_y1, $y1 + $mouth_overhang)}]]
-    incr mouths 2
+    lappend gaps [list $lx1 $y0 $rx0 $y1]
   }
 }
-puts "floorplan: $mouths soft blockages at channel mouths"
+foreach gap $gaps {
+  lassign $gap x0 y0 x1 y1
+  create_blockage -soft -region [list $x0 [expr {max($core_y0, $y0 - $channel_overhang)}] \
+                                      $x1 [expr {min($core_y1, $y1 + $channel_overhang)}]]
+}
+puts "floorplan: [llength $gaps] soft blockages over channels and edge gaps"
 
 # ---------------------------------------------------------------- ports
 source flow/pins.tcl

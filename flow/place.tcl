@@ -71,7 +71,10 @@ source flow/pins.tcl
 # Timing-driven mode is left off. On this netlist its rebuffering at the
 # first timing iteration (fullyRebuffer) ran for more than ten minutes
 # without finishing. Timing is repaired after legalisation instead.
-global_placement -routability_driven -density $place_density
+# Routability mode is off too. Its estimate read 37% of tiles overflowed at
+# every pass, about the SRAMs' share of the core, and its inflation changed
+# nothing there.
+global_placement -density $place_density
 
 estimate_parasitics -placement
 repair_tie_fanout -separation 5 $tie_master/LO

@@ -55,10 +55,12 @@ set macro_edge_west   60.0
 set macro_edge_east   60.0
 set channel_width     60.0
 set corridor_min      250.0
-set corridor_height   360.0
+
+# At 360 um the corridor's horizontal tracks ran out beside the central gap,
+# while the bands north and south of the SRAMs were under 15% full.
+set corridor_height   500.0
 set macro_halo        10.0
-set mouth_depth       40.0
-set mouth_overhang    20.0
+set channel_overhang  20.0
 
 # SRAM top edges sit 0.8 um above a multiple of 6.9 um. That offset is known
 # to route on sky130, and offsets of 2.5 and 3.6 um overflowed.
@@ -100,7 +102,10 @@ set m4_offset         18.4
 set feed_length       8.0
 
 # ---------------------------------------------------------------- placement
-set place_density     0.60
+# At 0.60 the tracker and scheduler packed the corridor beside the central
+# gap to the target and overflowed it. A target of 0.45 gave about the same
+# overflow as 0.50 and cost 0.2 ns of placed slack.
+set place_density     0.50
 set place_pad_tie     1
 set fanout_trigger    200
 set fanout_limit      32
@@ -119,6 +124,17 @@ set spare_group {
   sky130_fd_sc_hd__conb_1    1
 }
 set spare_min_pct     2.0
+
+# ---------------------------------------------------------------- global route
+# Reductions are set in the global route step only, since the placer reads
+# them as cell inflation.
+set route_adjustments {
+  met1  0.45
+  met2  0.35
+  met3  0.10
+  met4  0.10
+}
+set route_iterations  10
 
 # ---------------------------------------------------------------- scan
 set scan_chains       8
