@@ -60,6 +60,9 @@ $(PNR)/2_place.odb: $(STAMPS)/2_place.sig
 
 groute: $(PNR)/2_place.odb
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/2_groute.log
+	openroad -python -exit scripts/macro_boxes.py $< $(PNR)/reports/outlines.txt
+	python3 scripts/congestion_map.py $(PNR)/reports/2_groute_congestion.rpt \
+	  $(PNR)/reports/2_groute_congestion.png $(PNR)/reports/outlines.txt
 
 # ---------------------------------------------------------------- checks
 check-floorplan: $(PNR)/2_place.odb

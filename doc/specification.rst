@@ -21,7 +21,7 @@ ICV and sends the MSDUs on a 128-bit stream. An aging scanner drops windows
 whose head waits too long.
 
 The block is hardened as one level in sky130A with sky130_fd_sc_hd cells and
-eight sky130_sram_macros, at 75 MHz. It synthesises to 47,972 cells, small
+eight sky130_sram_macros, at 75 MHz. It synthesises to 49,104 cells, small
 enough for one flat run, so it has no partition. The module hierarchy is kept
 through synthesis so that every cell keeps its unit's name and equal registers
 of the four lanes are not merged. The size parameter ``STATIONS`` accepts 48 to
@@ -59,9 +59,11 @@ SRAM wrappers   ``rsm_sram_*``     Read-data register beside each macro         
 Top             ``rsm``            Glue between the units                               none                      41      ..
 ==============  =================  ===================================================  ========================  ======  ======
 
-The block is 47,972 cells before spare cells, of which 41,949 are logic cells
-(buffers and tie cells left out). That is about 33% above the planned 36,000
-cells, or 17% in logic cells. Every unit boundary is registered, so no path
+The block is 49,104 cells before spare cells, of which 43,012 are logic cells
+(buffers and tie cells left out), in the synthesis of the last placement run.
+That is about 36% above the planned 36,000 cells, or 19% in logic cells. The
+unit counts above come from the earlier sizing run, before the release unit
+grew by about 1,100 cells for multi-frame turns. Every unit boundary is registered, so no path
 crosses two units without a flop.
 
 The excess lies in three units and not in the size parameter. Each station
