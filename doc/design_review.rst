@@ -119,7 +119,7 @@ A run record is cited by its title.
        channels, until no site is farther than 60 um.
      - ``scripts/check_floorplan.py``, which reports the largest
        site-to-group distance and fails above 60 um. The placement run has
-       831 groups and 53.6 um.
+       829 groups and 54.0 um.
    * - DR-9
      - Each SRAM has met3 control pins on its left and right faces, and a
        macro flush with or 14 um from a core edge leaves them no room.
@@ -133,12 +133,12 @@ A run record is cited by its title.
      - A 60 um gap between the staging pairs holds 22 rows and about 190
        tracks, against 0.11 mm2 of burst-buffer flops and about 190 wires.
      - Medium
-     - A corridor of at least 250 um (360 um nominal), 60 um channels and
-       soft blockages at the channel mouths.
-     - ``scripts/check_floorplan.py`` (corridor of at least 250 um, 368.4 um
-       built). The run record "Placement: tracker logic depth", whose global
-       route overflow is not yet checked (the placer estimated about 36% of
-       tiles overflowed).
+     - A corridor of at least 250 um (500 um nominal since the first global
+       route), 60 um channels and soft blockages over every channel.
+     - ``scripts/check_floorplan.py`` (corridor of at least 250 um, 506.4 um
+       built) and the run record "Global route: congestion at the corridor":
+       the corridor and channels now route, but the tracker cluster beside
+       the central gap still overflows (21,360 units), so this stays open.
    * - DR-11
      - Sinks about 3.2 mm from a north root, with a clkbuf_8 trunk, one gate
        level and a leaf level, give 3.3 to 3.6 ns, over the 3.5 ns cap with

@@ -150,8 +150,8 @@ Port           Functional mode                 Shift mode
 ``scan_out``   Driven, value not used          Chain outputs, one per chain
 =============  ==============================  ===============================================
 
-Shift runs at 25 MHz (40 ns). The eight chains hold 14,111 scan flops, 1,763
-to 1,764 each in the placement run, so one load takes about 71 us. During shift
+Shift runs at 25 MHz (40 ns). The eight chains hold 14,265 scan flops, 1,783
+to 1,784 each in the last placement run, so one load takes about 71 us. During shift
 both reset ports must be held high, because ``test_mode`` passes them straight
 to the flops. In capture the tester drives ``rst_core_n`` and ``rst_cfg_n`` as
 ordinary inputs.
@@ -174,6 +174,6 @@ SDC         Constraints for the func and shift modes
 ==========  ==============================================================
 
 The hand-off also notes the spare cells left after revision B, by type and
-location, for later metal-only changes. Revision A has 831 spare groups of
-7,479 cells in the placement run, with no site farther than 53.6 um from a
+location, for later metal-only changes. Revision A has 829 spare groups of
+7,461 cells in the last placement run, with no site farther than 54.0 um from a
 group.

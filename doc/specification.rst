@@ -489,15 +489,16 @@ height a whole number of 2.72 um rows.
 
 The synthesised netlist has 502,446 um2 of standard cells at ``STATIONS`` = 48
 in place of the 440,000 um2 estimate, which gives
-(502,446 + 2,054,402) / 0.4436 = 5.76 mm2. The outline of the placement run
+(502,446 + 2,054,402) / 0.4436 = 5.76 mm2. The last placement run, on a
+netlist of 510,426 um2, has a core of 5.780 mm2. The outline of the placement run
 is listed below.
 
 ==========================  =========================
 Item                        Placement run
 ==========================  =========================
-Core                        3,044.28 x 1,893.12 um
-Die                         3,064.52 x 1,914.88 um
-Core area                   5.763 mm2
+Core                        3,048.88 x 1,895.84 um
+Die                         3,069.12 x 1,917.60 um
+Core area                   5.780 mm2
 Utilisation at floorplan    46.01%
 ==========================  =========================
 
@@ -528,21 +529,22 @@ move with the synthesised area.
 =========  ======  ======  ===========  ===================================
 Instance   x (um)  y (um)  Orientation  Position
 =========  ======  ======  ===========  ===================================
-u_stg0     70      1,144   FS           North of the corridor, west
-u_stg1     814     1,144   FS           North of the corridor, east of u_stg0
-u_stg2     70      357     N            South of the corridor, west
-u_stg3     814     357     N            South of the corridor, east of u_stg2
-u_sack     1,771   1,142   FS           North, west column of the east block
-u_desc0    2,311   1,144   FS           North, east column of the east block
-u_ctx      1,771   376     N            South, west column of the east block
-u_desc1    2,311   357     N            South, east column of the east block
+u_stg0     70      1,213   FS           North of the corridor, west
+u_stg1     814     1,213   FS           North of the corridor, east of u_stg0
+u_stg2     70      288     N            South of the corridor, west
+u_stg3     814     288     N            South of the corridor, east of u_stg2
+u_sack     1,776   1,211   FS           North, west column of the east block
+u_desc0    2,316   1,213   FS           North, east column of the east block
+u_ctx      1,776   307     N            South, west column of the east block
+u_desc1    2,316   288     N            South, east column of the east block
 =========  ======  ======  ===========  ===================================
 
 The script puts each SRAM's top edge 0.8 um above a multiple of 6.9 um, the
 offset at which the met4 pins on the top face fall on routing tracks. North of
 the corridor the SRAMs start at the first such step above the corridor's
-nominal 360 um, south of it at the first step below, so the corridor comes out
-at 368.4 um (773.60 to 1,142.00 um). The 1 KiB SRAMs stand within one step of the corridor face of
+nominal 500 um, south of it at the first step below, so the corridor comes out
+at 506.4 um (704.60 to 1,211.00 um). The first global route set the nominal
+height: with 360 um the corridor overflowed where it meets the central gap. The 1 KiB SRAMs stand within one step of the corridor face of
 the 2 KiB ones.
 
 Each SRAM has its read port (``dout1``, ``clk1`` and two ``addr1`` bits, met4)
@@ -567,13 +569,13 @@ channels and the bands. Their sizes are listed below.
 ===========================  ==========  ===========================================
 Space                        Size        Contents
 ===========================  ==========  ===========================================
-Corridor                     368 um      Staging read, gearboxes, merge, W path,
-                                         release, 135 rows
+Corridor                     506 um      Staging read, gearboxes, merge, W path,
+                                         release, 186 rows
 Vertical channels            60 um       Between the two SRAMs of each row
-Central gap                  274 um      Clock trunk, tracker-to-release and
+Central gap                  279 um      Clock trunk, tracker-to-release and
                                          ``u_desc1`` write wires
-North and south bands        344 and     Lane logic west, tracker and CSR north-east,
-                             346 um      aging south-east
+North and south bands        about       Lane logic west, tracker and CSR north-east,
+                             275 um      aging south-east
 ===========================  ==========  ===========================================
 
 The corridor must be at least 250 um. A 60 um gap holds 22 rows and about 190
@@ -633,10 +635,11 @@ The plan's 11.2 ns is the figure for a plain flop. Scan replacement costs about
 0.3 ns through the scan flop's input multiplexer, so synthesis and placement
 work to about 10.9 ns. Placed timing at the slow corner, with scan flops,
 clock gates, derates and uncertainty, must reach a worst slack of -0.67 ns
-(5% of the period) or better before the first full run. The placement of the
-netlist that moved the tracker's head-slot masks one stage earlier reached a
-worst slack of +0.08 ns with ideal clocks after timing repair. Hold, global
-route overflow and propagated clocks were not checked in that run.
+(5% of the period) or better before the first full run. The last placement
+run reached a worst slack of +0.06 ns (TNS 0) with ideal clocks after timing
+repair, and -0.004 ns of hold at the fast corner before hold repair. Its
+global route still overflows in the tracker cluster, so slack with routed
+wires and propagated clocks is not known yet.
 
 7.2 SRAM paths
 --------------
@@ -775,8 +778,8 @@ macros, and the edge and channel rows add about 200, so the plan is 700 to
 900 groups, 6,300 to 8,100 cells. The 60 um rule, not the 2% rule, sets the
 count.
 
-The placement run has 831 groups of 7,479 cells, about 0.066 mm2 or 1.1% of
-the core, and its farthest site is 53.6 um from a group.
+The last placement run has 829 groups of 7,461 cells, about 0.066 mm2 or
+1.1% of the core, and its farthest site is 54.0 um from a group.
 
 Spare flops are on the clock tree and in the scan chains from revision A, with
 their D inputs tied, so a metal-only change needs neither a new leaf nor a new
@@ -802,13 +805,13 @@ equivalent to the revised RTL and signed off on its own with the same targets.
 11 Scan
 =======
 
-Every flop is replaced by a scan flop. The placement run has 14,111 scan
-flops, the 13,280 of the netlist and the 831 spare flops, in eight chains of
-1,763 to 1,764 flops. Chains are stitched by location and their lengths
+Every flop is replaced by a scan flop. The last placement run has 14,265 scan
+flops, the 13,436 of the netlist and the 829 spare flops, in eight chains of
+1,783 to 1,784 flops. Chains are stitched by location and their lengths
 differ by at most one flop, well within the 5% limit. A chain that passes from
 one clock branch to another carries a lockup latch (sky130_fd_sc_hd__dlxtn),
 and no chain ends on the first stage of a reset synchroniser. A load at
-25 MHz takes 1,764 x 40 ns = 71 us.
+25 MHz takes 1,784 x 40 ns = 71 us.
 
 12 Sign-off names
 =================

@@ -58,15 +58,15 @@ Results
 The runs below used the same global route, 10 repair passes, at the slow
 corner with global-route parasitics.
 
-=========================  =====  =====  =====  =====  ======  ==========  ==========
-run                        met1   met2   met3   met4   total   placed WNS  route WNS
-=========================  =====  =====  =====  =====  ======  ==========  ==========
-before                     8361   13576  5039   2763   29739   0.00        -1.07
-density 0.45               4457   17305  3113   4080   28955   0.00        -1.33
-density 0.50               6239   15882  3751   4215   30087   0.00        -2.18
-corridor 500, density 0.45 5676   3702   4266   1471   15115   -0.20       -3.71
-corridor 500, density 0.50 6895   3500   4807   1814   17016   0.00        -3.21
-=========================  =====  =====  =====  =====  ======  ==========  ==========
+==========================  =====  =====  =====  =====  ======  ==========  ==========
+run                         met1   met2   met3   met4   total   placed WNS  route WNS
+==========================  =====  =====  =====  =====  ======  ==========  ==========
+before                      8361   13576  5039   2763   29739   0.00        -1.07
+density 0.45                4457   17305  3113   4080   28955   0.00        -1.33
+density 0.50                6239   15882  3751   4215   30087   0.00        -2.18
+corridor 500, density 0.45  5676   3702   4266   1471   15115   -0.20       -3.71
+corridor 500, density 0.50  6895   3500   4807   1814   17016   0.00        -3.21
+==========================  =====  =====  =====  =====  ======  ==========  ==========
 
 The last row is the flow now. The blockages cleared the channels (592 to 117
 units) and the west and east margins (477 to 162). One patch remains in the
