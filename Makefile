@@ -18,7 +18,7 @@ SDC      := constraints/rsm.sdc
 SETUP    := flow/rsm.cfg.tcl flow/setup.tcl $(SDC) $(VIEWS)
 TOOLS    := $(shell openroad -version 2>/dev/null)
 
-.PHONY: all floorplan place groute check-floorplan check-floorplan-bad early ci model clean FORCE
+.PHONY: all floorplan place groute check-floorplan check-floorplan-bad early ci model unit clean FORCE
 
 all: place
 
@@ -85,6 +85,15 @@ early: $(PNR)/2_place.odb
 # ---------------------------------------------------------------- landing checks
 ci:
 	scripts/ci.sh
+
+# ---------------------------------------------------------------- unit benches
+# Outside CI: each builds its own simulator.
+unit:
+	bash tests/unit/ingress/run.sh
+	bash tests/unit/merge/run.sh
+	bash tests/unit/release/run.sh
+	bash tests/unit/csr/run.sh
+	$(MAKE) -C tests/unit/tracker test
 
 # ---------------------------------------------------------------- protocol models
 # Outside CI: each model runs for minutes.

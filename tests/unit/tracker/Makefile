@@ -22,7 +22,8 @@ test: $(BUILD)/stations64/tracker_tb $(BUILD)/stations48/tracker_tb
 	$(BUILD)/stations48/tracker_tb +seed=7 | grep -q "^BENCH PASS$$"
 	@echo "tracker unit bench passed"
 
-# 64 stations is the planned size, 48 the smallest accepted one.
+# 64 stations is the top of the accepted range, 48 the delivered size.
 $(BUILD)/stations%/tracker_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) -GSTATIONS=$* -Mdir $(BUILD)/stations$* -o tracker_tb $(SOURCES) \
 	  > $(BUILD)/stations$*.log 2>&1
