@@ -89,7 +89,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference-model tests, the bench through the sign-off command,
 synthesis, placement, the early sign-off check on the placed database and
 the floorplan check on the placed database and on a damaged copy, and ends
-with a pass and fail count. Other targets: `make synth`, `make floorplan`, `make place`, `make groute`,
+with a pass and fail count.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make groute`,
 `make check-floorplan`, `make unit` and `make model`. `make unit` runs the
 unit benches of the ingress, merge, release, register and tracker units, which
 all pass on a clean clone; `make model` runs the Murphi models and needs the
