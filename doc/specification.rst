@@ -105,9 +105,40 @@ The tracker is the only owner of ``u_sack``. A station record is two words: the
 head word (head SSN [15:0], age stamp [27:16], active [28]) at address 2s and
 the accepted bitmap at address 2s + 1. Port 1 only reads and port 0 only
 writes. The landed bitmaps (STATIONS x 32 bits, 1,536 flops in the delivered
-block) are flops in the tracker, set by landing events and read directly by
-the release unit. The landed bit of an advanced slot is cleared 3 edges after
-the advance handshake, and the release unit relies on it being clear within 8.
+block) are flops in the tracker, set by landing events. The landed bit of an
+advanced slot is cleared 3 edges after the advance handshake, and the release
+unit relies on it being clear within 8.
+
+One 32-bit row select, the row port, reads the bitmaps for both units. Its
+signals are listed below.
+
+===============  =================  ===========================================================
+Signal           Direction          Meaning
+===============  =================  ===========================================================
+``row_station``  to tracker         Station asked for: the probed station while ``row_probe``
+                                    is set, else the scanner's station
+``row_probe``    to tracker         The request is a probe of a sliding turn (never set in two
+                                    consecutive cycles)
+``row_landed``   to release         Row of the station asked for one cycle earlier, registered
+``row_busy``     to release         Registered. The tracker takes the port in this cycle unless
+                                    ``row_probe`` is set
+===============  =================  ===========================================================
+
+Only an aging request needs a row, so verdicts and advances never take the
+port, and the verdict schedule below does not depend on it. An aging request
+reads its row in its first pipeline stage, or in its second stage when the
+release unit probes in the first. A first-stage read takes in the landing and
+the clearing that the same edge applies to that row, so both reads give the
+row as it stands in the second stage, and the aging decision is the same as
+with a private row select. A probe is never refused, because a second-stage
+read only follows a probe and two probes are never adjacent. The release unit
+gets its row one cycle after the request, from the bitmaps as they stood in
+the request cycle, which is the timing of its former own row select. The
+8-cycle settling after an advance, the claim checks and the summary updates
+of the scanner therefore keep their margins. ``row_station`` is the one
+release output that is not a flop: it chooses between two flops, the probed
+station and the scanner's station, because a probe must reach the port in the
+cycle in which the fetch section raises it.
 
 Verdicts, advances and aging requests enter one read-merge-write pipeline, in
 that priority, with the lanes round-robin among the verdicts. Each request
@@ -164,11 +195,12 @@ and six modules hold one pipeline section each (``rsm_release_sched``,
 and ``rsm_release_out``). Every section boundary and every SRAM and AXI4 pin
 is driven from a flop.
 
-A scanner visits one station a cycle, rotates its 32 landed bits to the
-release unit's own head slot and counts the run of landed PBs from the head. A
-station is ready when that run covers what it needs to make progress. A ready
-station that is not claimed enters a two-entry candidate queue, which reads its
-context from ``u_ctx``. The claim is checked again in the scanner's third
+A scanner asks the tracker's row port for one station a cycle, rotates the
+row to the release unit's own head slot and counts the run of landed PBs from
+the head. While ``row_busy`` is set the scanner holds its station and asks
+again in the next cycle. A station is ready when that run covers what it needs
+to make progress. A ready station that is not claimed enters a two-entry
+candidate queue, which reads its context from ``u_ctx``. The claim is checked again in the scanner's third
 stage, because the scan jumps back to a station that has just retired and can
 then pass a ready neighbour twice within three cycles. Without that check the
 neighbour was queued twice and its second turn repeated the advances of the
@@ -177,6 +209,27 @@ the turn and reads its PBs, each with one descriptor read and one AXI4 burst of
 up to 32 beats. The parser follows the R beats, finds the frame headers and
 hands frames to the realigner and the 128-bit ICV CRC. Up to four turns of
 different stations can be in flight.
+
+The tracker cannot starve the scanner. It takes the row port only for aging
+requests, and these are at least four cycles apart, so it holds the port for
+at most one cycle in four. A held station is asked for again and not skipped,
+so the fixed spacing of the aging requests cannot hide one station from every
+sweep. The scan cycles that the tracker took in the block testbench are listed
+below.
+
+=========================  ===========  ==============  ==============
+Run                        Scan cycles  Taken by aging  Share
+=========================  ===========  ==============  ==============
+``test=workload``          26,283       0               0 (aging off)
+``test=stations``          22,867       0               0 (aging off)
+``test=aging``             18,603       4,303           23%
+``test=window_cases``      21,658       5,240           24%
+=========================  ===========  ==============  ==============
+
+With aging on, a sweep of 48 stations takes about 64 cycles instead of 48. The
+release unit testbench lets its tracker model take the port in 25% of the
+cycles in every run, and the burst rates of 15.94 bytes per cycle (one
+station), 15.81 (four) and 15.55 (48) match those without it.
 
 The parser keeps the record of the burst being parsed in flops and loads the
 next record from its queue when the burst's last beat is taken, so the header
@@ -247,12 +300,12 @@ the landed run.
 A sliding turn lets a station stream past the end of its window without a
 turn change. PB k of the turn uses the slot of PB k - 32, so it is read only
 after the advance of PB k - 32 has been taken at least 8 cycles earlier and a
-probe of the landed bits has seen the new PB land. A probe borrows the
-scanner's row select for one cycle. The fetch section promises the parser at
-least four PBs beyond the PB being issued, more than a 1,542-byte frame can
-span, and always keeps one verified PB for the turn to end on. The turn closes
-when a candidate is waiting or release is disabled, when no further PB is
-verified, or when the parser finds a frame beyond the promise.
+probe of the landed bits has seen the new PB land. A probe takes the row port
+for one cycle in place of the scanner and is never refused. The fetch section
+promises the parser at least four PBs beyond the PB being issued, more than a
+1,542-byte frame can span, and always keeps one verified PB for the turn to end
+on. The turn closes when a candidate is waiting or release is disabled, when
+no further PB is verified, or when the parser finds a frame beyond the promise.
 
 Four full lanes deliver 4 x 512 / 130 = 15.75 body bytes per cycle, so a
 1,506-byte frame (two header bytes, 1,500 MSDU bytes and the ICV) arrives every

@@ -338,7 +338,10 @@ module rsm #(
   logic [1:0][8:0]        desc_raddr;
   logic [1:0][31:0]       desc_rdata;
 
-  logic [STATIONS*32-1:0] landed;
+  logic                   row_probe;
+  logic [5:0]             row_station;
+  logic [31:0]            row_landed;
+  logic                   row_busy;
   logic                   adv_valid;
   logic                   adv_ready;
   logic [5:0]             adv_station;
@@ -393,7 +396,10 @@ module rsm #(
     .land_valid         (land_valid),
     .land_station       (land_station),
     .land_ssn           (land_ssn),
-    .landed             (landed),
+    .row_probe          (row_probe),
+    .row_station        (row_station),
+    .row_landed         (row_landed),
+    .row_busy           (row_busy),
     .adv_valid          (adv_valid),
     .adv_ready          (adv_ready),
     .adv_station        (adv_station),
@@ -479,7 +485,10 @@ module rsm #(
     .enable          (release_enable),
     .pb_base         (pb_base),
     .max_msdu        (max_msdu),
-    .landed          (landed),
+    .row_probe       (row_probe),
+    .row_station     (row_station),
+    .row_landed      (row_landed),
+    .row_busy        (row_busy),
     .wev_valid       (wev_valid),
     .wev_ready       (wev_ready),
     .wev_kind        (wev_kind),

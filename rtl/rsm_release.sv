@@ -11,7 +11,11 @@ module rsm_release #(
   input  logic                   enable,
   input  logic [11:0]            pb_base,
   input  logic [13:0]            max_msdu,
-  input  logic [STATIONS*32-1:0] landed,
+
+  output logic                   row_probe,
+  output logic [5:0]             row_station,
+  input  logic [31:0]            row_landed,
+  input  logic                   row_busy,
 
   // Both window event kinds resynchronise alike, and only the slot bits of
   // the head are kept, so the kind and the upper head bits are not used.
@@ -401,7 +405,10 @@ module rsm_release #(
     .clk             (clk),
     .rst_n           (rst_n),
     .run             (init_done),
-    .landed          (landed),
+    .row_probe       (row_probe),
+    .row_station     (row_station),
+    .row_landed      (row_landed),
+    .row_busy        (row_busy),
     .upd_valid       (upd_valid),
     .upd_station     (upd_station),
     .upd_head        (upd_head),

@@ -8,7 +8,11 @@ module rsm_release_sched #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   run,
-  input  logic [STATIONS*32-1:0] landed,
+
+  output logic                   row_probe,
+  output logic [5:0]             row_station,
+  input  logic [31:0]            row_landed,
+  input  logic                   row_busy,
 
   input  logic                   upd_valid,
   input  logic [5:0]             upd_station,
@@ -64,9 +68,10 @@ module rsm_release_sched #(
 
   // ---------------------------------------------------------------- scan counter
   // With no candidate waiting, a station whose turn just retired is scanned
-  // next, so a lone busy station does not wait for a full sweep.
+  // next, so a lone busy station does not wait for a full sweep. The scan
+  // holds its station while the tracker has the row port, so that the aging
+  // visits, which keep a fixed spacing, never hide one station for good.
   logic [5:0] scan;
-  logic [5:0] row_station;
   logic       queue_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,17 +79,17 @@ module rsm_release_sched #(
       scan <= '0;
     else if (run && unclaim_valid && queue_empty)
       scan <= unclaim_station;
-    else if (run && !probe_valid)
+    else if (run && !probe_valid && !row_busy)
       scan <= (scan == 6'(STATIONS - 1)) ? '0 : scan + 6'd1;
   end
 
-  // A probe of the sliding turn's station borrows the row select for a cycle.
+  // A probe of the sliding turn's station borrows the row port for a cycle.
+  assign row_probe   = probe_valid;
   assign row_station = probe_valid ? probe_station : scan;
 
-  // ---------------------------------------------------------------- stage 1: row select
+  // ---------------------------------------------------------------- stage 1: row read
   logic        s1_valid;
   logic [5:0]  s1_station;
-  logic [31:0] s1_row;
   logic [4:0]  s1_head;
   logic [4:0]  s1_need;
 
@@ -92,12 +97,11 @@ module rsm_release_sched #(
     if (!rst_n)
       s1_valid <= 1'b0;
     else
-      s1_valid <= run && !probe_valid && !claimed[scan] && !(upd_valid && upd_station == scan);
+      s1_valid <= run && !probe_valid && !row_busy && !claimed[scan] && !(upd_valid && upd_station == scan);
   end
 
   always_ff @(posedge clk) begin
     s1_station <= scan;
-    s1_row     <= landed[row_station*32 +: 32];
     s1_head    <= head_q[scan];
     s1_need    <= need_q[scan];
   end
@@ -110,8 +114,8 @@ module rsm_release_sched #(
   logic [4:0]  s2_need;
   logic [31:0] s1_rot;
 
-  assign s1_rot    = 32'({s1_row, s1_row} >> s1_head);
-  assign probe_row = s1_row;
+  assign s1_rot    = 32'({row_landed, row_landed} >> s1_head);
+  assign probe_row = row_landed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -46,8 +46,14 @@ module rsm_tracker
 
   input  logic                   land_valid,
   input  logic [5:0]             land_station,
+  // A landing is already known to be in its window, so only its slot is used.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]            land_ssn,
-  output logic [STATIONS*32-1:0] landed,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   row_probe,
+  input  logic [5:0]             row_station,
+  output logic [31:0]            row_landed,
+  output logic                   row_busy,
 
   input  logic                   adv_valid,
   output logic                   adv_ready,
@@ -424,7 +430,6 @@ module rsm_tracker
       p3_in_window       <= (window_offset < 16'd32);
       p3_behind          <= window_offset[15];
       p3_expired         <= (stamp_age > age_limit);
-      p3_landed          <= landed_bits[p2_station];
       p3_stalled         <= stalled[p2_station];
       p3_busy            <= busy_valid & (busy_station == p2_station);
       p3_lane            <= request_lane;
@@ -581,8 +586,8 @@ module rsm_tracker
   assign event_kind = discards ? WINDOW_DISCARDED : WINDOW_OPENED;
   assign event_head = discards ? discard_head : p3_ssn;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !is_advance || (active && bitmap[head_slot] && p3_landed[head_slot]));
+  advance_landed: assert property (@(posedge clk)
+                   !is_advance || (active && bitmap[head_slot] && landed_bits[p3_station][head_slot]));
 
   // ==========================================================================
   // Result registers, history and write-back
@@ -657,11 +662,75 @@ module rsm_tracker
     end
   end
 
-  assign landed = landed_bits;
-
-  assert property (@(posedge clk) disable iff (!rst_n)
+  landing_once: assert property (@(posedge clk)
                    !land_valid || (({1'b0, land_station} < 7'(STATIONS))
                                    && !landed_bits[land_station][land_ssn[4:0]]));
+
+  // ==========================================================================
+  // Landed row port
+  // ==========================================================================
+
+  // Only an age request needs its landed row. It reads the row in stage 1, or
+  // in stage 2 when the release probes in its stage 1 cycle. The release never
+  // probes in two consecutive cycles, so a probe always gets the port. A stage
+  // 1 read takes in the landing and the clearing of its own edge, so it holds
+  // exactly what a stage 2 read would see. row_busy tells the release one edge
+  // ahead that the port is taken unless it probes.
+  logic        grant_row;
+  logic        p1_row;
+  logic        p2_row;
+  logic        row_early;
+  logic [5:0]  port_station;
+  logic [31:0] port_row;
+  logic        early_land;
+  logic        early_clear;
+  logic [31:0] early_row;
+
+  assign grant_row = grant & grant_record & (grant_kind == KIND_AGE);
+  assign row_early = p1_row & ~row_probe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_row   <= 1'b0;
+      p2_row   <= 1'b0;
+      row_busy <= 1'b0;
+    end else begin
+      p1_row   <= grant_row;
+      p2_row   <= p1_row & row_probe;
+      row_busy <= grant_row | (p1_row & row_probe);
+    end
+  end
+
+  always_comb begin
+    if (p2_row) begin
+      port_station = p2_station;
+    end else if (row_early) begin
+      port_station = p1_station;
+    end else begin
+      port_station = row_station;
+    end
+  end
+
+  assign port_row = landed_bits[port_station];
+
+  // stage 1 read with this edge's updates
+  assign early_land  = land_valid & (land_station == p1_station);
+  assign early_clear = (is_advance | discards) & (p3_station == p1_station);
+  assign early_row   = (port_row & ~(early_clear ? clear_column : 32'd0))
+                     | (early_land ? land_column : 32'd0);
+
+  always_ff @(posedge clk) begin
+    if (row_early | p2_row) begin
+      p3_landed <= p2_row ? port_row : early_row;
+    end
+    row_landed <= port_row;
+  end
+
+  early_row_exact: assert property (@(posedge clk)
+                   !(p2_valid && p2_record && (p2_kind == KIND_AGE) && !p2_row)
+                   || (p3_landed == landed_bits[p2_station]));
+  probe_not_refused: assert property (@(posedge clk) !(row_probe && p2_row));
+  busy_announced: assert property (@(posedge clk) row_busy == (p1_row | p2_row));
 
   // ==========================================================================
   // Lane responses and events

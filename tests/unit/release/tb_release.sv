@@ -32,6 +32,10 @@ module tb_release;
   logic [11:0]            pb_base;
   logic [13:0]            max_msdu;
   logic [STATIONS*32-1:0] landed;
+  logic                   row_probe;
+  logic [5:0]             row_station;
+  logic [31:0]            row_landed;
+  logic                   row_busy;
   logic                   wev_valid;
   logic                   wev_ready;
   logic                   wev_kind;
@@ -90,7 +94,10 @@ module tb_release;
     .enable            (enable),
     .pb_base           (pb_base),
     .max_msdu          (max_msdu),
-    .landed            (landed),
+    .row_probe         (row_probe),
+    .row_station       (row_station),
+    .row_landed        (row_landed),
+    .row_busy          (row_busy),
     .wev_valid         (wev_valid),
     .wev_ready         (wev_ready),
     .wev_kind          (wev_kind),
@@ -286,6 +293,7 @@ module tb_release;
   byte unsigned pbmem [ROWS][32][512];
   bit  err_beat   [ROWS][MAX_PB][32];
   int  advances   [ROWS];
+  int  ev_pending [ROWS];
   int  rejects;
 
   typedef struct {
@@ -358,7 +366,9 @@ module tb_release;
     desc_wen       <= 2'b00;
     if (rst_n) begin
       for (int i = 0; i < land_q.size(); i++) begin
-        if (land_q[i].due <= cycle && dw_done > land_q[i].seq) begin
+        // A PB lands only after its window event has reached release, as
+        // the tracker's event queue and the merge latency make sure.
+        if (land_q[i].due <= cycle && dw_done > land_q[i].seq && ev_pending[land_q[i].st] == 0) begin
           int st;
           int pb;
           int slot;
@@ -427,6 +437,35 @@ module tb_release;
     end
   end
 
+  // ---------------------------------------------------------------- landed row port
+  // The tracker model announces its own use of the port one edge ahead in
+  // row_share percent of the cycles, and returns a row of noise when it takes
+  // the port, which it does unless release probes. Rows come from the bits
+  // as they stood before the edge, as in the tracker.
+  int  row_share;
+  int  row_asked;
+  int  row_refused;
+  bit  last_probe;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      row_busy   <= 1'b0;
+      last_probe = 1'b0;
+    end else begin
+      if (row_probe && last_probe)
+        fail("probes in two cycles running");
+      last_probe = row_probe;
+      row_asked++;
+      if (row_busy && !row_probe) begin
+        row_landed <= $urandom;
+        row_refused++;
+      end else begin
+        row_landed <= landed[row_station*32 +: 32];
+      end
+      row_busy <= ($urandom % 100) < row_share;
+    end
+  end
+
   // ---------------------------------------------------------------- window events
   typedef struct {
     bit kind;
@@ -440,6 +479,8 @@ module tb_release;
     if (!rst_n) begin
       wev_valid <= 1'b0;
     end else begin
+      if (wev_valid && wev_ready)
+        ev_pending[wev_station]--;
       if (!wev_valid || wev_ready) begin
         if (ev_q.size() != 0) begin
           event_t e;
@@ -653,6 +694,7 @@ module tb_release;
     e.head = pb;
     trk_head[st] = pb;
     ev_q.push_back(e);
+    ev_pending[st]++;
   endtask
 
   task automatic wait_idle(int limit);
@@ -920,6 +962,7 @@ module tb_release;
           e.st   = s;
           e.head = high + 1;
           ev_q.push_back(e);
+          ev_pending[s]++;
           pb_lost[s][hole_pb] = 1'b0;
           pb_sent[s][hole_pb] = 1'b1;
           $display("discard station %0d at pb %0d, head %0d, new head %0d at %0d", s, hole_pb, trk_head[s], high + 1, cycle);
@@ -1142,9 +1185,14 @@ module tb_release;
     pb_base          = 12'h5a0;
     max_msdu         = 14'd1536;
     land_delay       = 12;
+    row_asked        = 0;
+    row_refused      = 0;
+    if (!$value$plusargs("row_share=%d", row_share))
+      row_share = 25;
     for (int s = 0; s < STATIONS; s++) begin
-      base[s]     = 0;
-      trk_head[s] = 0;
+      base[s]       = 0;
+      trk_head[s]   = 0;
+      ev_pending[s] = 0;
     end
     if (!$value$plusargs("trace=%d", trace))
       trace = 0;
@@ -1179,6 +1227,9 @@ module tb_release;
     endcase
     if (rx_msdu_events != rx_frames)
       fail($sformatf("msdu_event count %0d, frames %0d", rx_msdu_events, rx_frames));
+    $display("row port: %0d cycles, %0d kept by the tracker", row_asked, row_refused);
+    if (row_share > 0 && row_refused == 0)
+      fail("the tracker never kept the row port");
     if (errors == 0)
       $display("PASS test %0d: %0d frames, %0d MSDU bytes", test, rx_frames, rx_msdu_bytes);
     else

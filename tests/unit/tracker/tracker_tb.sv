@@ -52,7 +52,10 @@ module tracker_tb;
   logic                   land_valid = 1'b0;
   logic [5:0]             land_station = '0;
   logic [15:0]            land_ssn = '0;
-  logic [STATIONS*32-1:0] landed;
+  logic                   row_probe = 1'b0;
+  logic [5:0]             row_station = '0;
+  logic [31:0]            row_landed;
+  logic                   row_busy;
   logic                   adv_valid = 1'b0;
   logic                   adv_ready;
   logic [5:0]             adv_station = '0;
@@ -128,7 +131,10 @@ module tracker_tb;
     .land_valid         (land_valid),
     .land_station       (land_station),
     .land_ssn           (land_ssn),
-    .landed             (landed),
+    .row_probe          (row_probe),
+    .row_station        (row_station),
+    .row_landed         (row_landed),
+    .row_busy           (row_busy),
     .adv_valid          (adv_valid),
     .adv_ready          (adv_ready),
     .adv_station        (adv_station),
@@ -482,6 +488,73 @@ module tracker_tb;
   endtask
 
   // ==========================================================================
+  // Landed row port
+  // ==========================================================================
+
+  // With port_random set, the bench asks for a random row in every cycle and
+  // probes in about one cycle of three, never in two cycles running. The
+  // tracker must take the port exactly when it announced so and no probe was
+  // made, and a row that it leaves to the bench must equal the array in the
+  // cycle the row was asked for.
+  bit          port_random = 1'b1;
+  bit          port_asked = 1'b0;
+  bit          port_probed;
+  bit          port_taken;
+  logic [5:0]  port_station;
+  logic [31:0] port_expected;
+  int          port_reads;
+  int          port_refused;
+  int          port_probes;
+  int          early_reads;
+  int          early_lands;
+  int          early_clears;
+  int          late_reads;
+
+  task automatic port_ask();
+    port_asked    = 1'b1;
+    port_probed   = row_probe;
+    port_station  = row_station;
+    port_expected = dut.landed_bits[row_station];
+    port_taken    = dut.row_early | dut.p2_row;
+    if (port_taken != (row_busy && !row_probe)) begin
+      fail($sformatf("tracker took the port %0b, announced %0b, probe %0b", port_taken, row_busy,
+                     row_probe));
+    end
+    if (dut.row_early) begin
+      early_reads++;
+      if (dut.early_land) begin
+        early_lands++;
+      end
+      if (dut.early_clear) begin
+        early_clears++;
+      end
+    end
+    if (dut.p2_row) begin
+      late_reads++;
+    end
+  endtask
+
+  task automatic port_check();
+    if (port_asked && rst_n) begin
+      port_reads++;
+      if (port_probed) begin
+        port_probes++;
+      end
+      if (port_taken) begin
+        port_refused++;
+      end else if (row_landed !== port_expected) begin
+        fail($sformatf("row of station %0d is %h, the array held %h", port_station, row_landed,
+                       port_expected));
+      end
+    end
+    port_asked = 1'b0;
+    if (port_random) begin
+      row_probe   = !row_probe && (($urandom % 3) == 0);
+      row_station = 6'($urandom % STATIONS);
+    end
+  endtask
+
+  // ==========================================================================
   // Cycle tasks
   // ==========================================================================
 
@@ -489,9 +562,11 @@ module tracker_tb;
   task automatic step();
     #(HALF - 0.5);
     sample();
+    port_ask();
     @(posedge clk);
     #0.5;
     cycle++;
+    port_check();
     release_granted();
   endtask
 
@@ -599,14 +674,29 @@ module tracker_tb;
     end
   endtask
 
-  function automatic void check_landed();
+  // Every row is read through the port, once the tracker leaves it free.
+  task automatic check_landed();
+    bit saved;
+    int tries;
+    saved       = port_random;
+    port_random = 1'b0;
+    row_probe   = 1'b0;
     for (int s = 0; s < STATIONS; s++) begin
-      if (landed[s*32 +: 32] !== model_landed[s]) begin
-        fail($sformatf("landed bits of station %0d are %h, expected %h", s, landed[s*32 +: 32],
-                       model_landed[s]));
+      row_station = 6'(s);
+      tries = 0;
+      while (row_busy && tries < 8) begin
+        step();
+        tries++;
+      end
+      step();
+      if (port_taken) begin
+        fail($sformatf("row of station %0d never free", s));
+      end else if (row_landed !== model_landed[s]) begin
+        fail($sformatf("landed bits of station %0d are %h, expected %h", s, row_landed, model_landed[s]));
       end
     end
-  endfunction
+    port_random = saved;
+  endtask
 
   // ==========================================================================
   // Directed tests
@@ -1014,6 +1104,43 @@ module tracker_tb;
     settle();
   endtask
 
+  // A landing on the edge that ends stage 1 of an age visit to the same
+  // station, which the stage 1 read must take in, and the same with a probe
+  // in that cycle, which moves the read to stage 2.
+  task automatic test_row_port();
+    int lands_before;
+    int late_before;
+    port_random = 1'b0;
+    row_probe   = 1'b0;
+    for (int probe = 0; probe < 2; probe++) begin
+      verdict(0, 26 + probe, 20, 1'b1);
+      verdict(0, 26 + probe, 21, 1'b0);
+      lands_before      = early_lands;
+      late_before       = late_reads;
+      bench_age_valid   = 1'b1;
+      bench_age_station = 6'(26 + probe);
+      step();
+      if (bench_age_valid) begin
+        fail("age visit not granted at once");
+      end
+      row_probe   = probe[0];
+      row_station = 6'(26 + probe);
+      land(26 + probe, 21);
+      row_probe = 1'b0;
+      settle();
+      if (probe == 0 && early_lands == lands_before) begin
+        fail("no stage 1 read met a landing");
+      end
+      if (probe == 1 && late_reads == late_before) begin
+        fail("a probe did not move the read to stage 2");
+      end
+      land(26 + probe, 20);
+      check_landed();
+      expect_record(26 + probe, 1'b1, 20, 32'h0030_0000);
+    end
+    port_random = 1'b1;
+  endtask
+
   // ==========================================================================
   // Random traffic against the reference model
   // ==========================================================================
@@ -1242,6 +1369,7 @@ module tracker_tb;
     test_advance();
     test_aging();
     test_backpressure();
+    test_row_port();
     test_bad_station();
     test_random(6000);
     test_scanner();
@@ -1259,6 +1387,11 @@ module tracker_tb;
 
     $display("verdicts %0d, SACK records %0d, window events %0d, descriptor writes %0d",
              expected_verdicts, sack_count, event_count, desc_count);
+    $display("row port: %0d reads, %0d probes, %0d taken by the tracker; its reads %0d in stage 1 (%0d with a landing, %0d with a clear), %0d in stage 2",
+             port_reads, port_probes, port_refused, early_reads, early_lands, early_clears, late_reads);
+    if (port_refused == 0 || early_lands == 0 || early_clears == 0 || late_reads == 0) begin
+      fail("row port cases not all reached");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
