@@ -259,3 +259,19 @@ A run record is cited by its title.
        test ``test_r2_1_frame_longer_than_window_is_a_framing_error`` cover a
        length beyond the window. No directed case yet ends a frame exactly in
        slot head + 31, and ``window.m`` does not model the case.
+   * - L-3
+     - In ``test=stations`` (48 stations, 560 PBs, 351 frames) the last PB
+       word is accepted at cycle 18,367. A release that sends one beat per
+       cycle, streams each frame only once its last PB has landed and keeps
+       the order of each station still ends at cycle 20,249, 1,882 cycles
+       later, because frames complete in bursts as the lanes finish their
+       stations. The drain limit of 1,040 cycles (one window of input) in
+       R2-5 is out of reach for any release that follows the specification.
+     - Medium
+     - The testbench computes that ideal end from the landings it observes
+       and holds the last MSDU beat to it plus 68 cycles, one scanner sweep
+       of 48 cycles and 20 cycles from a landing to the first beat. The
+       release drains in 2,635 cycles against 1,882 + 68 = 1,950, so the rate
+       over many stations stays open under R2-5.
+     - ``test=stations``, figures ``stations_drain_cycles`` and
+       ``stations_drain_bound_cycles``.

@@ -15,6 +15,13 @@ module rsm_tb;
   localparam int READY_LIMIT          = 300;
   localparam longint WATCHDOG_CYCLES  = 400_000;
 
+  // Release latency from a landing to the first MSDU beat, besides one scanner sweep of STATIONS
+  // cycles. Landing report and landed flop 2, scanner stages 3, context read 2, descriptor read with
+  // its hold 3, AR 1, packet-buffer read latency 4 and R register 1, and the parser, realigner, ICV
+  // and output sections 4.
+  localparam int DRAIN_STAGES         = 20;
+  localparam int WINDOW_INPUT_CYCLES  = 1040;
+
   // ---------------------------------------------------------------- clocks and resets
   logic clk_core      = 1'b0;
   logic clk_cfg       = 1'b0;
@@ -327,6 +334,28 @@ module rsm_tb;
       unknown_seen = 1'b1;
       fail("a control output is unknown after reset");
     end
+  end
+
+  // The first AXI4-Lite handshake can complete at the third clk_cfg edge after rst_core_n rises and
+  // at the fourth after rst_cfg_n rises, and a ready of an idle channel is high from then on.
+  int cfg_edges_core = 0;
+  int cfg_edges_cfg  = 0;
+
+  always @(posedge clk_cfg) begin
+    bit first;
+    cfg_edges_core = !rst_core_n ? 0 : (cfg_edges_core < 8) ? cfg_edges_core + 1 : cfg_edges_core;
+    cfg_edges_cfg = !rst_cfg_n ? 0 : (cfg_edges_cfg < 8) ? cfg_edges_cfg + 1 : cfg_edges_cfg;
+    if ((cfg_edges_core < 3 || cfg_edges_cfg < 4) && (rst_core_n && rst_cfg_n) &&
+        (cfg_awready || cfg_wready || cfg_arready))
+      fail($sformatf("AXI4-Lite ready (AW %0b W %0b AR %0b) at clk_cfg edge %0d after rst_core_n and %0d after rst_cfg_n",
+                     cfg_awready, cfg_wready, cfg_arready, cfg_edges_core, cfg_edges_cfg));
+    first = (cfg_edges_core == 3 && cfg_edges_cfg >= 4) || (cfg_edges_cfg == 4 && cfg_edges_core >= 3);
+    if (first && !u_cfg.read_open && !cfg_arready)
+      fail($sformatf("AXI4-Lite: cfg_arready low at clk_cfg edge %0d after rst_core_n and %0d after rst_cfg_n",
+                     cfg_edges_core, cfg_edges_cfg));
+    if (first && !u_cfg.write_open && !(cfg_awready && cfg_wready))
+      fail($sformatf("AXI4-Lite: cfg_awready %0b cfg_wready %0b at clk_cfg edge %0d after rst_core_n and %0d after rst_cfg_n",
+                     cfg_awready, cfg_wready, cfg_edges_core, cfg_edges_cfg));
   end
 
   // ---------------------------------------------------------------- register shadow
@@ -2301,8 +2330,11 @@ module rsm_tb;
     for (s = 0; s < 8; s++)
       plan_station(s, 40);
     feed_mode = 1;
+    // Fields away from their reset values, so that a reset that misses one shows. AGE_LIMIT keeps
+    // every window far from aging out.
     for (int point = 0; point < 14; point++) begin
-      configure(32'h1F, 12'(rnd_range(RS_TEST, 0, 4095)));
+      configure((point % 2 == 0) ? 32'h3F : 32'h1F, 12'(rnd_range(RS_TEST, 0, 4095)), rnd_range(RS_TEST, 6000, 9000),
+                rnd_range(RS_TEST, 600, 3000), rnd_range(RS_TEST, 1600, 4000));
       feeding = 1'b1;
       wait_cycles(rnd_range(RS_TEST, 200, 900));
       feeding = 1'b0;
@@ -2563,10 +2595,81 @@ module rsm_tb;
   endtask
 
   // ================================================================ many stations
+  // Ideal release of the stimulus: one stream at one 16-byte beat per cycle, whole MSDUs, each frame
+  // from the cycle after its last PB landed, the frames of a station in window order. Frames go
+  // earliest-ready first, with a station's frame ready no earlier than its predecessor could end,
+  // which gives the earliest possible end of the last beat.
+  longint ideal_end        = -1;
+  int     ideal_frames     = 0;
+  longint ideal_beats      = 0;
+  longint ideal_last_ready = -1;
+  longint ideal_busy_from  = -1;
+
+  function automatic void ideal_release();
+    int     next  [MAX_STATIONS];
+    longint ready [MAX_STATIONS];
+    longint chain [MAX_STATIONS];
+    int     pick;
+    int     beats;
+    longint at;
+    ideal_end = 0;
+    ideal_frames = 0;
+    ideal_beats = 0;
+    ideal_last_ready = -1;
+    ideal_busy_from = 0;
+    for (int s = 0; s < stations; s++) begin
+      next[s] = 0;
+      chain[s] = 0;
+    end
+    forever begin
+      pick = -1;
+      for (int s = 0; s < stations; s++) begin
+        ready[s] = -1;
+        while (next[s] < frames[s].size() && frames[s][next[s]].len == 0)
+          next[s]++;
+        if (next[s] >= frames[s].size())
+          continue;
+        for (int seg = frame_start_seg(s, next[s]); seg <= frame_end_seg(s, next[s]); seg++)
+          if (seg_landed_at[s][seg] < 0) begin
+            ready[s] = -1;
+            break;
+          end else if (seg_landed_at[s][seg] > ready[s]) begin
+            ready[s] = seg_landed_at[s][seg];
+          end
+        if (ready[s] < 0) begin
+          fail($sformatf("ideal release: station %0d frame %0d has a PB that never landed", s, next[s]));
+          next[s] = frames[s].size();
+          continue;
+        end
+        if (ready[s] > ideal_last_ready)
+          ideal_last_ready = ready[s];
+        if (chain[s] > ready[s])
+          ready[s] = chain[s];
+        if (pick < 0 || ready[s] < ready[pick])
+          pick = s;
+      end
+      if (pick < 0)
+        break;
+      beats = (frames[pick][next[pick]].len + 15) / 16;
+      at = ideal_end;
+      if (ready[pick] > ideal_end) begin
+        at = ready[pick];
+        ideal_busy_from = at;
+      end
+      ideal_end = at + beats;
+      chain[pick] = ideal_end;
+      ideal_frames++;
+      ideal_beats += beats;
+      next[pick]++;
+    end
+  endfunction
+
   task automatic test_stations();
     real    rate;
     longint last_word;
     longint drain;
+    longint bound;
+    int     allowance;
     bring_up(1'b0);
     configure(32'h1F, 12'h9AB);
     backpressure(0);
@@ -2596,15 +2699,29 @@ module rsm_tb;
     rel_measure = 1'b0;
     rate = (rel_first >= 0) ? real'(rel_bytes) / real'(rel_last - rel_first + 1) : 0.0;
     drain = rel_last - last_word;
+    ideal_release();
+    bound = ideal_end - last_word;
+    allowance = stations + DRAIN_STAGES;
     $display("FIGURE stations_release_bytes_per_cycle %0.2f", rate);
+    $display("FIGURE stations_drain_cycles %0d", drain);
+    $display("FIGURE stations_drain_bound_cycles %0d", bound);
     $display("stations: %0d MSDU bytes in cycles %0d..%0d, last PB word at %0d, drain %0d cycles", rel_bytes, rel_first,
              rel_last, last_word, drain);
+    $display("stations: ideal release of %0d frames in %0d beats, last frame complete at %0d, busy from %0d to %0d",
+             ideal_frames, ideal_beats, ideal_last_ready, ideal_busy_from, ideal_end);
+    $display("stations: drain %0d cycles against a bound of %0d plus %0d of pipeline (one window of input is %0d cycles)",
+             drain, bound, allowance, WINDOW_INPUT_CYCLES);
     if (u_score.counts[V_AHEAD] != 0)
       fail($sformatf("%0d PBs rejected as ahead of the window", u_score.counts[V_AHEAD]));
-    if (drain > 1040) begin
-      fail($sformatf("release fell behind: the last MSDU beat came %0d cycles after the last PB word", drain));
+
+    // Ending before the ideal means a frame left before its last PB landed.
+    if (rel_last < ideal_end)
+      fail($sformatf("last MSDU beat at cycle %0d, before the ideal release could end at %0d", rel_last, ideal_end));
+    if (drain > bound + allowance) begin
+      fail($sformatf("release fell behind: the last MSDU beat came %0d cycles after the last PB word, bound %0d plus %0d",
+                     drain, bound, allowance));
       for (int s = 0; s < stations; s++)
-        if (u_score.msdu_last[s] > last_word + 1040)
+        if (u_score.msdu_last[s] > ideal_end + allowance)
           $display("stations: station %0d last MSDU beat at cycle %0d, %0d PBs, %0d frames", s, u_score.msdu_last[s],
                    seg_total(s), frames[s].size());
     end

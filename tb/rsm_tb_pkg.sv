@@ -176,6 +176,7 @@ package rsm_tb_pkg;
   bit           seg_abandoned [MAX_STATIONS][$];
   bit           seg_sent      [MAX_STATIONS][$];
   int           seg_epoch     [MAX_STATIONS][$];
+  longint       seg_landed_at [MAX_STATIONS][$];
   int           ssn_base      [MAX_STATIONS];
   int           snd_oldest    [MAX_STATIONS];
   int           snd_plan      [MAX_STATIONS];
@@ -194,6 +195,7 @@ package rsm_tb_pkg;
       seg_abandoned[s].push_back(1'b0);
       seg_sent[s].push_back(1'b0);
       seg_epoch[s].push_back(-1);
+      seg_landed_at[s].push_back(-1);
     end
   endfunction
 

@@ -134,6 +134,8 @@ module rsm_tb_scoreboard (
                      land.body[8*first +: 8], tx_body[id][8*first +: 8]));
     end
     seg = tx[id].seg;
+    if (seg >= 0)
+      seg_landed_at[s][seg] = land.cycle;
     if (land.error_mask != 0 && seg >= 0) begin
       for (int b = 0; b < 8; b++) begin
         if (!land.error_mask[b])
