@@ -783,7 +783,10 @@ is reset with it too.
 After ``core_rst_n`` is released, the block clears every station record
 (2 x STATIONS words, one a cycle) and every release context (STATIONS words,
 in parallel). ``STATUS.READY`` rises when both are done, about 2 x STATIONS + 4
-clk_core cycles after ``rst_core_n`` rises and never later than 300 cycles. Until then
+clk_core cycles after ``rst_core_n`` rises and never later than 300 cycles. The
+lanes open at a fixed time: the first clk_core rising edge at which a lane can
+take a word is exactly the (2 x STATIONS + 5)th after ``rst_core_n`` rises (the
+101st for STATIONS = 48). Until then
 every lane holds ``tready`` low and the block issues nothing on the packet
 buffer, MSDU and SACK interfaces. The register file can be accessed during
 initialisation, but a PB can only be accepted after READY.

@@ -34,6 +34,13 @@ lef  = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name   = ["*/u_macro/addr*", "*/u_macro/wmask*"]
 reason = "the SRAMs' Liberty asks 0.04 ns of slew, the end of its own tables, which no cell meets at the slow corner, so these pins are held to the SDC's limit for the block"
 
+# ---------------------------------------------------------------- rate over many stations
+# The stations run compares its drain with an ideal release of the same
+# landings plus the release pipeline; the excess must not be positive.
+[[goal]]
+figure = "bench_stations_drain_excess_cycles"
+max    = 0
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
