@@ -15,7 +15,9 @@ a second review of the plan the findings R2-1 to R2-6. Every finding showed a
 real fault of the plan, and the fix is now part of the specification. R2-5 is
 still open, because the block does not yet meet its rate over many stations.
 The findings L-1 and L-2 were made later, when the window message model was
-run against the built aging rule. The findings are listed below with the test
+run against the built aging rule. L-3 came from the stations run of the block
+testbench and R3-1 from the first global routes, which changed the interface
+between the tracker and the release unit. The findings are listed below with the test
 or run that covers each.
 
 Block testbench runs are named by their plusargs. Reference model tests are
@@ -275,3 +277,19 @@ A run record is cited by its title.
        over many stations stays open under R2-5.
      - ``test=stations``, figures ``stations_drain_cycles`` and
        ``stations_drain_bound_cycles``.
+   * - R3-1
+     - Global routing of the placed block left 21,360 units of overflow in
+       one cluster below ``u_sack``. The tracker's 1,536 landed-bit flops
+       fed two 48:1 row selects of 32 bits, the tracker's own and the
+       release scanner's, and the whole vector crossed between the units,
+       which needed about twice the routing tracks that the cluster's area
+       offers.
+     - High
+     - One registered row port in the tracker serves its aging requests and
+       the release scanner and probes. A probe is never refused, and a
+       scanner request that meets an aging request is repeated. The vector
+       is gone from the top level (49,104 to 45,273 cells), and the overflow
+       fell to 1,673 units with the same floorplan.
+     - Tracker unit testbench (random row requester, moved aging reads) and
+       release unit testbench (port taken in 25% of cycles). Every block
+       testbench run. Run record Global route: congestion at the corridor.
