@@ -64,7 +64,7 @@ proc buffer_tree {net pass} {
     set index 0
     foreach cluster [split_clusters $loads $limit] {
       set name   ${base}_tree${pass}_${level}_$index
-      set inst   [odb::dbInst_create $block $master $name]
+      set inst   [odb::dbInst_create $block $master ${name}_buf]
       set leaf   [odb::dbNet_create $block $name]
       set x [expr {round([tcl::mathfunc::min {*}[lmap item $cluster { lindex $item 1 }]] / 2.0 + \
                          [tcl::mathfunc::max {*}[lmap item $cluster { lindex $item 1 }]] / 2.0)}]

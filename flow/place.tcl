@@ -65,6 +65,8 @@ puts "scan: $gates clock gates, $rewired test enables moved to $scan_enable_port
 # each side at every legalisation.
 set_placement_padding -masters $tie_master -left $place_pad_tie -right $place_pad_tie
 
+source flow/sram_registers.tcl
+
 global_placement -skip_io -density $place_density
 source flow/pins.tcl
 
@@ -75,6 +77,9 @@ source flow/pins.tcl
 # every pass, about the SRAMs' share of the core, and its inflation changed
 # nothing there.
 global_placement -density $place_density
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 repair_tie_fanout -separation 5 $tie_master/LO
@@ -97,6 +102,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 

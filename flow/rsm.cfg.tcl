@@ -106,6 +106,8 @@ set feed_length       8.0
 # gap to the target and overflowed it. A target of 0.45 gave about the same
 # overflow as 0.50 and cost 0.2 ns of placed slack.
 set place_density     0.50
+set sram_register_gap  12.0
+set sram_register_rows 4
 set place_pad_tie     1
 set fanout_trigger    200
 set fanout_limit      32
@@ -135,6 +137,7 @@ set route_adjustments {
   met4  0.10
 }
 set route_iterations  10
+if {[info exists ::env(RSM_GROUTE_ITERATIONS)]} { set route_iterations $::env(RSM_GROUTE_ITERATIONS) }
 
 # ---------------------------------------------------------------- scan
 set scan_chains       8
@@ -143,3 +146,81 @@ set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
 set scan_band         50.0
+set lockup_master     sky130_fd_sc_hd__dlxtn_1
+set cfg_gate_prefix   u_clocking/u_cfg_gate
+
+# ---------------------------------------------------------------- clock tree
+# The trunk runs from a root buffer under the clk_core pin down to a junction
+# in the corridor and branches there, west and east, with one tap buffer for
+# every region of sinks. Trunk wires take a double-width, double-spacing rule.
+# The tree builder then buffers each region from its tap.
+set trunk_buffer      sky130_fd_sc_hd__clkbuf_16
+set trunk_root_depth  15.0
+set trunk_rule        clk_trunk
+set trunk_rule_layers met3:met4
+set tap_sinks         250
+set tap_iterations    40
+set tree_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# A gate that drives its registers without a buffer tree saves two buffer
+# levels. Gates are therefore sized up and cloned, each copy driving a
+# cluster of at most ten registers within 60 um, which keeps the clock pin
+# slew under 150 ps at the typical corner.
+set gate_master       sky130_fd_sc_hd__sdlclkp_4
+set gate_cluster      10
+set gate_span         60.0
+set macro_cluster     12
+set macro_diameter    150.0
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set leaf_span         120.0
+
+# Leaf groups that arrive earlier than the latest by more than the window get
+# a delay cell ahead of their driver, chosen from the list by the lateness.
+# Delays are those measured at the slow corner ahead of a clock gate.
+set balance_window    0.40
+set balance_rounds    3
+set delay_cells {
+  sky130_fd_sc_hd__clkbuf_2          0.20
+  sky130_fd_sc_hd__clkdlybuf4s18_2   0.37
+  sky130_fd_sc_hd__clkdlybuf4s25_2   0.54
+  sky130_fd_sc_hd__clkdlybuf4s50_2   0.92
+}
+
+# Repair after the tree keeps a setup margin for the global route, where
+# setup reads worse and is not repaired again.
+set setup_margin      0.15
+set hold_margin       0.05
+
+# ---------------------------------------------------------------- routing
+# Detailed routing runs on more threads than the other stages. Its iteration
+# count is bounded so that a layout that does not converge fails in time.
+set route_thread_count  8
+set route_end_iteration 48
+if {[info exists ::env(RSM_ROUTE_ITERATIONS)]} { set route_end_iteration $::env(RSM_ROUTE_ITERATIONS) }
+set antenna_diode       sky130_fd_sc_hd__diode_2
+set antenna_iterations  5
+set antenna_margin      30
+set antenna_reroutes    2
+set decap_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+}
+
+# ---------------------------------------------------------------- finish
+set filler_cells {
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+# Extraction takes the kit's rules for each corner, as sign-off does.
+set rules_dir         $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules [dict create \
+  slow    $rules_dir/rules.openrcx.sky130A.max.calibre \
+  typical $rules_dir/rules.openrcx.sky130A.nom.calibre \
+  fast    $rules_dir/rules.openrcx.sky130A.min.calibre]
+
+# ---------------------------------------------------------------- hand-off views
+set view_corners {
+  slow     ss_100C_1v60
+  typical  tt_025C_1v80
+  fast     ff_n40C_1v95
+}
+set sram_gds_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds

@@ -42,13 +42,35 @@ proc serpentine {flops direction} {
   return [lmap item $keyed { lindex $item 2 }]
 }
 
+# A flop's clock tree is the clock gate of rsm_clocking (clk_cfg) if its
+# clock passes that gate, else clk_core. Clock gates and buffers ahead of
+# the flop are followed back to the port.
+proc clock_tree_of {inst} {
+  upvar #0 cfg_gate_prefix prefix
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return core }
+    set source [$driver getInst]
+    if {[string match "${prefix}*" [$source getName]]} { return cfg }
+    set input [$source findITerm CLK]
+    if {$input eq "NULL"} { set input [$source findITerm A] }
+    if {$input eq "NULL"} { return core }
+    set net [$input getNet]
+  }
+  return core
+}
+
 # ---------------------------------------------------------------- chain order
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
   set box [$inst getBBox]
   lappend flops [list $inst [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                            [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+                            [um [expr {([$box yMin] + [$box yMax]) / 2}]] [clock_tree_of $inst]]
 }
 set flops [lsort -real -index 1 $flops]
 set total [llength $flops]
@@ -62,6 +84,10 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   set half  [expr {([llength $strip] + 1) / 2}]
   set chain [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] up] \
                     [serpentine [lrange $strip $half end] down]]
+
+  # The clk_cfg flops lead their chain, so that it changes clock tree once.
+  set chain [concat [lsearch -all -inline -index 3 -exact $chain cfg] \
+                    [lsearch -all -inline -index 3 -exact $chain core]]
   for {set end [expr {[llength $chain] - 1}]} {$end > 0} {incr end -1} {
     if {[chain_end_ok [lindex $chain $end 0]]} break
   }
@@ -71,6 +97,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 
 # ---------------------------------------------------------------- stitching
 set scan_pins {}
+set lockups   0
 for {set k 0} {$k < $scan_chains} {incr k} {
   set chain [lindex $chains $k]
   set input [bus_bterm $scan_in_port $k]
@@ -79,9 +106,26 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set net [odb::dbNet_create $block "${scan_in_port}_$k"]
     $input connect $net
   }
+  set tree [lindex $chain 0 3]
   foreach flop $chain {
     set inst [lindex $flop 0]
+
+    # Lockup latch where the chain changes clock tree. It is open while the
+    # launching clock is low, which gives the next tree half a period of
+    # hold margin.
+    if {[lindex $flop 3] ne $tree} {
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] "scan_lockup_$k"]
+      $latch setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $net
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_${k}_q"]
+      [$latch findITerm Q] connect $net
+      set tree [lindex $flop 3]
+      incr lockups
+    }
     [$inst findITerm SCD] connect $net
+    set previous $inst
     set q   [$inst findITerm Q]
     set net [$q getNet]
     if {$net eq "NULL"} {
@@ -89,14 +133,30 @@ for {set k 0} {$k < $scan_chains} {incr k} {
       $q connect $net
     }
   }
+  # The port's old net carries the constant of the RTL's tie-off, driven
+  # through a buffer. Both go, or the written netlist drives the port twice.
   set output [bus_bterm $scan_out_port $k]
+  set old    [$output getNet]
   $output disconnect
+  if {$old ne "NULL" && $old ne $net} {
+    foreach iterm [$old getITerms] {
+      set cell [$iterm getInst]
+      if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1} {
+        foreach pin [$cell getITerms] { $pin disconnect }
+        odb::dbInst_destroy $cell
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
   $output connect $net
   lappend scan_pins $input [lindex $chain 0 1] $output [lindex $chain end 1]
   puts [format "scan: chain %d  %5d flops  x %7.1f to %7.1f um  ends on %s" \
           $k [llength $chain] [lindex $chain 0 1] [lindex $chain end 1] [[lindex $chain end 0] getName]]
 }
 drop_idle_ties
+puts "scan: $lockups lockup latches"
 
 set lengths [lmap chain $chains { llength $chain }]
 set longest  [tcl::mathfunc::max {*}$lengths]

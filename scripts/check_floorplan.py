@@ -9,52 +9,10 @@ import sys
 import tomllib
 from collections import defaultdict
 
-import numpy
 import odb
 
-
-# ---------------------------------------------------------------- settings
-def tcl_words(text):
-    words = []
-    depth = 0
-    word = ""
-    for char in text:
-        if char == "{":
-            if depth > 0:
-                word += char
-            depth += 1
-        elif char == "}":
-            depth -= 1
-            if depth > 0:
-                word += char
-        elif char.isspace() and depth == 0:
-            if word:
-                words.append(word)
-            word = ""
-        else:
-            word += char
-    if word:
-        words.append(word)
-    return words
-
-
-def read_settings(path):
-    settings = {}
-    lines = open(path).read().splitlines()
-    index = 0
-    while index < len(lines):
-        match = re.match(r"^set\s+(\w+)\s+(.*)$", lines[index])
-        index += 1
-        if not match:
-            continue
-        value = match.group(2).strip()
-        while value.count("{") > value.count("}"):
-            value += "\n" + lines[index]
-            index += 1
-        if value.startswith("{"):
-            value = value[1:value.rindex("}")]
-        settings[match.group(1)] = value.strip()
-    return settings
+from layout_measure import (balance_pct, farthest_site, incomplete_groups, logic_instances, read_settings,
+                            spare_groups, synchroniser_first_stage, tcl_words, trace_chains)
 
 
 # ---------------------------------------------------------------- database
@@ -187,132 +145,55 @@ def main():
         print(f"pins          {wanted:6s} ports on the {found:6s} side: {count}")
 
     # ------------------------------------------------------------ scan chains
-    def scan_loads(net, depth=0):
-        found = []
-        if net is None or depth > 16:
-            return found
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            pin = iterm.getMTerm().getName()
-            inst = iterm.getInst()
-            if pin == "SCD":
-                found.append(inst)
-            elif re.search(r"__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$", inst.getMaster().getName()):
-                for output in inst.getITerms():
-                    if output.isOutputSignal():
-                        found += scan_loads(output.getNet(), depth + 1)
-        return found
-
-    def reaches_port(net, name, depth=0):
-        if net is None or depth > 16:
-            return False
-        if any(bterm.getName() == name for bterm in net.getBTerms()):
-            return True
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            if iterm.isInputSignal() and re.search(r"__(buf|clkbuf)\w*_\d+$", inst.getMaster().getName()):
-                if any(reaches_port(output.getNet(), name, depth + 1)
-                       for output in inst.getITerms() if output.isOutputSignal()):
-                    return True
-        return False
-
-    def scan_port(name, index):
-        for candidate in (f"{name}[{index}]", f"{name}\\[{index}\\]"):
-            bterm = block.findBTerm(candidate)
-            if bterm is not None:
-                return bterm
-        return None
-
-    chains = int(settings["scan_chains"])
-    lengths = []
-    in_chain = set()
-    for index in range(chains):
-        start = scan_port(settings["scan_in_port"], index)
-        finish = scan_port(settings["scan_out_port"], index)
-        if not check.expect(start is not None and finish is not None, f"scan ports of chain {index} missing"):
-            continue
-        net = start.getNet()
-        length = 0
-        while True:
-            loads = scan_loads(net)
-            if not loads:
-                break
-            if not check.expect(len(loads) == 1, f"chain {index} forks after {length} flops"):
-                break
-            flop = loads[0]
-            if not check.expect(flop.getName() not in in_chain, f"chain {index} loops at {flop.getName()}"):
-                break
-            in_chain.add(flop.getName())
-            length += 1
-            net = flop.findITerm("Q").getNet()
-        reached = reaches_port(net, finish.getName())
-        check.expect(reached, f"chain {index} does not reach {finish.getName()}")
-        lengths.append(length)
+    chains = trace_chains(block, settings)
+    for chain in chains:
+        for fault in chain.faults:
+            check.expect(False, fault)
+        if chain.flops and synchroniser_first_stage(chain.flops[-1]):
+            check.expect(False, f"chain {chain.index} ends on {chain.flops[-1].getName()}, "
+                                f"the first stage of a synchroniser")
+    lengths = [chain.length for chain in chains]
+    in_chain = sum(lengths)
+    lockups = sum(len(chain.lockups) for chain in chains)
     scan_flops = [inst for inst in insts if inst.findITerm("SCD") is not None]
     plain_flops = [inst for inst in insts if re.match(r"sky130_fd_sc_hd__e?df", inst.getMaster().getName())]
-    balance = 100.0 * (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 100.0
-    print(f"scan          {len(lengths)} chains {lengths}  imbalance {balance:.2f}%  "
-          f"{len(in_chain)} of {len(scan_flops)} scan flops stitched, {len(plain_flops)} plain flops")
-    check.expect(len(lengths) == chains, f"{len(lengths)} chains, expected {chains}")
+    balance = balance_pct(lengths)
+    print(f"scan          {len(lengths)} chains {lengths}  longest {balance:.2f}% above shortest  "
+          f"{in_chain} of {len(scan_flops)} scan flops stitched, {lockups} lockup latches, {len(plain_flops)} plain flops")
+    print("scan          chain ends " + "  ".join(f"{chain.index}:{chain.flops[-1].getName()}"
+                                               for chain in chains if chain.flops))
+    check.expect(len(lengths) == int(settings["scan_chains"]), f"{len(lengths)} chains, expected {settings['scan_chains']}")
     check.expect(balance <= float(settings["scan_balance_pct"]), f"chains unbalanced by {balance:.2f}%")
-    check.expect(len(in_chain) == len(scan_flops), f"{len(scan_flops) - len(in_chain)} scan flops outside the chains")
+    check.expect(in_chain == len(scan_flops), f"{len(scan_flops) - in_chain} scan flops outside the chains")
     check.expect(not plain_flops, f"{len(plain_flops)} flops without scan")
 
     # ------------------------------------------------------------ spare cells
-    groups = defaultdict(list)
-    for inst in insts:
-        match = re.match(re.escape(spare_prefix) + r"g(\d+)_", inst.getName())
-        if match:
-            groups[int(match.group(1))].append(inst)
+    # Taps, fill and decap are left out of the instance count.
+    groups = spare_groups(block, spare_prefix)
     spare_cells = sum(len(members) for members in groups.values())
-    share = 100.0 * spare_cells / len(insts)
-    print(f"spares        {len(groups)} groups, {spare_cells} cells, {share:.2f}% of {len(insts)} instances")
+    cells = len(logic_instances(block))
+    share = 100.0 * spare_cells / cells
+    print(f"spares        {len(groups)} groups, {spare_cells} cells, {share:.2f}% of {cells} instances "
+          f"(taps, fill and decap left out)")
     check.expect(share >= float(settings["spare_min_pct"]), f"spare share {share:.2f}% below {settings['spare_min_pct']}%")
 
-    # Repair may resize the spare flop, which is not dont_touch, so cells are
-    # compared without their drive strength.
-    def family(name):
-        return re.sub(r"_\d+$", "", name)
+    incomplete = incomplete_groups(groups, settings["spare_group"])
+    if incomplete:
+        print("spares        incomplete groups " + " ".join(str(number) for number in incomplete[:20]))
+    check.expect(not incomplete, f"{len(incomplete)} spare groups differ from the group recipe")
 
-    recipe = tcl_words(settings["spare_group"])
-    recipe = {family(recipe[i]): int(recipe[i + 1]) for i in range(0, len(recipe), 2)}
-    incomplete = 0
-    centres = []
-    for members in groups.values():
-        kinds = defaultdict(int)
-        for inst in members:
-            kinds[family(inst.getMaster().getName())] += 1
-        incomplete += dict(kinds) != recipe
-        centres.append([sum((m.getBBox().xMin() + m.getBBox().xMax()) / 2.0 for m in members) / len(members) / dbu,
-                        sum((m.getBBox().yMin() + m.getBBox().yMax()) / 2.0 for m in members) / len(members) / dbu])
-    check.expect(incomplete == 0, f"{incomplete} spare groups differ from the group recipe")
-
-    # Every fourth site of every row is measured, so the figure can read up
-    # to one site (0.46 um) short along a row.
-    points = []
-    for row in block.getRows():
-        x0, y0, x1, y1 = box_um(row.getBBox(), dbu)
-        site = row.getSite().getWidth() / dbu
-        xs = numpy.arange(x0 + site / 2.0, x1, 4.0 * site)
-        points.append(numpy.column_stack([xs, numpy.full(len(xs), (y0 + y1) / 2.0)]))
-    points = numpy.concatenate(points) if points else numpy.zeros((0, 2))
-    farthest = float("inf")
-    if centres and len(points):
-        centres = numpy.array(centres)
-        farthest = 0.0
-        for first in range(0, len(points), 20000):
-            chunk = points[first:first + 20000]
-            distance = numpy.sqrt(((chunk[:, None, :] - centres[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
-            farthest = max(farthest, float(distance.max()))
+    farthest, sites = farthest_site(block, groups)
     reach = float(settings["spare_reach"])
-    print(f"spares        largest site-to-group distance {farthest:.1f} um over {len(points)} sites (limit {reach:.0f})")
+    print(f"spares        largest site-to-group distance {farthest:.1f} um over {sites} sites (limit {reach:.0f})")
     check.expect(farthest <= reach, f"a site is {farthest:.1f} um from the nearest spare group")
 
     # ------------------------------------------------------------ verdict
     for failure in check.failures:
         print(f"FAIL  {failure}")
-    print("check_floorplan: " + ("FAIL" if check.failures else "PASS"))
+    print(f"check_floorplan: {'FAIL' if check.failures else 'PASS'}  {os.path.basename(odb_path)}  "
+          f"utilisation {sized_pct:.2f}%  chains {min(lengths, default=0)} to {max(lengths, default=0)} "
+          f"({balance:.2f}%)  spares {share:.2f}% in {len(groups)} groups, {len(incomplete)} incomplete, "
+          f"reach {farthest:.1f} um  findings {len(check.failures)}")
     sys.exit(1 if check.failures else 0)
 
 
