@@ -21,7 +21,7 @@ ICV and sends the MSDUs on a 128-bit stream. An aging scanner drops windows
 whose head waits too long.
 
 The block is hardened as one level in sky130A with sky130_fd_sc_hd cells and
-eight sky130_sram_macros, at 75 MHz. It synthesises to 49,104 cells, small
+eight sky130_sram_macros, at 75 MHz. It synthesises to 45,273 cells, small
 enough for one flat run, so it has no partition. The module hierarchy is kept
 through synthesis so that every cell keeps its unit's name and equal registers
 of the four lanes are not merged. The size parameter ``STATIONS`` accepts 48 to
@@ -45,13 +45,13 @@ Unit            Module             Function                                     
 ==============  =================  ===================================================  ========================  ======  ======
 Ingress (4)     ``rsm_ingress``    AXI4-Stream slave, word count, header capture,       ``u_stgN`` port 0         3,580   4,400
                                    CRC-32, three staging slots, verdict request
-Tracker         ``rsm_tracker``    Window state, verdicts, SACK records, descriptor     ``u_sack``, ``u_descN``   12,743  5,500
+Tracker         ``rsm_tracker``    Window state, verdicts, SACK records, descriptor     ``u_sack``, ``u_descN``   11,683  5,500
                                    writes, landed bitmaps, advances, discards           port 0
-Merge           ``rsm_merge``      Staging read, 32-to-128-bit gearbox, burst           ``u_stgN`` port 1         10,412  8,000
+Merge           ``rsm_merge``      Staging read, 32-to-128-bit gearbox, burst           ``u_stgN`` port 1         10,413  8,000
                                    buffers, burst arbiter, AXI4 writes, landing
-Release         ``rsm_release``    Station scheduler, AXI4 reads, frame delineation,    ``u_descN`` port 1,       17,804  10,000
+Release         ``rsm_release``    Station scheduler, AXI4 reads, frame delineation,    ``u_descN`` port 1,       16,165  10,000
                                    realigner, ICV CRC-32, MSDU stream                   ``u_ctx``
-Aging           ``rsm_aging``      Tick counter, station scan, discard requests         none                      177     400
+Aging           ``rsm_aging``      Tick counter, station scan, discard requests         none                      176     400
 Registers       ``rsm_csr``        AXI4-Lite slave, configuration, status, counters,    none                      2,902   4,000
                                    interrupt
 Clocking        ``rsm_clocking``   clk_cfg gate, reset synchronisers, test bypass       none                      9       100
@@ -59,25 +59,23 @@ SRAM wrappers   ``rsm_sram_*``     Read-data register beside each macro         
 Top             ``rsm``            Glue between the units                               none                      41      ..
 ==============  =================  ===================================================  ========================  ======  ======
 
-The block is 49,104 cells before spare cells, of which 43,012 are logic cells
+The block is 45,273 cells before spare cells, of which 41,017 are logic cells
 (buffers and tie cells left out), in the synthesis of the last placement run.
-That is about 36% above the planned 36,000 cells, or 19% in logic cells. The
-unit counts above come from the earlier sizing run, before the release unit
-grew by about 1,100 cells for multi-frame turns. Every unit boundary is registered, so no path
-crosses two units without a flop.
+That is about 26% above the planned 36,000 cells, or 14% in logic cells. Every
+unit boundary is registered, so no path crosses two units without a flop.
 
 The excess lies in three units and not in the size parameter. Each station
-costs about 285 cells (188 in the tracker and 97 in the release unit), so
-64 stations give 52,526 cells and no value in the accepted range comes near
-36,000. The tracker is 2.3 times its estimate, because its landed bitmaps (32
-flops a station with their set and clear logic and the row select) were not
-in the estimate. The release unit is 1.8 times its estimate. It holds four
-turns in flight, 16-bit parse positions with prefix adders, copies of the
-position values for the next turn, the sliding-turn counters, the 128-bit
-realigner and the ICV CRC. The merge unit is 1.3 times its estimate and is
-dominated by its 4,096 burst-buffer flops. No register stage was removed to
-reach the estimate. The netlist has 13,280 flops, and 12,324 of them (92.8%)
-are behind 405 inferred clock gates.
+costs about 187 cells, most of them in the tracker, so 64 stations give 48,267
+cells and no value in the accepted range comes near 36,000. The tracker is 2.1
+times its estimate, because its landed bitmaps (32 flops a station with their
+set and clear logic and the row port) were not in the estimate. The release
+unit is 1.6 times its estimate. It holds four turns in flight, 16-bit parse
+positions with prefix adders, copies of the position values for the next
+turn, the sliding-turn counters, the 128-bit realigner and the ICV CRC. The
+merge unit is 1.3 times its estimate and is dominated by its 4,096
+burst-buffer flops. No register stage was removed to reach the estimate. The
+netlist has 13,439 flops, and 12,469 of them (92.8%) are behind 415 inferred
+clock gates.
 
 2.2 Ingress and merge
 ---------------------
@@ -543,16 +541,16 @@ height a whole number of 2.72 um rows.
 The synthesised netlist has 502,446 um2 of standard cells at ``STATIONS`` = 48
 in place of the 440,000 um2 estimate, which gives
 (502,446 + 2,054,402) / 0.4436 = 5.76 mm2. The last placement run, on a
-netlist of 510,426 um2, has a core of 5.780 mm2. The outline of the placement run
+netlist of 489,971 um2, has a core of 5.733 mm2. The outline of the placement run
 is listed below.
 
 ==========================  =========================
 Item                        Placement run
 ==========================  =========================
-Core                        3,048.88 x 1,895.84 um
-Die                         3,069.12 x 1,917.60 um
-Core area                   5.780 mm2
-Utilisation at floorplan    46.01%
+Core                        3,036.92 x 1,887.68 um
+Die                         3,057.16 x 1,909.44 um
+Core area                   5.733 mm2
+Utilisation at floorplan    46.03%
 ==========================  =========================
 
 6.2 Macro placement
@@ -582,21 +580,21 @@ move with the synthesised area.
 =========  ======  ======  ===========  ===================================
 Instance   x (um)  y (um)  Orientation  Position
 =========  ======  ======  ===========  ===================================
-u_stg0     70      1,213   FS           North of the corridor, west
-u_stg1     814     1,213   FS           North of the corridor, east of u_stg0
+u_stg0     70      1,206   FS           North of the corridor, west
+u_stg1     814     1,206   FS           North of the corridor, east of u_stg0
 u_stg2     70      288     N            South of the corridor, west
 u_stg3     814     288     N            South of the corridor, east of u_stg2
-u_sack     1,776   1,211   FS           North, west column of the east block
-u_desc0    2,316   1,213   FS           North, east column of the east block
-u_ctx      1,776   307     N            South, west column of the east block
-u_desc1    2,316   288     N            South, east column of the east block
+u_sack     1,764   1,211   FS           North, west column of the east block
+u_desc0    2,304   1,206   FS           North, east column of the east block
+u_ctx      1,764   307     N            South, west column of the east block
+u_desc1    2,304   288     N            South, east column of the east block
 =========  ======  ======  ===========  ===================================
 
 The script puts each SRAM's top edge 0.8 um above a multiple of 6.9 um, the
 offset at which the met4 pins on the top face fall on routing tracks. North of
 the corridor the SRAMs start at the first such step above the corridor's
 nominal 500 um, south of it at the first step below, so the corridor comes out
-at 506.4 um (704.60 to 1,211.00 um). The first global route set the nominal
+at 501.2 um (704.60 to 1,205.76 um). The first global route set the nominal
 height: with 360 um the corridor overflowed where it meets the central gap. The 1 KiB SRAMs stand within one step of the corridor face of
 the 2 KiB ones.
 
