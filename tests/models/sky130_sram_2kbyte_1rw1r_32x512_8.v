@@ -1,0 +1,38 @@
+// ============================================================================
+// sky130_sram_2kbyte_1rw1r_32x512_8.v  Four-state model of the 512x32 SRAM macro
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output [31:0] dout1
+);
+
+  sram_1rw1r_model #(
+    .ADDR_WIDTH (9),
+    .WORDS      (512)
+  ) u_model (
+    .clk0   (clk0),
+    .csb0   (csb0),
+    .web0   (web0),
+    .wmask0 (wmask0),
+    .addr0  (addr0),
+    .din0   (din0),
+    .dout0  (dout0),
+    .clk1   (clk1),
+    .csb1   (csb1),
+    .addr1  (addr1),
+    .dout1  (dout1)
+  );
+
+endmodule
