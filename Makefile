@@ -100,6 +100,92 @@ unit:
 model:
 	$(MAKE) -C model/murphi
 
+# ---------------------------------------------------------------- clock tree and routing
+# Each stage reads the database of the one before and is redone only when
+# one of its inputs changed. The clock report reads the tree and the slack
+# with one corner loaded, as sign-off does: with two, the generated clk_cfg
+# takes the slow corner's latency into the fast one.
+ifeq ($(origin FLOW_HOME), undefined)
+  FLOW_HOME := /opt/orfs/flow
+endif
+PLATFORM   := $(FLOW_HOME)/platforms/sky130hd
+CLOCKS     := flow/clocks.tcl flow/clock_report.tcl
+REPORTS    := $(PNR)/reports
+VIEWS_OUT  := $(PNR)/views
+
+$(STAMPS)/3_cts.sig:     $(SETUP) $(PNR)/2_place.odb flow/cts.tcl flow/netlist.tcl $(CLOCKS)
+$(STAMPS)/4_groute.sig:  $(SETUP) $(PNR)/3_cts.odb flow/route.tcl $(CLOCKS)
+$(STAMPS)/5_route.sig:   $(SETUP) $(PNR)/4_groute.odb flow/droute.tcl
+$(STAMPS)/6_final.sig:   $(SETUP) $(PNR)/5_route.odb flow/finish.tcl $(CLOCKS) scripts/def2gds.py
+$(STAMPS)/views.sig:     $(SETUP) $(PNR)/6_final.odb flow/views.tcl
+
+.PHONY: cts global-route route final views-handoff own-checks signoff
+
+cts: $(PNR)/3_cts.odb
+global-route: $(PNR)/4_groute.odb
+route: $(PNR)/5_route.odb
+final: $(PNR)/6_final.gds
+
+$(PNR)/3_cts.odb: $(STAMPS)/3_cts.sig
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/3_cts.log
+	for corner in slow typical fast; do \
+	  RSM_STAGE=3_cts RSM_VIEW_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/3_cts_clock_$$corner.log; \
+	done
+
+$(PNR)/4_groute.odb: $(STAMPS)/4_groute.sig
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/4_groute.log
+
+$(PNR)/5_route.odb: $(STAMPS)/5_route.sig
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# The GDS takes the kit's cell layouts and the SRAM layouts, with every LEF
+# named by an absolute path.
+$(PNR)/6_final.odb $(PNR)/6_final.gds &: $(STAMPS)/6_final.sig
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+	for corner in slow typical fast; do \
+	  RSM_STAGE=6_final RSM_VIEW_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/6_final_clock_$$corner.log; \
+	done
+	klayout -zz -r scripts/def2gds.py -rd tech=$(PLATFORM)/sky130hd.lyt \
+	  -rd lefs="$(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(VIEWS))" \
+	  -rd def_file=$(PNR)/6_final.def -rd top=rsm -rd out=$(PNR)/6_final.gds \
+	  -rd gds_files="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)" \
+	  2>&1 | tee $(LOGS)/6_gds.log
+	klayout -b -r scripts/layout_image.py -rd def_file=$(PNR)/6_final.def -rd lef="$(filter %.lef,$(VIEWS))" \
+	  -rd png=$(REPORTS)/6_final_layout.png -rd width=2400
+
+# ---------------------------------------------------------------- hand-off views
+# Abstract, netlist and constraints once, and a timing model and parasitics
+# for every corner, each corner in a session of its own.
+views-handoff: $(VIEWS_OUT)/rsm.lef
+
+$(VIEWS_OUT)/rsm.lef: $(STAMPS)/views.sig
+	mkdir -p $(LOGS)
+	for corner in slow typical fast; do \
+	  RSM_VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log; \
+	done
+
+# ---------------------------------------------------------------- sign-off
+# The project's own checks are listed in OWN_CHECKS by flow/checks.mk. A run
+# with none listed fails, since a check that cannot run does not pass.
+OWN_CHECKS ?=
+-include flow/checks.mk
+
+own-checks:
+	@test -n "$(strip $(OWN_CHECKS))" || { echo "own-checks: OWN_CHECKS names no check"; exit 1; }
+	$(MAKE) $(OWN_CHECKS)
+
+# Every stage to GDS and the views, then sign-off and the own checks. Both
+# run even when the first fails, and either failure fails the target.
+signoff: $(PNR)/6_final.gds views-handoff
+	status=0; \
+	signoff run signoff/rsm.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # ---------------------------------------------------------------- clean
 clean:
 	rm -rf $(PNR) $(SYNTH_DIR) $(VIEWS_DIR)

@@ -174,6 +174,9 @@ set macro_diameter    150.0
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set leaf_span         120.0
 
+# Sign-off holds the clock pin slew to this at the typical corner.
+set clock_slew_limit  0.150
+
 # Leaf groups that arrive earlier than the latest by more than the window get
 # a delay cell ahead of their driver, chosen from the list by the lateness.
 # Delays are those measured at the slow corner ahead of a clock gate.
@@ -198,13 +201,18 @@ set route_thread_count  8
 set route_end_iteration 48
 if {[info exists ::env(RSM_ROUTE_ITERATIONS)]} { set route_end_iteration $::env(RSM_ROUTE_ITERATIONS) }
 set antenna_diode       sky130_fd_sc_hd__diode_2
+# On the placement that overflowed by 57,000 units, one round of antenna
+# repair had not rerouted its diodes after 40 minutes, so bring-up runs can set
+# the rounds to none.
 set antenna_iterations  5
+if {[info exists ::env(RSM_ANTENNA_ITERATIONS)]} { set antenna_iterations $::env(RSM_ANTENNA_ITERATIONS) }
 set antenna_margin      30
 set antenna_reroutes    2
 set decap_cells {
   sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 }
+set thin_fillers      {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ---------------------------------------------------------------- finish
 set filler_cells {

@@ -1,0 +1,65 @@
+# ============================================================================
+# droute.tcl  Detailed routing of the signal layers
+# ============================================================================
+
+source flow/rsm.cfg.tcl
+set input_db $build_dir/4_groute.odb
+set ::clock_tree_built 1
+source flow/setup.tcl
+set_thread_count $route_thread_count
+
+set reports $build_dir/reports
+
+if {![grt::have_routes]} {
+  error "4_groute.odb holds no global route guides"
+}
+
+# ---------------------------------------------------------------- detailed route
+# The iteration count is bounded, so a layout that does not converge stops
+# here with its violations reported instead of running for hours.
+proc route_and_count {pass} {
+  upvar #0 reports reports min_routing_layer bottom max_routing_layer top route_end_iteration iterations
+  set drc $reports/5_route_drc_$pass.rpt
+  detailed_route -output_drc $drc -output_maze $reports/5_route_maze_$pass.log \
+    -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter $iterations -verbose 1
+  set count 0
+  if {[file exists $drc]} {
+    set source [open $drc]
+    while {[gets $source line] >= 0} {
+      if {[string match "violation type*" $line]} { incr count }
+    }
+    close $source
+  }
+  puts "droute: pass $pass left $count violations after at most $iterations iterations"
+  return $count
+}
+
+set violations [route_and_count 1]
+
+# ---------------------------------------------------------------- antennas
+# Rerouted nets can break the rule again, so a repair is followed by another
+# detailed route, a bounded number of times.
+set antenna_rounds 0
+while {$violations == 0 && [check_antennas -report_file $reports/5_route_antennas.rpt] > 0 && $antenna_rounds < $antenna_reroutes} {
+  incr antenna_rounds
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  set violations [route_and_count [expr {$antenna_rounds + 1}]]
+}
+set antenna_nets [check_antennas -report_file $reports/5_route_antennas.rpt]
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+# A layout that fails is kept under another name for inspection, so that no
+# later stage takes it.
+if {$violations > 0 || $antenna_nets > 0 || $unrouted > 0} {
+  write_db $build_dir/5_route_failed.odb
+  error "detailed routing failed: $violations violations, $antenna_nets antenna nets, $unrouted unrouted nets (see $reports)"
+}
+write_db $build_dir/5_route.odb
+report_design_area

@@ -1,0 +1,117 @@
+# ============================================================================
+# route.tcl  Global route, antennas and decap before routing
+# ============================================================================
+
+source flow/rsm.cfg.tcl
+set input_db $build_dir/3_cts.odb
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/clocks.tcl
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+
+set_placement_padding -masters $tie_master -left $place_pad_tie -right $place_pad_tie
+
+# ---------------------------------------------------------------- global route
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
+  -congestion_report_file $reports/4_groute_congestion.rpt
+
+# No repair runs here: repair_design alone ran for over fifteen minutes with
+# route parasitics on this block, so the tree stage repairs setup with a
+# margin instead.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------- antennas
+# Every round reroutes the nets it touches, and the SRAM views carry gate
+# areas on their inputs, so nets into the macros are repaired here too.
+if {$antenna_iterations > 0} {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  check_placement -verbose
+}
+check_antennas -report_file $reports/4_groute_antennas.rpt
+
+# ---------------------------------------------------------------- decap
+# Decap cells go into the free sites now, since cells added after detailed
+# routing can break spacing to the wires. The filler fills a gap greedily
+# and fails on a remainder narrower than its narrowest cell, so thin filler
+# cells close each gap and are taken out again: the final stage puts filler
+# cells back there.
+filler_placement -prefix DECAP_ [concat $decap_cells $thin_fillers]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $thin_fillers} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# The filler ignores the tie cells' padding, and a decap against a tie cell
+# breaks npc.2 as other cells do, so those decaps go too.
+set decap_edges {}
+foreach inst [$block getInsts] {
+  if {![string match DECAP_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend decap_edges "[$box yMin],[$box xMin]" $inst
+  dict lappend decap_edges "[$box yMin],[$box xMax]" $inst
+}
+set removed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tie_master} continue
+  set box [$inst getBBox]
+  foreach key [list "[$box yMin],[$box xMin]" "[$box yMin],[$box xMax]"] {
+    if {[dict exists $decap_edges $key]} {
+      foreach decap [dict get $decap_edges $key] {
+        if {$decap ni $removed} { lappend removed $decap }
+      }
+    }
+  }
+}
+foreach decap $removed {
+  odb::dbInst_destroy $decap
+}
+puts "route: [llength $removed] decap cells beside tie cells taken out"
+check_placement -verbose
+suppress_message ODB 383
+global_connect
+unsuppress_message ODB 383
+
+write_db $build_dir/4_groute.odb
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -global_routing
+# The congestion report lists each overflowing edge, and its overflow units
+# add up to the router's total.
+set overflow [open $reports/4_groute_overflow.rpt w]
+foreach file [list $reports/4_groute_congestion.rpt] {
+  set edges 0
+  set units 0
+  if {[file exists $file]} {
+    set source [open $file]
+    while {[gets $source line] >= 0} {
+      if {[regexp {overflow:([0-9]+)} $line -> value]} {
+        incr edges
+        incr units $value
+      }
+    }
+    close $source
+  }
+  puts $overflow [format "%-36s %6d edges %8d units of overflow" [file tail $file] $edges $units]
+}
+close $overflow
+
+set clock_report [open $reports/4_groute_clock.rpt w]
+report_clock_tree $clock_report
+report_clock_slew $clock_slew_limit $clock_report
+close $clock_report
+report_clock_tree
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $reports/4_groute_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/4_groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_groute_drv.rpt
