@@ -71,6 +71,13 @@ Open
 ====
 
 The block does not yet route without overflow. Padding and the incremental
-spread were dropped. The placed read registers are kept, since they follow
+spread were dropped. The placed read registers are kept, because they follow
 the plan's rule that SRAM read data is registered beside the macro and they
-improve placed slack.
+improve placed slack, although with them the overflow rose from 1,673 to 2,022
+and the slack with global-route parasitics fell. The flow at commit 609ad50
+gives that placement, and a CI run on a clean clone repeated it exactly.
+
+Sixty repair passes on the placement of g4, in place of ten, left 1,207 units
+after about 25 minutes, with -5.54 ns from the detours, so more passes alone
+do not clear the cluster. The clock tree and routing runs that followed are in
+the table of runs.
