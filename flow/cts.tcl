@@ -13,6 +13,10 @@ set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 
+# The tie cell beside some cells breaks npc.2, so it keeps a site clear on
+# each side at every legalisation.
+set_placement_padding -masters $tie_master -left $place_pad_tie -right $place_pad_tie
+
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -267,56 +271,6 @@ foreach pin [clock_sinks] {
   incr sram_buffers
 }
 puts "cts: $sram_buffers SRAM clock pins buffered"
-
-# ---------------------------------------------------------------- leaf split
-# In sparse regions the tree builder stops dividing at a fixed number of
-# sinks however far apart they are, and such leaves had up to 0.22 ns of
-# clock slew at the typical corner. A leaf whose registers span more than
-# leaf_span is split, each part driven by a copy of its buffer.
-set leaf_copies 0
-set leaf_span_dbu [expr {round($leaf_span * $dbu)}]
-foreach inst [$block getInsts] {
-  if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
-  set input [[$inst findITerm A] getNet]
-  set net [[$inst findITerm X] getNet]
-  if {$input eq "NULL" || $net eq "NULL"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
-      set loads {}
-      break
-    }
-    lappend loads [list $iterm {*}[center_of [$iterm getInst]]]
-  }
-  if {[llength $loads] < 2} continue
-  set clusters [split_span [list $loads] $leaf_span_dbu]
-  set index 0
-  foreach cluster $clusters {
-    set xs [lmap item $cluster { lindex $item 1 }]
-    set ys [lmap item $cluster { lindex $item 2 }]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    if {$index == 0} {
-      set copy $inst
-    } else {
-      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
-      [$copy findITerm A] connect $input
-      set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
-      $copy_net setSigType CLOCK
-      [$copy findITerm X] connect $copy_net
-      foreach item $cluster {
-        [lindex $item 0] disconnect
-        [lindex $item 0] connect $copy_net
-      }
-      incr leaf_copies
-    }
-    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] $y
-    $copy setPlacementStatus PLACED
-    incr index
-  }
-}
-puts "cts: $leaf_copies leaf buffer copies for sparse leaves"
 
 # ---------------------------------------------------------------- trunk rule
 create_ndr -name $trunk_rule -width [list $trunk_rule_layers *2] -spacing [list $trunk_rule_layers *2]

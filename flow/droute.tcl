@@ -15,13 +15,13 @@ if {![grt::have_routes]} {
 }
 
 # ---------------------------------------------------------------- detailed route
-# The iteration count is bounded, so a layout that does not converge stops
+# Signals stay on met1 to met4, as set for every stage by the setup. The
+# iteration count is bounded, so a layout that does not converge stops
 # here with its violations reported instead of running for hours.
 proc route_and_count {pass} {
-  upvar #0 reports reports min_routing_layer bottom max_routing_layer top route_end_iteration iterations
+  upvar #0 reports reports route_end_iteration iterations
   set drc $reports/5_route_drc_$pass.rpt
   detailed_route -output_drc $drc -output_maze $reports/5_route_maze_$pass.log \
-    -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $iterations -verbose 1
   set count 0
   if {[file exists $drc]} {

@@ -50,8 +50,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The filler ignores the tie cells' padding, and a decap against a tie cell
-# breaks npc.2 as other cells do, so those decaps go too.
+# The filler ignores the padding that keeps cells off the tie cells (npc.2),
+# so the decaps it put against a tie cell go too.
 set decap_edges {}
 foreach inst [$block getInsts] {
   if {![string match DECAP_* [$inst getName]]} continue
@@ -84,8 +84,8 @@ write_db $build_dir/4_groute.odb
 
 # ---------------------------------------------------------------- reports
 estimate_parasitics -global_routing
-# The congestion report lists each overflowing edge, and its overflow units
-# add up to the router's total.
+# The congestion report lists each overflowing edge with its overflow. The
+# router's own total per layer is in its log (GRT-0096).
 set overflow [open $reports/4_groute_overflow.rpt w]
 foreach file [list $reports/4_groute_congestion.rpt] {
   set edges 0

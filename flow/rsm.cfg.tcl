@@ -164,15 +164,14 @@ set tree_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky13
 
 # A gate that drives its registers without a buffer tree saves two buffer
 # levels. Gates are therefore sized up and cloned, each copy driving a
-# cluster of at most ten registers within 60 um, which keeps the clock pin
-# slew under 150 ps at the typical corner.
+# cluster of at most ten registers within 80 um, which keeps their clock
+# pin slew under 150 ps at the typical corner.
 set gate_master       sky130_fd_sc_hd__sdlclkp_4
 set gate_cluster      10
-set gate_span         60.0
+set gate_span         80.0
 set macro_cluster     12
 set macro_diameter    150.0
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
-set leaf_span         120.0
 
 # Sign-off holds the clock pin slew to this at the typical corner.
 set clock_slew_limit  0.150
@@ -195,8 +194,9 @@ set setup_margin      0.15
 set hold_margin       0.05
 
 # ---------------------------------------------------------------- routing
-# Detailed routing runs on more threads than the other stages. Its iteration
-# count is bounded so that a layout that does not converge fails in time.
+# Detailed routing runs on more threads than the other stages. Its last
+# iteration is bounded so that a layout that does not converge fails in time
+# (iterations are counted from 0, so 48 means 49 passes).
 set route_thread_count  8
 set route_end_iteration 48
 if {[info exists ::env(RSM_ROUTE_ITERATIONS)]} { set route_end_iteration $::env(RSM_ROUTE_ITERATIONS) }
