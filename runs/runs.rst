@@ -41,7 +41,7 @@ placement before the read registers were placed, left 1,673. In the table,
 WNS and TNS of a placement run are placed figures with ideal clocks and those
 of a global-route run are taken with global-route parasitics.
 
-Run c1 built the clock tree on the placement of p9 with flow/cts.tcl as it stood at commit 67b75b2, before the leaf split was removed in commit 510f557 (that later version has not run on this placement): the
+Run c1 built the clock tree on the placement of p9 with an earlier version of flow/cts.tcl that still split sparse leaves (466 leaf buffer copies), a step removed in commit 510f557, whose version has not run on this placement: the
 scripted trunk from the north-edge root, 23 tap regions and the tree builder
 below them, then balancing with delay cells (6,361 of them in three rounds)
 and setup and hold repair (581 hold buffers). Its insertion delay on clk_core
