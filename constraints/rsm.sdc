@@ -171,4 +171,7 @@ set_false_path -hold -from $resets
 # tables, which no cell meets at the slow corner. These pins are held to the
 # block's limit below instead. The flow's run-time views drop the 0.04 ns, so
 # their own default of 0.5 ns binds there.
-set_max_transition 0.75 [current_design]
+# The block's limit is the standard cells' own Liberty limit. A limit of
+# 0.75 ns made placement buffer 5,800 nets, most of them in the tracker's
+# cluster, and doubled the global-route overflow there.
+set_max_transition 1.5 [current_design]

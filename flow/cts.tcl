@@ -1,8 +1,9 @@
 # ============================================================================
-# cts.tcl  Clock trunk, leaf trees, balancing and repair
+# cts.tcl  Clock tree by levels, branch balancing and repair
 # ============================================================================
 
 source flow/rsm.cfg.tcl
+
 set input_db $build_dir/2_place.odb
 source flow/setup.tcl
 source flow/netlist.tcl
@@ -107,21 +108,148 @@ foreach inst $gates {
 }
 puts "cts: [llength $gates] clock gates sized to $gate_master, $clones copies added"
 
-# ---------------------------------------------------------------- trunk geometry
-# The corridor lies between the mirrored north SRAMs and the upright south
-# ones, and the junction sits in it right below the clock pin.
+# ---------------------------------------------------------------- tree levels
+# Every register reaches the root through the same number of stages: a leaf
+# driver (a clock gate copy, or a leaf buffer for ungated registers and SRAM
+# clock pins), three levels of cluster buffers, a feeder at the junction and
+# the root. Each level groups the inputs of the level below by halving their
+# box, so a buffer drives a compact group.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [center_of [$iterm getInst]] x y
+  }
+  return [list $iterm $x $y]
+}
+
+proc group_center {group} {
+  set xs [lmap item $group { lindex $item 1 }]
+  set ys [lmap item $group { lindex $item 2 }]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# Drives each group of loads from a new buffer at the group's centre and
+# returns the buffers' inputs as the loads of the level above
+proc buffer_groups {loads limit span master prefix} {
+  upvar #0 block block dbu dbu
+  set cell [[ord::get_db] findMaster $master]
+  set inputs {}
+  set index 0
+  set zones {}
+  foreach item $loads {
+    dict lappend zones [zone_of [lindex $item 2]] $item
+  }
+  set groups {}
+  dict for {zone items} $zones {
+    lappend groups {*}[split_span [split_clusters $items $limit] [expr {round($span * $dbu)}]]
+  }
+  foreach group $groups {
+    lassign [group_center $group] x y
+    set inst [odb::dbInst_create $block $cell ${prefix}_$index]
+    set net  [odb::dbNet_create $block ${prefix}_$index]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend inputs [list [$inst findITerm A] $x $y]
+    incr index
+  }
+  return $inputs
+}
+
+# The SRAM rows block the clock layers, so no group spans a row: every load
+# belongs to the north band, the corridor or the south band, and loads in a
+# channel between two SRAMs go to the nearer end of the channel.
 set corridor_lo 0
+set north_lo [[$block getDieArea] yMax]
+set south_hi 0
 set corridor_hi [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
+  if {[$box yMin] + [$box yMax] > [[$block getDieArea] yMax]} {
     set corridor_hi [expr {min($corridor_hi, [$box yMin])}]
+    set north_lo    [expr {min($north_lo, [$box yMax])}]
   } else {
     set corridor_lo [expr {max($corridor_lo, [$box yMax])}]
+    set south_hi    [expr {max($south_hi, [$box yMin])}]
   }
 }
-set clock_net  [[$block findBTerm $clock_port] getNet]
+
+proc zone_of {y} {
+  upvar #0 corridor_lo corridor_lo corridor_hi corridor_hi north_lo north_lo south_hi south_hi
+  if {$y > ($corridor_hi + $north_lo) / 2} { return north }
+  if {$y < ($south_hi + $corridor_lo) / 2} { return south }
+  return corridor
+}
+
+set clock_net [[$block findBTerm $clock_port] getNet]
+set gate_loads  {}
+set plain_loads {}
+set sram_loads  {}
+set source_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {$inst in $source_gates} {
+    lappend source_loads [pin_point $iterm]
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend sram_loads [pin_point $iterm]
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    lappend gate_loads [pin_point $iterm]
+  } else {
+    lappend plain_loads [pin_point $iterm]
+  }
+}
+
+# Ungated registers and SRAM clock pins get a leaf buffer, so that they sit
+# as deep in the tree as the registers behind a clock gate.
+set leaf_loads [concat $gate_loads \
+  [buffer_groups $plain_loads $gate_cluster $gate_span $leaf_buffer clk_leaf] \
+  [buffer_groups $sram_loads 1 0 $leaf_buffer clk_sram]]
+puts "cts: [llength $gate_loads] clock gates, [llength $plain_loads] ungated registers,\
+  [llength $sram_loads] SRAM clock pins"
+
+set level_loads $leaf_loads
+set level 1
+foreach {limit span master} $cluster_levels {
+  # The clk_cfg gate and the level of buffers behind it take the place of
+  # the two lowest levels, and its tree starts one level higher.
+  if {$level == 3} {
+    lappend level_loads {*}$source_loads
+  }
+  set level_loads [buffer_groups $level_loads $limit $span $master clk_level${level}]
+  puts "cts: level $level has [llength $level_loads] buffers"
+  incr level
+}
+
+# The clk_cfg registers sit far apart (lockup latches reach the south
+# edge), so the gate drives a buffer for each band, and these stand beside
+# the gate.
+foreach inst $source_gates {
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [pin_point $iterm] }
+  }
+  set cfg_inputs [buffer_groups $loads [lindex $cluster_levels 0] [lindex $cluster_levels 1] \
+                    [lindex $cluster_levels 2] clk_cfg_level1]
+  lassign [center_of $inst] x y
+  foreach item [buffer_groups $cfg_inputs 1000 100000 $trunk_buffer clk_cfg_band] {
+    [lindex $item 0] connect $net
+    [[lindex $item 0] getInst] setLocation $x $y
+  }
+}
+
+# ---------------------------------------------------------------- trunk
+# The root stands under the clk_core pin and drives one wire down to the
+# junction in the corridor. The feeders stand in a row there, and each
+# drives a point-to-point wire to one or two branch buffers of its side.
 set pin_box    [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set root_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y     [expr {[[$block getCoreArea] yMax] - round($trunk_root_depth * $dbu)}]
@@ -129,230 +257,109 @@ set junction_y [expr {($corridor_lo + $corridor_hi) / 2}]
 puts [format "cts: root at (%.1f, %.1f) um, junction at (%.1f, %.1f) um" \
         [um $root_x] [um $root_y] [um $root_x] [um $junction_y]]
 
-# ---------------------------------------------------------------- tap regions
-# The clock sinks are grouped by k-means on their positions, one region for
-# about tap_sinks of them. Starting points are spread by x, so runs repeat.
-set sinks {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend sinks [list $iterm {*}[center_of [$iterm getInst]]]
-  }
+set sides {west {} east {}}
+foreach item $level_loads {
+  dict lappend sides [expr {[lindex $item 1] < $root_x ? "west" : "east"}] $item
 }
-set region_count [expr {max(2, int(ceil([llength $sinks] / double($tap_sinks))))}]
-set by_x [lsort -integer -index 1 $sinks]
-set centers {}
-for {set k 0} {$k < $region_count} {incr k} {
-  lappend centers [lrange [lindex $by_x [expr {int(($k + 0.5) * [llength $by_x] / $region_count)}]] 1 2]
+set trunk_loads {}
+foreach side {west east} {
+  lappend trunk_loads {*}[buffer_groups [dict get $sides $side] $feeder_loads 100000 $trunk_buffer clk_$side]
 }
-for {set pass 0} {$pass < $tap_iterations} {incr pass} {
-  set sum_x [lrepeat $region_count 0]
-  set sum_y [lrepeat $region_count 0]
-  set count [lrepeat $region_count 0]
-  set regions {}
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    set best 0
-    set best_distance Inf
-    set k 0
-    foreach center $centers {
-      set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
-      if {$distance < $best_distance} {
-        set best $k
-        set best_distance $distance
-      }
-      incr k
-    }
-    lappend regions $best
-    lset sum_x $best [expr {[lindex $sum_x $best] + $x}]
-    lset sum_y $best [expr {[lindex $sum_y $best] + $y}]
-    lset count $best [expr {[lindex $count $best] + 1}]
-  }
-  set centers [lmap sx $sum_x sy $sum_y n $count {
-    expr {$n > 0 ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : [list $root_x $junction_y]}
-  }]
-}
-
-# ---------------------------------------------------------------- trunk
 set buffer [$db findMaster $trunk_buffer]
-
-proc trunk_buffer {name x y input} {
-  upvar #0 block block buffer buffer
-  set inst [odb::dbInst_create $block $buffer $name]
-  set net  [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $net
-  $inst setLocation [expr {$x - [$buffer getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-set root_net [trunk_buffer clk_trunk_root $root_x $root_y $clock_net]
-set trunk    [list $clock_net $root_net]
-
-# The tap buffers stand in two rows at the junction, those of western regions
-# west of the trunk and those of eastern ones east of it, so the trunk
-# branches there. A branch buffer further out was tried and made the far
-# regions 0.5 ns later, since it adds a stage to every path.
-set taps   {}
+set root [odb::dbInst_create $block $buffer clk_trunk_root]
+set root_net [odb::dbNet_create $block clk_trunk_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $clock_net
+[$root findITerm X] connect $root_net
+$root setLocation [expr {$root_x - [$buffer getWidth] / 2}] $root_y
+$root setPlacementStatus PLACED
 set pitch  [expr {[$buffer getWidth] + round(2.0 * $dbu)}]
-set placed {west 0 east 0}
-for {set k 0} {$k < $region_count} {incr k} {
-  lassign [lindex $centers $k] x y
-  set side [expr {$x < $root_x ? "west" : "east"}]
-  set slot [dict get $placed $side]
-  dict incr placed $side
-  set offset [expr {($pitch / 2 + ($slot / 2) * $pitch) * ($side eq "west" ? -1 : 1)}]
-  set tap [trunk_buffer clk_tap_$k [expr {$root_x + $offset}] \
-             [expr {$junction_y + ($slot % 2) * round(2.72 * $dbu)}] $root_net]
-  lappend taps $tap
-  puts [format "cts: tap %2d region at (%7.1f, %7.1f) um, %4d sinks" $k [um $x] [um $y] [lindex $count $k]]
-}
-foreach sink $sinks region $regions {
-  set iterm [lindex $sink 0]
-  $iterm disconnect
-  $iterm connect [lindex $taps $region]
+set column [expr {-[llength $trunk_loads] / 2}]
+foreach item $trunk_loads {
+  [lindex $item 0] connect $root_net
+  [[lindex $item 0] getInst] setLocation [expr {$root_x + $column * $pitch - [$buffer getWidth] / 2}] $junction_y
+  incr column
 }
 
-# The clk_cfg gate sits beside the root under the north edge, and its own
-# tree and the gates behind it add two stages. It hangs on the root net, and
-# the balancing below delays its registers to the others.
-foreach inst $source_gates {
-  set input [$inst findITerm CLK]
-  $input disconnect
-  $input connect $root_net
-}
-
-# The trunk buffers stay where they are once legal.
 detailed_placement
-foreach net [concat [lrange $trunk 1 end] $taps] {
+set trunk_nets [concat $root_net [lmap item $trunk_loads { [[[lindex $item 0] getInst] findITerm X] getNet }]]
+foreach net $trunk_nets {
   [[$net getFirstOutput] getInst] setPlacementStatus FIRM
 }
 
-# ---------------------------------------------------------------- leaf trees
-# Every tap net gets a tree, and so does any gated net still too large for
-# its gate alone (the generated clk_cfg, whose gate is not copied).
-set leaf_nets $taps
-set pending   [concat $root_net $taps]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set output [[$iterm getInst] findITerm GCLK]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set gated [$output getNet]
-    lappend pending $gated
-    if {[llength [$gated getITerms]] - 1 > $gate_cluster} {
-      lappend leaf_nets $gated
-    }
-  }
-}
-puts "cts: [llength $leaf_nets] nets for the tree builder"
-
-# Nets are named one by one, since escaped bus names would not survive a Tcl list.
-clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets { $net getName }] " "] \
-  -buf_list $tree_buffers -root_buf $trunk_buffer \
-  -sink_clustering_enable -balance_levels -dont_use_dummy_load \
-  -macro_clustering_size $macro_cluster -macro_clustering_max_diameter $macro_diameter \
-  -apply_ndr none
-
-# ---------------------------------------------------------------- SRAM clock pins
-# The tree builder hangs SRAM clock pins on upper levels beside gates, which
-# left them early and slow. Each gets a buffer of its own beside the pin.
-set sram_buffers 0
-foreach pin [clock_sinks] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {![[$inst getMaster] isBlock]} continue
-  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \
-    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-    -buffer_name clk_sram_$sram_buffers
-  incr sram_buffers
-}
-puts "cts: $sram_buffers SRAM clock pins buffered"
-
 # ---------------------------------------------------------------- trunk rule
 create_ndr -name $trunk_rule -width [list $trunk_rule_layers *2] -spacing [list $trunk_rule_layers *2]
-foreach net [concat $trunk $taps] {
+foreach net $trunk_nets {
   assign_ndr -ndr $trunk_rule -net [$net getName]
 }
 write_db $build_dir/3_1_tree.odb
 
-# ---------------------------------------------------------------- balancing
-# With two corners loaded, a generated clock takes the slow corner's latency
-# up to its gate into the fast one and misreads the slow one too. The
-# generated clocks are therefore removed while the tree is balanced, so that
-# clk_core itself reaches every register, and come back with the SDC after.
+# ---------------------------------------------------------------- branch balancing
+# Branches that still arrive early get one delay cell ahead of their
+# level-2 buffer, which moves some fifty registers at once. The generated
+# clocks are removed meanwhile, so that clk_core itself reaches every
+# register with one corner's latency, and come back with the SDC after.
 delete_generated_clock -all
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Groups are the loads of one driver at the slow corner.
-proc leaf_groups {} {
+proc branch_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match clk_level2_* [$inst getName]]} { return $inst }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+}
+
+proc branch_means {} {
   upvar #0 corners corners
   set slow [lindex $corners 0]
-  set groups {}
+  set times {}
   foreach entry [sink_latencies] {
     lassign $entry pin clock scene early late
     if {$scene ne $slow} continue
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    dict lappend groups [get_cells -of_objects $driver] [expr {($early + $late) / 2e-9}]
+    set branch [branch_of [sta::sta_to_db_pin $pin]]
+    if {$branch ne ""} {
+      dict lappend times [$branch getName] [expr {($early + $late) / 2e-9}]
+    }
   }
-  return $groups
+  set means {}
+  dict for {name values} $times {
+    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
 }
 
-# The latest group of the first round sets the target, so that inserted
-# cells never raise it.
-set sink_names {}
-foreach pin [clock_sinks] {
-  dict set sink_names [get_full_name $pin] 1
-}
 set inserted 0
 set target ""
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-  set means {}
-  dict for {driver times} [leaf_groups] {
-    dict set means $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
+  set means [branch_means]
   if {$target eq ""} {
     set target [tcl::mathfunc::max {*}[dict values $means]]
   }
   set added 0
-  set skipped 0
-  dict for {driver mean} $means {
+  dict for {name mean} $means {
     set lag [expr {$target - $mean}]
     if {$lag <= $balance_window} continue
-
-    # A driver that also feeds gates or buffers would move later groups too.
-    set output [get_pins -of_objects $driver -filter "direction==output"]
-    set shared 0
-    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-      if {![dict exists $sink_names [get_full_name $load]]} { set shared 1 }
-    }
-    if {$shared} {
-      incr skipped
-      continue
-    }
-
     set choice ""
     foreach {master delay} $delay_cells {
       if {$choice eq "" || $delay <= $lag - $balance_window / 2.0} { set choice $master }
     }
-    set input ""
-    foreach pin [get_pins -of_objects $driver -filter "direction==input"] {
-      if {[get_property $pin lib_pin_name] in {A CLK}} { set input $pin }
-    }
-    set location [center_of [sta::sta_to_db_inst $driver]]
-    insert_buffer -buffer_cell $choice -load_pins $input \
-      -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
-      -buffer_name clk_delay_$inserted
+    set inst [$block findInst $name]
+    lassign [center_of $inst] x y
+    insert_buffer -buffer_cell $choice -load_pins [get_pins $name/A] \
+      -location [list [um $x] [um $y]] -buffer_name clk_delay_$inserted
     incr inserted
     incr added
   }
   estimate_parasitics -placement
-  puts [format "cts: balancing round %d to %.3f ns, %d delay cells added, %d shared drivers left" \
-          $round $target $added $skipped]
+  puts [format "cts: balancing round %d to %.3f ns, %d delay cells added" $round $target $added]
   if {$added == 0} break
 }
 puts "cts: $inserted delay cells in all"

@@ -32,7 +32,7 @@ set east_x0      $die_w
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
+  if {[um [$box yMin]] + [um [$box yMax]] > $die_h} {
     set corridor_hi [expr {min($corridor_hi, [um [$box yMin]])}]
     set north_top   [expr {max($north_top, [um [$box yMax]])}]
   } else {

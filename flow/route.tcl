@@ -19,14 +19,33 @@ foreach {layer adjustment} $route_adjustments {
 }
 pin_access
 global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
+  -critical_nets_percentage $route_critical_pct \
   -congestion_report_file $reports/4_groute_congestion.rpt
 
-# No repair runs here: repair_design alone ran for over fifteen minutes with
-# route parasitics on this block, so the tree stage repairs setup with a
-# margin instead.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# ---------------------------------------------------------------- repair
+# Setup reads worse with route parasitics than at the tree stage, since the
+# long nets between the lanes, the tracker and the SRAM wrappers take
+# detours and thin layers. Slew, then setup and hold are repaired on the
+# routes, and the nets that each repair changed are routed again.
+if {$route_repair} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/4_groute_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # ---------------------------------------------------------------- antennas
 # Every round reroutes the nets it touches, and the SRAM views carry gate
@@ -87,7 +106,7 @@ estimate_parasitics -global_routing
 # The congestion report lists each overflowing edge with its overflow. The
 # router's own total per layer is in its log (GRT-0096).
 set overflow [open $reports/4_groute_overflow.rpt w]
-foreach file [list $reports/4_groute_congestion.rpt] {
+foreach file [list $reports/4_groute_congestion.rpt $reports/4_groute_congestion_repair.rpt] {
   set edges 0
   set units 0
   if {[file exists $file]} {

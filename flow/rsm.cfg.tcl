@@ -103,9 +103,10 @@ set feed_length       8.0
 
 # ---------------------------------------------------------------- placement
 # At 0.60 the tracker and scheduler packed the corridor beside the central
-# gap to the target and overflowed it. A target of 0.45 gave about the same
-# overflow as 0.50 and cost 0.2 ns of placed slack.
-set place_density     0.50
+# gap to the target and overflowed it. With the row port and the slew limit
+# of the constraints at 1.5 ns, 0.40 left half the global-route overflow of
+# 0.50 (342 against 693 units) for 0.3 ns of placed slack.
+set place_density     0.40
 set sram_register_gap  12.0
 set sram_register_rows 4
 set place_pad_tie     1
@@ -137,6 +138,10 @@ set route_adjustments {
   met4  0.10
 }
 set route_iterations  10
+# The worst tenth of the nets by slack keep their shortest routes while the
+# router resolves overflow.
+set route_critical_pct 10
+set route_repair      1
 if {[info exists ::env(RSM_GROUTE_ITERATIONS)]} { set route_iterations $::env(RSM_GROUTE_ITERATIONS) }
 
 # ---------------------------------------------------------------- scan
@@ -150,17 +155,25 @@ set lockup_master     sky130_fd_sc_hd__dlxtn_1
 set cfg_gate_prefix   u_clocking/u_cfg_gate
 
 # ---------------------------------------------------------------- clock tree
-# The trunk runs from a root buffer under the clk_core pin down to a junction
-# in the corridor and branches there, west and east, with one tap buffer for
-# every region of sinks. Trunk wires take a double-width, double-spacing rule.
-# The tree builder then buffers each region from its tap.
+# The tree is built by script in levels, so every register is the same
+# number of stages below the root: a leaf driver (a clock gate copy, or a
+# leaf buffer for ungated registers and SRAM clock pins), three levels of
+# cluster buffers, a feeder at the junction in the corridor, and the root
+# under the clk_core pin. Trunk wires take a double-width, double-spacing rule.
 set trunk_buffer      sky130_fd_sc_hd__clkbuf_16
 set trunk_root_depth  15.0
 set trunk_rule        clk_trunk
 set trunk_rule_layers met3:met4
-set tap_sinks         250
-set tap_iterations    40
-set tree_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaf_buffer       sky130_fd_sc_hd__clkbuf_8
+
+# Levels from the leaves up: at most this many loads a buffer, within this
+# span (width plus height of the group's box, um), and the buffer.
+set cluster_levels {
+  16  250  sky130_fd_sc_hd__clkbuf_16
+   6  450  sky130_fd_sc_hd__clkbuf_16
+   3  900  sky130_fd_sc_hd__clkbuf_16
+}
+set feeder_loads      2
 
 # A gate that drives its registers without a buffer tree saves two buffer
 # levels. Gates are therefore sized up and cloned, each copy driving a
@@ -169,17 +182,14 @@ set tree_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky13
 set gate_master       sky130_fd_sc_hd__sdlclkp_4
 set gate_cluster      10
 set gate_span         80.0
-set macro_cluster     12
-set macro_diameter    150.0
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 
 # Sign-off holds the clock pin slew to this at the typical corner.
 set clock_slew_limit  0.150
 
-# Leaf groups that arrive earlier than the latest by more than the window get
-# a delay cell ahead of their driver, chosen from the list by the lateness.
-# Delays are those measured at the slow corner ahead of a clock gate.
-set balance_window    0.40
+# Branches that arrive earlier than the latest by more than the window get
+# a delay cell ahead of a level-2 buffer, chosen from the list by the
+# lateness. Delays are those measured at the slow corner.
+set balance_window    0.25
 set balance_rounds    3
 set delay_cells {
   sky130_fd_sc_hd__clkbuf_2          0.20
@@ -189,7 +199,7 @@ set delay_cells {
 }
 
 # Repair after the tree keeps a setup margin for the global route, where
-# setup reads worse and is not repaired again.
+# setup reads worse.
 set setup_margin      0.15
 set hold_margin       0.05
 

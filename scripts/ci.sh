@@ -30,7 +30,7 @@ step() {
 step model python3 -m pytest -q tests/test_model.py
 
 # ---------------------------------------------------------------- function
-step function signoff run signoff/rsm.toml --only lock,design,bench,mutants,goals --out $CI/function
+step function signoff run signoff/rsm.toml --only lock,design,bench,coverage,mutants,goals --out $CI/function
 
 # ---------------------------------------------------------------- flow through placement
 step synth make synth
