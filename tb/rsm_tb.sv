@@ -370,6 +370,22 @@ module rsm_tb;
                      cfg_awready, cfg_wready, cfg_edges_core, cfg_edges_cfg));
   end
 
+  // ---------------------------------------------------------------- packet-buffer address log
+  bit          address_log = 1'b0;
+  int          aw_log_id   [$];
+  logic [31:0] ar_log_addr [$];
+  int          ar_log_len  [$];
+
+  always @(posedge clk_core)
+    if (address_log && rst_core_n) begin
+      if (pb_awvalid && pb_awready)
+        aw_log_id.push_back(int'(pb_awid));
+      if (pb_arvalid && pb_arready) begin
+        ar_log_addr.push_back(pb_araddr);
+        ar_log_len.push_back(int'(pb_arlen));
+      end
+    end
+
   // ---------------------------------------------------------------- register shadow
   logic [31:0] shadow_ctrl;
   logic [31:0] shadow_base;
@@ -1283,6 +1299,124 @@ module rsm_tb;
   endtask
 
   // ================================================================ lane and release errors
+  // Burst grants rotate among the lanes that hold a full burst. With W taking one beat in eight,
+  // a burst lasts 32 cycles and a lane refills one in 16, so every lane with body left holds a
+  // full burst at each grant, and lanes 0, 2 and 3 must follow each other strictly.
+  task automatic merge_rotation();
+    int id;
+    int s;
+    int held;
+    int last;
+    int wanted;
+    int lanes [3];
+    int left [LANES];
+    lanes = '{0, 2, 3};
+    plan_clear();
+    aw_log_id.delete();
+    address_log = 1'b1;
+    pbm_w_hold = 1'b1;
+    foreach (lanes[i]) begin
+      s = 40 + i;
+      new_station(s, 2000 + 100 * i);
+      gen_to_segs(s, 1);
+      id = send_seg(lanes[i], s, 0, 1'b1, V_ACCEPTED, ssn_of(s, 0), 1);
+    end
+    wait_lanes(4000, "burst rotation load");
+    wait_cycles(300);
+    held = aw_log_id.size();
+    pbm_w_every = 8;
+    pbm_w_hold = 1'b0;
+    wait_landed(6000, "burst rotation");
+    pbm_w_every = 1;
+    address_log = 1'b0;
+
+    for (int l = 0; l < LANES; l++)
+      left[l] = 0;
+    foreach (lanes[i])
+      left[lanes[i]] = 8;
+    if (held == 0 || aw_log_id.size() != 24)
+      fail($sformatf("burst rotation: %0d bursts while W was held and %0d in all, expected at least 1 and 24", held,
+                     aw_log_id.size()));
+    foreach (aw_log_id[i]) begin
+      if (i >= held) begin
+        last = aw_log_id[i - 1];
+        wanted = -1;
+        for (int step = 1; step <= LANES && wanted < 0; step++)
+          if (left[(last + step) % LANES] > 0)
+            wanted = (last + step) % LANES;
+        if (aw_log_id[i] != wanted) begin
+          fail($sformatf("burst rotation: burst %0d went to lane %0d after lane %0d, expected lane %0d", i,
+                         aw_log_id[i], last, wanted));
+          break;
+        end
+      end
+      left[aw_log_id[i]]--;
+    end
+    for (int i = 0; i < 3; i++)
+      wait_station(40 + i, 3000, "burst rotation");
+  endtask
+
+  // A resynchronising turn taken while another station waits reads only the first beat of a head
+  // PB whose descriptor gives no frame boundary. The window of station 44 opens at PB 3101 inside
+  // a 3,000-byte frame, so PBs 3101 to 3103 carry no boundary. PB 3101 lands last, so that the
+  // station is queued with all three, and station 45 is queued behind it.
+  task automatic resync_read_end();
+    int          id;
+    int          a;
+    int          b;
+    int          first;
+    logic [31:0] offset;
+    a = 44;
+    b = 45;
+    plan_clear();
+    csr_write(R_CTRL, 32'h0F);
+    new_station(a, 3100);
+    void'(gen_frame(a, 3000));
+    gen_to_segs(a, 9);
+    seg_abandoned[a][0] = 1'b1;
+    pbm_b_hold[3] = 1'b1;
+    id = send_seg(3, a, 1, 1'b1, V_ACCEPTED, 3101, 1);
+    wait_verdict(id);
+    id = send_seg(1, a, 2, 1'b0, V_ACCEPTED, 3101, 1);
+    id = send_seg(2, a, 3, 1'b0, V_ACCEPTED, 3101, 1);
+    wait_verdict(id);
+    wait_cycles(300);
+    pbm_b_hold[3] = 1'b0;
+    wait_landed(3000, "resynchronising read load");
+    wait_cycles(150);
+    new_station(b, 3200);
+    gen_to_segs(b, 2);
+    id = send_seg(3, b, 0, 1'b1, V_ACCEPTED, 3200, 1);
+    wait_verdict(id);
+    id = send_seg(3, b, 1, 1'b0, V_ACCEPTED, 3200, 1);
+    wait_landed(3000, "resynchronising read load");
+    wait_cycles(150);
+
+    ar_log_addr.delete();
+    ar_log_len.delete();
+    address_log = 1'b1;
+    csr_write(R_CTRL, 32'h1F);
+    wait_station(b, 3000, "station waiting behind a resynchronisation");
+    address_log = 1'b0;
+    first = -1;
+    foreach (ar_log_addr[i]) begin
+      offset = ar_log_addr[i] - pb_base_addr;
+      if (first < 0 && int'(offset) / STATION_SPAN == a)
+        first = i;
+    end
+    if (first < 0) begin
+      fail("resynchronising read: no read of the station");
+    end else begin
+      offset = ar_log_addr[first] - pb_base_addr;
+      if (int'(offset) % STATION_SPAN != (3101 % WINDOW) * BODY_BYTES || ar_log_len[first] != 0)
+        fail($sformatf("resynchronising read: first read at %08h length %0d, expected one beat at %08h",
+                       ar_log_addr[first], ar_log_len[first] + 1,
+                       pb_base_addr + 32'(a * STATION_SPAN + (3101 % WINDOW) * BODY_BYTES)));
+    end
+    send_rest(a, 4, 2);
+    wait_station(a, 4000, "after a resynchronisation without a boundary");
+  endtask
+
   task automatic test_errors();
     int          id;
     int          s;
@@ -1455,6 +1589,9 @@ module rsm_tb;
     check_irq("errors", (stations < MAX_STATIONS) ? 6'h3B : 6'h3A);
     csr_write(R_IRQ_STATUS, 32'h3F);
     check_irq("errors after clearing", 6'h00);
+
+    merge_rotation();
+    resync_read_end();
   endtask
 
   // ================================================================ aging
@@ -1777,6 +1914,110 @@ module rsm_tb;
     data_discards++;
   endtask
 
+  // Stations whose only turn ends on a lost PB inside their first frame, served after another
+  // station's turns, must be marked stalled and have their windows dropped at the limit. The three
+  // stalled stations are spread over the station range.
+  task automatic aging_stall_after_turns();
+    int     id;
+    int     c;
+    int     stalled [3];
+    int     opened [3];
+    longint stamp;
+    c = 21;
+    stalled = '{29, 37, 45};
+    plan_clear();
+    new_station(c, 1100);
+    gen_to_segs(c, 4);
+    id = send_seg(0, c, 0, 1'b1, V_ACCEPTED, 1100, 1);
+    wait_verdict(id);
+    send_rest(c, 1);
+    wait_station(c, 4000, "turns before the stalled stations");
+    wait_cycles(100);
+
+    // the second PB of each window is lost
+    foreach (stalled[i]) begin
+      new_station(stalled[i], 1200 + 100 * i);
+      void'(gen_frame(stalled[i], 1100));
+      gen_to_segs(stalled[i], 6);
+      opened[i] = send_seg(i, stalled[i], 0, 1'b1, V_ACCEPTED, 1200 + 100 * i, 1);
+    end
+    foreach (stalled[i])
+      id = send_seg(i, stalled[i], 2, 1'b0, V_ACCEPTED, 1200 + 100 * i, 1);
+    wait_verdict(id);
+    foreach (stalled[i]) begin
+      stamp = tx[opened[i]].last_cycle;
+      wait_until(stamp + STAMP_AFTER);
+      id = probe(3, stalled[i], V_DUPLICATE, 1203 + 100 * i, 1);
+      wait_verdict(id);
+    end
+
+    foreach (stalled[i]) begin
+      id = send_seg(i, stalled[i], 3, 1'b0, V_ACCEPTED, 1203 + 100 * i, 1);
+      wait_verdict(id);
+      send_rest(stalled[i], 4);
+      seg_abandoned[stalled[i]][1] = 1'b1;
+      data_discards++;
+    end
+  endtask
+
+  // A discard of a station queued for release waits until its candidate has left the queue, and
+  // a window that opens meanwhile must not take its place. With the release held, station 23 is
+  // queued behind station 24 on a stale stalled mark over a complete frame (PBs 1300 and 1301)
+  // with PB 1302 lost, is discarded at the limit, and station 25 then opens its window.
+  task automatic aging_event_behind_kill();
+    int     id;
+    int     a;
+    int     p;
+    int     d;
+    longint stamp;
+    a = 23;
+    p = 24;
+    d = 25;
+    plan_clear();
+    new_station(a, 1300);
+    void'(gen_frame(a, 700));
+    gen_to_segs(a, 8);
+    id = send_seg(0, a, 0, 1'b1, V_ACCEPTED, 1300, 1);
+    wait_verdict(id);
+    stamp = tx[id].last_cycle;
+    wait_cycles(400);
+    csr_write(R_CTRL, 32'h2F);
+
+    new_station(p, 1400);
+    gen_to_segs(p, 2);
+    id = send_seg(1, p, 0, 1'b1, V_ACCEPTED, 1400, 1);
+    wait_verdict(id);
+    wait_landed(2000, "station queued first");
+    wait_cycles(150);
+    id = send_seg(2, a, 1, 1'b0, V_ACCEPTED, 1300, 1);
+    id = send_seg(3, a, 3, 1'b0, V_ACCEPTED, 1300, 1);
+    wait_verdict(id);
+    wait_landed(2000, "stale stalled mark");
+    if (cycle_now > stamp + STAMP_SAFE)
+      fail("queued discard case: the window was completed too late");
+    wait_until(stamp + STAMP_AFTER);
+    id = probe(0, a, V_DUPLICATE, 1304, 1);
+    wait_verdict(id);
+
+    new_station(d, 1500);
+    gen_to_segs(d, 2);
+    id = send_seg(1, d, 0, 1'b1, V_ACCEPTED, 1500, 1);
+    wait_verdict(id);
+    wait_landed(2000, "window opened behind the discard");
+    wait_cycles(100);
+    csr_write(R_CTRL, 32'h3F);
+
+    id = send_seg(0, a, 4, 1'b0, V_ACCEPTED, 1304, 1);
+    wait_verdict(id);
+    send_rest(a, 5);
+    send_rest(p, 1);
+    send_rest(d, 1);
+    seg_abandoned[a][2] = 1'b1;
+    data_discards++;
+    wait_station(a, 4000, "station discarded while queued");
+    wait_station(d, 4000, "window opened behind the discard");
+  endtask
+
   // The concurrent cases run as processes of their own, started together.
   bit aging_go       = 1'b0;
   int aging_finished = 0;
@@ -1856,6 +2097,10 @@ module rsm_tb;
     aging_fresh_burst();
     used = {used, plan};
     aging_busy_release();
+    used = {used, plan};
+    aging_stall_after_turns();
+    used = {used, plan};
+    aging_event_behind_kill();
     used = {used, plan};
 
     // drain with aging off

@@ -332,7 +332,7 @@ module rsm_tb_pbmem (
       pbm_w_partial = w_beat;
       pbm_r_open = ar_q.size();
       awready <= !rnd_pct(RS_PBMEM, pbm_aw_stall);
-      wready <= !rnd_pct(RS_PBMEM, pbm_w_stall);
+      wready <= !rnd_pct(RS_PBMEM, pbm_w_stall) && !pbm_w_hold && cycle_now % pbm_w_every == 0;
       arready <= !rnd_pct(RS_PBMEM, pbm_ar_stall);
     end
   end

@@ -695,6 +695,8 @@ package rsm_tb_pkg;
   int            pbm_r_open      = 0;
   longint        pbm_aw_count    = 0;
   longint        pbm_ar_count    = 0;
+  bit            pbm_w_hold      = 1'b0;
+  int            pbm_w_every     = 1;
 
   typedef struct packed {
     int            station;
