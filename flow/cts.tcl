@@ -287,11 +287,6 @@ foreach net $trunk_nets {
   [[$net getFirstOutput] getInst] setPlacementStatus FIRM
 }
 
-# ---------------------------------------------------------------- trunk rule
-create_ndr -name $trunk_rule -width [list $trunk_rule_layers *2] -spacing [list $trunk_rule_layers *2]
-foreach net $trunk_nets {
-  assign_ndr -ndr $trunk_rule -net [$net getName]
-}
 write_db $build_dir/3_1_tree.odb
 
 # ---------------------------------------------------------------- branch balancing

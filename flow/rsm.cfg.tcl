@@ -159,11 +159,12 @@ set cfg_gate_prefix   u_clocking/u_cfg_gate
 # number of stages below the root: a leaf driver (a clock gate copy, or a
 # leaf buffer for ungated registers and SRAM clock pins), three levels of
 # cluster buffers, a feeder at the junction in the corridor, and the root
-# under the clk_core pin. Trunk wires take a double-width, double-spacing rule.
+# under the clk_core pin. The trunk keeps the default wire rule: a double
+# width saves about 8 ps a millimetre on met3 behind a clkbuf_16, and the
+# global router, where overflow remained, dropped the rule from one net at a
+# time and repeated all its repair passes after each.
 set trunk_buffer      sky130_fd_sc_hd__clkbuf_16
 set trunk_root_depth  15.0
-set trunk_rule        clk_trunk
-set trunk_rule_layers met3:met4
 set leaf_buffer       sky130_fd_sc_hd__clkbuf_8
 
 # Levels from the leaves up: at most this many loads a buffer, within this
