@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl  Clock tree by levels, branch balancing and repair
+# cts.tcl  Clock tree by levels, trunk, balancing and repair
 # ============================================================================
 
 source flow/rsm.cfg.tcl
@@ -111,8 +111,8 @@ puts "cts: [llength $gates] clock gates sized to $gate_master, $clones copies ad
 # ---------------------------------------------------------------- tree levels
 # Every register reaches the root through the same number of stages: a leaf
 # driver (a clock gate copy, or a leaf buffer for ungated registers and SRAM
-# clock pins), three levels of cluster buffers, a feeder at the junction and
-# the root. Each level groups the inputs of the level below by halving their
+# clock pins), two levels of cluster buffers, a branch buffer, a junction
+# buffer and the root. Each level groups the inputs of the level below by halving their
 # box, so a buffer drives a compact group.
 proc pin_point {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -218,15 +218,11 @@ puts "cts: [llength $gate_loads] clock gates, [llength $plain_loads] ungated reg
 set level_loads $leaf_loads
 set level 1
 foreach {limit span master} $cluster_levels {
-  # The clk_cfg gate and the level of buffers behind it take the place of
-  # the two lowest levels, and its tree starts one level higher.
-  if {$level == 3} {
-    lappend level_loads {*}$source_loads
-  }
   set level_loads [buffer_groups $level_loads $limit $span $master clk_level${level}]
   puts "cts: level $level has [llength $level_loads] buffers"
   incr level
 }
+
 
 # The clk_cfg registers sit far apart (lockup latches reach the south
 # edge), so the gate drives a buffer for each band, and these stand beside
@@ -248,8 +244,11 @@ foreach inst $source_gates {
 
 # ---------------------------------------------------------------- trunk
 # The root stands under the clk_core pin and drives one wire down to the
-# junction in the corridor. The feeders stand in a row there, and each
-# drives a point-to-point wire to one or two branch buffers of its side.
+# junction in the corridor. Its only loads are one band buffer for each band
+# and side: those of the north band stand beside the root, the others at the
+# junction. Each band buffer drives a short row of branch buffers beside it,
+# and each branch buffer drives a point-to-point wire to a few level-2
+# buffers.
 set pin_box    [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set root_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y     [expr {[[$block getCoreArea] yMax] - round($trunk_root_depth * $dbu)}]
@@ -257,41 +256,93 @@ set junction_y [expr {($corridor_lo + $corridor_hi) / 2}]
 puts [format "cts: root at (%.1f, %.1f) um, junction at (%.1f, %.1f) um" \
         [um $root_x] [um $root_y] [um $root_x] [um $junction_y]]
 
-set sides {west {} east {}}
-foreach item $level_loads {
-  dict lappend sides [expr {[lindex $item 1] < $root_x ? "west" : "east"}] $item
-}
-set trunk_loads {}
-foreach side {west east} {
-  lappend trunk_loads {*}[buffer_groups [dict get $sides $side] $feeder_loads 100000 $trunk_buffer clk_$side]
-}
 set buffer [$db findMaster $trunk_buffer]
+set width  [$buffer getWidth]
+set pitch  [expr {$width + round(2.0 * $dbu)}]
+set row    [expr {round($band_row_step * $dbu)}]
 set root [odb::dbInst_create $block $buffer clk_trunk_root]
 set root_net [odb::dbNet_create $block clk_trunk_root]
 $root_net setSigType CLOCK
 [$root findITerm A] connect $clock_net
 [$root findITerm X] connect $root_net
-$root setLocation [expr {$root_x - [$buffer getWidth] / 2}] $root_y
+$root setLocation [expr {$root_x - $width / 2}] $root_y
 $root setPlacementStatus PLACED
-set pitch  [expr {[$buffer getWidth] + round(2.0 * $dbu)}]
-set column [expr {-[llength $trunk_loads] / 2}]
-foreach item $trunk_loads {
-  [lindex $item 0] connect $root_net
-  [[lindex $item 0] getInst] setLocation [expr {$root_x + $column * $pitch - [$buffer getWidth] / 2}] $junction_y
-  incr column
+
+set bands {}
+foreach item $level_loads {
+  set side [expr {[lindex $item 1] < $root_x ? "west" : "east"}]
+  dict lappend bands [list [zone_of [lindex $item 2]] $side] $item
+}
+set band_rows [dict create \
+  north    [expr {$root_y - $row}] \
+  corridor [expr {$junction_y + $row}] \
+  south    [expr {$junction_y - $row}]]
+set trunk_nets [list $root_net]
+set band_nets {}
+dict for {key loads} $bands {
+  lassign $key zone side
+  set sign [expr {$side eq "west" ? -1 : 1}]
+  set y    [dict get $band_rows $zone]
+  # Nearest branches first, so that the far ones stand at the outer end
+  # of the row.
+  set branches [buffer_groups $loads $branch_loads 100000 $trunk_buffer clk_${zone}_$side]
+  set branches [lsort -real -index 1 [lmap item $branches {
+    list $item [expr {abs([lindex $item 1] - $root_x)}]
+  }]]
+  set column 1
+  set index 0
+  for {set first 0} {$first < [llength $branches]} {incr first $band_loads} {
+    set row_items [lrange $branches $first [expr {$first + $band_loads - 1}]]
+    set name clk_band_${zone}_${side}_$index
+    set band [odb::dbInst_create $block $buffer $name]
+    set band_net [odb::dbNet_create $block $name]
+    $band_net setSigType CLOCK
+    [$band findITerm A] connect $root_net
+    [$band findITerm X] connect $band_net
+    set middle [expr {$column + ([llength $row_items] - 1) / 2}]
+    $band setLocation [expr {$root_x + $sign * $middle * $pitch - $width / 2}] [expr {$y + $sign * $row / 2}]
+    $band setPlacementStatus PLACED
+    lappend trunk_nets $band_net
+    dict lappend band_nets $key $band_net
+    foreach pair $row_items {
+      set item [lindex $pair 0]
+      set inst [[lindex $item 0] getInst]
+      [lindex $item 0] connect $band_net
+      $inst setLocation [expr {$root_x + $sign * $column * $pitch - $width / 2}] $y
+      lappend trunk_nets [[$inst findITerm X] getNet]
+      incr column
+    }
+    incr index
+  }
+  puts "cts: [llength $branches] branch buffers under $index band buffers in the $zone band, $side side"
+}
+
+# The clk_cfg gate, its band buffers and its leaf level stand in for a
+# branch buffer and the two cluster levels, so a band buffer drives it.
+foreach item $source_loads {
+  lassign $item iterm x y
+  set key [list [zone_of $y] [expr {$x < $root_x ? "west" : "east"}]]
+  if {![dict exists $band_nets $key]} {
+    set key [lindex [dict keys $band_nets] 0]
+  }
+  $iterm connect [lindex [dict get $band_nets $key] 0]
 }
 
 detailed_placement
-set trunk_nets [concat $root_net [lmap item $trunk_loads { [[[lindex $item 0] getInst] findITerm X] getNet }]]
 foreach net $trunk_nets {
   [[$net getFirstOutput] getInst] setPlacementStatus FIRM
 }
 
+# The trunk keeps the default wire rule. Its wires are charge-limited
+# (about 0.26 ns a millimetre from a clkbuf_16 at the slow corner, against
+# some 20 ps of wire RC), so double width would save under 10 ps a
+# millimetre and add capacitance.
 write_db $build_dir/3_1_tree.odb
 
 # ---------------------------------------------------------------- branch balancing
 # Branches that still arrive early get one delay cell ahead of their
-# level-2 buffer, which moves some fifty registers at once. The generated
+# level-2 buffer, which moves some fifty registers at once. The band
+# buffers behind the clk_cfg gate count as branches too. The generated
 # clocks are removed meanwhile, so that clk_core itself reaches every
 # register with one corner's latency, and come back with the SDC after.
 delete_generated_clock -all
@@ -305,7 +356,9 @@ proc branch_of {iterm} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {[string match clk_level2_* [$inst getName]]} { return $inst }
+    if {[string match clk_level2_* [$inst getName]] || [string match clk_cfg_band_* [$inst getName]]} {
+      return $inst
+    }
     set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
     if {$iterm eq "NULL"} { return "" }
@@ -359,6 +412,47 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 puts "cts: $inserted delay cells in all"
 
+# ---------------------------------------------------------------- leaf balancing
+# A leaf buffer with one or two registers or an SRAM clock pin switches some
+# 0.2 ns sooner than a clock gate with ten registers. Leaf buffers that
+# still arrive early become a delay cell, chosen by the lateness.
+proc leaf_means {} {
+  upvar #0 corners corners
+  set slow [lindex $corners 0]
+  set times {}
+  foreach entry [sink_latencies] {
+    lassign $entry pin clock scene early late
+    if {$scene ne $slow} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {[string match clk_leaf_* $name] || [string match clk_sram_* $name]} {
+      dict lappend times $name [expr {($early + $late) / 2e-9}]
+    }
+  }
+  set means {}
+  dict for {name values} $times {
+    if {[llength $values] <= $::leaf_delay_loads} {
+      dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return $means
+}
+
+set swapped 0
+dict for {name mean} [leaf_means] {
+  set lag [expr {$target - $mean}]
+  if {$lag <= $leaf_window} continue
+  set choice ""
+  foreach {master delay} $leaf_delay_cells {
+    if {$choice eq "" || $delay <= $lag - $leaf_window / 2.0} { set choice $master }
+  }
+  [$block findInst $name] swapMaster [$db findMaster $choice]
+  incr swapped
+}
+estimate_parasitics -placement
+puts "cts: $swapped leaf buffers made delay cells"
+
 # ---------------------------------------------------------------- repair
 # The SDC is read again now that the tree exists, so that clocks propagate
 # and the port budgets count from the registers' mean clock arrival.
@@ -370,7 +464,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers and their legalisation cost a few setup endpoints some
+# 30 ps, so setup gets one more pass.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -157,9 +157,10 @@ set cfg_gate_prefix   u_clocking/u_cfg_gate
 # ---------------------------------------------------------------- clock tree
 # The tree is built by script in levels, so every register is the same
 # number of stages below the root: a leaf driver (a clock gate copy, or a
-# leaf buffer for ungated registers and SRAM clock pins), three levels of
-# cluster buffers, a feeder at the junction in the corridor, and the root
-# under the clk_core pin. The trunk keeps the default wire rule: a double
+# leaf buffer for ungated registers and SRAM clock pins), two levels of
+# cluster buffers, branch buffers and band buffers at the junction in the
+# corridor (beside the root for the north band), and the root under the
+# clk_core pin. The trunk keeps the default wire rule: a double
 # width saves about 8 ps a millimetre on met3 behind a clkbuf_16, and the
 # global router, where overflow remained, dropped the rule from one net at a
 # time and repeated all its repair passes after each.
@@ -172,16 +173,20 @@ set leaf_buffer       sky130_fd_sc_hd__clkbuf_8
 set cluster_levels {
   16  250  sky130_fd_sc_hd__clkbuf_16
    6  450  sky130_fd_sc_hd__clkbuf_16
-   3  900  sky130_fd_sc_hd__clkbuf_16
 }
-set feeder_loads      2
+
+# Trunk: loads of a branch buffer and of a band buffer, and the step
+# between band rows (um)
+set branch_loads      4
+set band_loads        8
+set band_row_step     8.16
 
 # A gate that drives its registers without a buffer tree saves two buffer
 # levels. Gates are therefore sized up and cloned, each copy driving a
-# cluster of at most ten registers within 80 um, which keeps their clock
-# pin slew under 150 ps at the typical corner.
+# cluster of at most eight registers within 80 um: ten reached 150 ps of
+# clock pin slew at the typical corner before routing.
 set gate_master       sky130_fd_sc_hd__sdlclkp_4
-set gate_cluster      10
+set gate_cluster      8
 set gate_span         80.0
 
 # Sign-off holds the clock pin slew to this at the typical corner.
@@ -197,6 +202,16 @@ set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s18_2   0.37
   sky130_fd_sc_hd__clkdlybuf4s25_2   0.54
   sky130_fd_sc_hd__clkdlybuf4s50_2   0.92
+}
+
+# Leaf buffers with at most three loads switch about 0.2 ns before a gate
+# copy with eight, so those early by more than the window become a delay
+# cell, listed with its delay over a clkbuf_8 at the slow corner.
+set leaf_window       0.15
+set leaf_delay_loads  3
+set leaf_delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s18_2   0.13
+  sky130_fd_sc_hd__clkdlybuf4s25_2   0.28
 }
 
 # Repair after the tree keeps a setup margin for the global route, where
