@@ -18,33 +18,34 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
-  -critical_nets_percentage $route_critical_pct \
-  -congestion_report_file $reports/4_groute_congestion.rpt
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# Each route starts afresh. The incremental router took over 20 minutes on a
+# single thread for the nets that the slew repair had changed, against about
+# four for a whole route on four threads.
+proc route_globally {report} {
+  upvar #0 route_iterations iterations route_critical_pct critical
+  global_route -congestion_iterations $iterations -allow_congestion -verbose \
+    -critical_nets_percentage $critical -congestion_report_file $report
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
+route_globally $reports/4_groute_congestion.rpt
 
 # ---------------------------------------------------------------- repair
 # Setup reads worse with route parasitics than at the tree stage, since the
 # long nets between the lanes, the tracker and the SRAM wrappers take
 # detours and thin layers. Slew, then setup and hold are repaired on the
-# routes, and the nets that each repair changed are routed again.
+# routes, and the block is routed again after each.
 if {$route_repair} {
   repair_design
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -hold_margin $hold_margin
+  route_globally $reports/4_groute_congestion_design.rpt
+  repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin
-  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/4_groute_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  report_worst_slack -min
+  route_globally $reports/4_groute_congestion_repair.rpt
 }
 
 # ---------------------------------------------------------------- antennas
@@ -106,7 +107,7 @@ estimate_parasitics -global_routing
 # The congestion report lists each overflowing edge with its overflow. The
 # router's own total per layer is in its log (GRT-0096).
 set overflow [open $reports/4_groute_overflow.rpt w]
-foreach file [list $reports/4_groute_congestion.rpt $reports/4_groute_congestion_repair.rpt] {
+foreach file [glob -nocomplain $reports/4_groute_congestion*.rpt] {
   set edges 0
   set units 0
   if {[file exists $file]} {
