@@ -38,10 +38,11 @@ proc route_and_count {pass} {
 set violations [route_and_count 1]
 
 # ---------------------------------------------------------------- antennas
-# Rerouted nets can break the rule again, so a repair is followed by another
-# detailed route, a bounded number of times.
+# Diodes go in on the routed wires, since the repair at global route did not
+# finish (flow/route.tcl). Rerouted nets can break the rule again, so a
+# repair is followed by another detailed route, a bounded number of times.
 set antenna_rounds 0
-while {$violations == 0 && [check_antennas -report_file $reports/5_route_antennas.rpt] > 0 && $antenna_rounds < $antenna_reroutes} {
+while {[check_antennas -report_file $reports/5_route_antennas.rpt] > 0 && $antenna_rounds < $antenna_reroutes} {
   incr antenna_rounds
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   set violations [route_and_count [expr {$antenna_rounds + 1}]]

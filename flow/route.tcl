@@ -49,12 +49,10 @@ if {$route_repair} {
 }
 
 # ---------------------------------------------------------------- antennas
-# Every round reroutes the nets it touches, and the SRAM views carry gate
-# areas on their inputs, so nets into the macros are repaired here too.
-if {$antenna_iterations > 0} {
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-  check_placement -verbose
-}
+# Diodes go in after detailed routing (flow/droute.tcl). Here the repair's
+# reroute of some 4,000 nets, the diodes' neighbours among them, ran on one
+# thread for 35 minutes and then stopped on congestion (GRT-0232). The report
+# gives the count on the global routes.
 check_antennas -report_file $reports/4_groute_antennas.rpt
 
 # ---------------------------------------------------------------- decap

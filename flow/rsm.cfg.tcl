@@ -227,11 +227,6 @@ set route_thread_count  8
 set route_end_iteration 48
 if {[info exists ::env(RSM_ROUTE_ITERATIONS)]} { set route_end_iteration $::env(RSM_ROUTE_ITERATIONS) }
 set antenna_diode       sky130_fd_sc_hd__diode_2
-# On the placement that overflowed by 57,000 units, one round of antenna
-# repair had not rerouted its diodes after 40 minutes, so bring-up runs can set
-# the rounds to none.
-set antenna_iterations  5
-if {[info exists ::env(RSM_ANTENNA_ITERATIONS)]} { set antenna_iterations $::env(RSM_ANTENNA_ITERATIONS) }
 set antenna_margin      30
 set antenna_reroutes    2
 set decap_cells {
