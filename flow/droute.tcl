@@ -18,8 +18,8 @@ if {![grt::have_routes]} {
 # Signals stay on met1 to met4, as set for every stage by the setup. The
 # iteration count is bounded, so a layout that does not converge stops
 # here with its violations reported instead of running for hours.
-proc route_and_count {pass} {
-  upvar #0 reports reports route_end_iteration iterations
+proc route_and_count {pass iterations} {
+  upvar #0 reports reports
   set drc $reports/5_route_drc_$pass.rpt
   detailed_route -output_drc $drc -output_maze $reports/5_route_maze_$pass.log \
     -droute_end_iter $iterations -verbose 1
@@ -35,17 +35,27 @@ proc route_and_count {pass} {
   return $count
 }
 
-set violations [route_and_count 1]
+set violations [route_and_count 1 $route_end_iteration]
 
 # ---------------------------------------------------------------- antennas
 # Diodes go in on the routed wires, since the repair at global route did not
 # finish (flow/route.tcl). Rerouted nets can break the rule again, so a
 # repair is followed by another detailed route, a bounded number of times.
+# Those routes end sooner, since only the diodes' nets changed and the
+# violations left by the first pass would otherwise take all its iterations
+# again.
+set antenna_route_iterations 8
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/5_route_antennas.rpt] > 0 && $antenna_rounds < $antenna_reroutes} {
   incr antenna_rounds
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  set violations [route_and_count [expr {$antenna_rounds + 1}]]
+  # A repair that stops, as the one at global route did on congestion, ends
+  # the rounds, and the antenna nets left are counted below.
+  if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin} message]} {
+    puts "droute: WARNING antenna repair round $antenna_rounds stopped: $message"
+    set antenna_failed $message
+    break
+  }
+  set violations [route_and_count [expr {$antenna_rounds + 1}] $antenna_route_iterations]
 }
 set antenna_nets [check_antennas -report_file $reports/5_route_antennas.rpt]
 
@@ -63,6 +73,7 @@ foreach net [[ord::get_db_block] getNets] {
 set summary [open $reports/5_route_summary.rpt w]
 puts $summary "violations $violations"
 puts $summary "antenna_nets $antenna_nets"
+if {[info exists antenna_failed]} { puts $summary "antenna_repair_stopped $antenna_failed" }
 puts $summary "unrouted_nets $unrouted"
 close $summary
 if {$unrouted > 0} {
