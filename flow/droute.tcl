@@ -48,10 +48,23 @@ set antenna_route_iterations 8
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/5_route_antennas.rpt] > 0 && $antenna_rounds < $antenna_reroutes} {
   incr antenna_rounds
-  # A repair that stops, as the one at global route did on congestion, ends
-  # the rounds, and the antenna nets left are counted below.
+  # A repair that stops, as the one at global route did on congestion and
+  # one here did when legalising its diodes among the decap cells
+  # (DPL-0036), ends the rounds. The diodes it had made are taken out again,
+  # so that the routed block stays legal, and the antenna nets left are
+  # counted below.
+  set before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
   if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin} message]} {
-    puts "droute: WARNING antenna repair round $antenna_rounds stopped: $message"
+    set known [dict create]
+    foreach name $before { dict set known $name 1 }
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $known [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "droute: WARNING antenna repair round $antenna_rounds stopped ($message), $removed cells it made taken out"
     set antenna_failed $message
     break
   }
