@@ -20,6 +20,28 @@ suppress_message ODB 383
 global_connect
 unsuppress_message ODB 383
 
+# ---------------------------------------------------------------- names
+# A Verilog module has one namespace for nets and instances, and the clock
+# tree names each buffer's output net after the buffer, so such nets are
+# renamed before the netlist is written.
+set block [ord::get_db_block]
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $instance_names $name]} continue
+  set suffix 0
+  while {[$block findNet "${name}_net$suffix"] ne "NULL" || [dict exists $instance_names "${name}_net$suffix"]} {
+    incr suffix
+  }
+  $net rename "${name}_net$suffix"
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # ---------------------------------------------------------------- outputs
 # The database and DEF are written before extraction, which drops the
 # router's patches.
