@@ -61,6 +61,12 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the synchronisers so that the tester drives every reset pin, and it holds both resets inactive while it shifts"
 
+# ---------------------------------------------------------------- lockup latches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (dlxtn) where a scan chain passes from one clock tree to another, added by the placement flow"
+
 # ---------------------------------------------------------------- unread inputs
 [[allow]]
 what   = "unread_input"
