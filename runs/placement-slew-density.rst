@@ -49,7 +49,9 @@ Density
 =======
 
 With the slew limit at 1.5 ns, a placement density of 0.40 in place of 0.50
-halved the overflow again (p15 against p16), at 0.3 ns of placed slack.
+halved the overflow again (p15 against p16), at 0.3 ns of placed slack. A
+density of 0.35 (p17) left about the same overflow as 0.40, so what remains
+at the corner is not set by the density.
 
 Figures
 =======
@@ -68,6 +70,7 @@ p13    R0          1.5    0.50     1,272   -0.24    -5.94     -4.33     -2,064.5
 p14    R0          1.5    0.40     1,355   -0.13    -1.81     -6.49     -1,355.0   92   179  70   37   378
 p15    MX          1.5    0.50     1,279   +0.04    0         -5.30     -6,735.5   161  289  174  69   693
 p16    MX          1.5    0.40     1,367   -0.27    -11.42    -2.23     -1,489.3   87   169  54   32   342
+p17    MX          1.5    0.35     1,544   -0.09    -0.66     -3.96     -1,142.8   85   164  63   19   331
 =====  ==========  =====  =======  ======  =======  ========  ========  =========  ===  ===  ===  ===  =====
 
 The flow of commit 1de830d takes the settings of p16. What is left of the

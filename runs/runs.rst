@@ -31,6 +31,21 @@ p10    incremental spread   placement  +0.04     0         --        --        -
 g8     p10 placement        groute     -3.35     -484.1    --        2,020     --     --          Global route: the row port
 c1     p9 placement         cts        --        --        --        --        --     --          this table
 g9     c1 tree              groute     -1.79     --        -0.43     5,186     --     --          this table
+p11    u_sack turned (R0)   placement  -0.07     -0.07     --        --        --     2,866,466   Placement: the slew limit
+p12    u_sack, u_ctx turned placement  -0.07     -0.24     --        --        --     2,866,154   Placement: the slew limit
+p13    p11, slew 1.5 ns     placement  -0.24     -5.94     --        --        --     2,819,150   Placement: the slew limit
+p14    p13, density 0.40    placement  -0.13     -1.81     --        --        --     2,823,656   Placement: the slew limit
+p15    slew 1.5 ns          placement  +0.04     0         --        --        --     2,819,932   Placement: the slew limit
+p16    p15, density 0.40    placement  -0.27     -11.42    --        --        --     2,823,915   Placement: the slew limit
+p17    p15, density 0.35    placement  -0.09     -0.66     --        --        --     2,828,686   Placement: the slew limit
+f1     p9, tree of 510f557  groute     --        --        --        --        --     --          this table
+c2     p11, tree by levels  cts        +0.06     --        +0.04     --        --     --          this table
+f2     p16, tree by levels  groute     -2.99     --        -1.04     995       --     --          this table
+f3     f2 without the rule  groute     -2.67     --        -1.07     1,151     --     --          this table
+c3     p15, band buffers    cts        +0.03     --        +0.06     --        --     --          this table
+r1     clean clone, p16     groute     -0.79     --        -0.14     1,122     --     --          this table
+f4     r1 tree              route      --        --        --        --        576    --          this table
+f5     r1 global route      signoff    -2.24     -97.05    -0.019    --        468    --          this table
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -60,3 +75,100 @@ count or GDS exists yet.
 The run records in this folder are Synthesis: cell count and the size
 parameter; Placement: tracker logic depth; Global route: congestion at the
 corridor; and Global route: the row port and the tracker cluster.
+
+Runs of 26 December
+===================
+
+The README's synthesis, placement and clock-tree figures now come from run
+r1 and its layout and sign-off figures from run f5.
+
+Run f1 took the tree of commit 510f557 on the placement of p9: 2.36 to
+3.71 ns at ss_100C_1v60, with 1.36 ns of skew, 3,062 delay cells and 641
+hold buffers. Its global route found overflow left after ten passes and
+then dropped the trunk's double-width rule from one net at a time,
+repeating all ten passes after each (GRT-0273); it was stopped after 30
+minutes. The placement runs p11 to p17 that followed are in the run record
+Placement: the slew limit, the density and the station-record SRAM.
+
+Run c2 built the tree by levels on the placement of p11: every register the
+same number of stages below the root, each branch balanced with one delay
+cell (98 in all, 3 hold buffers), 3.06 to 3.74 ns at ss with 0.68 ns of
+skew. Runs f2 and f3 took it through global route on the placement of p16.
+f2 lost 12 minutes to the rule drops above and f3, with the rule removed,
+spent over 20 minutes on one thread in the incremental route after the slew
+repair; both were stopped there. The global-route stage now routes afresh
+after each repair.
+
+Run c3, on the placement of p15, put band buffers under the root and branch
+buffers under them, and turned early light leaf buffers into delay cells:
+clk_core 2.80 to 3.25 ns at ss with 0.45 ns of skew, clk_cfg 2.61 to 3.08 ns
+with 0.47 ns, no clock pin over 150 ps at tt_025C_1v80, 124 delay cells and
+469 hold buffers, most of them on registers behind input ports. That is the
+tree of commit 48fba81.
+
+Run r1 was make signoff on a clean clone of commit 48fba81 with an empty
+build folder, resumed at commit 313d25d, which changed only the global-route
+stage. Its placement repeated p16 exactly. The tree reached 2.82 to 3.27 ns
+at ss with 0.45 ns of skew (clk_cfg 2.61 to 3.21 ns, 0.60 ns) on the
+placement estimate. The global route left 1,121 units of overflow and
+-2.66 ns; the repairs on the routes brought setup to -0.79 ns and hold to
+-0.14 ns with 1,122 units left. The antenna repair then found 2,040
+violations, inserted 7,564 diodes, rerouted 4,131 nets on one thread for 35
+minutes and stopped on congestion:
+
+::
+
+   [INFO GRT-0015] Inserted 7564 diodes.
+   [INFO GRT-0009] rerouting 4131 nets.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Antenna repair moved to the detailed-route stage (commit d923e92). Run f4
+took r1's tree through the new global-route stage and detailed routing,
+which went from 43,857 violations after the first pass to 576 after the
+twelfth, about seven minutes a pass with two routes running; a make signoff of the same commit on the
+clean clone repeated its first passes exactly. At that rate the 49 passes
+of the flow's bound would have ended after the session, so both were
+stopped.
+
+Run f5 took r1's global route (commit 90754d7) through detailed routing
+bounded at 13 passes (RSM_ROUTE_ITERATIONS=12) and one antenna round of 9
+passes, finishing, GDS streaming, the whole sign-off run, the hand-off views
+and the project's own checks. Detailed routing went from 43,857 violations after
+the first pass to 468 after the thirteenth, nearly all at the south-west
+corner of ``u_sack``. The antenna check then found 1,277 nets, and the
+repair stopped while legalising its 8,807 diodes, since the decap cells fill
+every free site:
+
+::
+
+   droute: pass 1 left 468 violations after at most 12 iterations
+   [INFO ANT-0002] Found 1277 net violations.
+   droute: WARNING antenna repair round 1 stopped: DPL-0036
+
+The diodes stayed in the database unplaced and the finishing stage's
+placement check stopped on them (DPL-0033). They were taken out by a short
+script (the step that commit f953ced adds to flow/droute.tcl) and the block
+was finished again. The first sign-off run on it then stopped every
+netlist check, since the clock tree names each buffer's output net after the
+buffer and Verilog holds nets and instances in one namespace; the finishing
+stage now renames those 1,479 nets (commit 3ebe0c3), and the run
+below was taken after that.
+
+The sign-off run (the whole configuration, no ``--only``) passed design,
+size, bench, coverage, mutants, gatesim on the synthesised and the final
+netlist, equiv, grid, macros, placement, parasitics, corners, power, ir
+(0.92% on VPWR, 0.83% on VGND at 141 mW, an estimate), sdc, constrained and
+exceptions. It failed setup at ss_100C_1v60 in func (-2.24 ns on 350
+endpoints), hold at ff_n40C_1v95 (-0.019 ns on 3 endpoints behind
+``pb_rdata``), port-register skew (0.515 ns against 0.5 ns), routing (468
+violations, 123 shorts), antennas (1,277 nets), electrical (2,064 pins over
+the slew limit at ss, 261 over their capacitance limit, 553 ports without a
+buffer), lvs (7 shorts and 26 faults at the edge of ``u_sack``), structure
+(the two lockup latches were not yet listed), crossings (a chain passes from
+the clk_cfg reset synchroniser's first stage into a lockup latch) and rtl
+(8 registers of ``u_release.tt_limit`` unmatched). The kit's DRC deck found 81 markers of seven spacing, width and area rules, all at the same corner, in 39 minutes. The verdict was SIGNOFF FAIL: besides the misses above, the checks that passed failed on the pending rows that still named them, which this record's commit removes. The project's own
+checks on the final layout: the scan shift simulation flushed all eight
+chains with 0 wrong bits, both four-state reset simulations passed, the
+spare and chain check passed (12.31%, 55.1 um, chains within 0.06%), and the
+clock report failed: clk_core reaches 2.65 to 3.76 ns at ss with 1.12 ns of
+skew, against 2.82 to 3.27 ns and 0.45 ns on the placement estimate.
