@@ -216,6 +216,31 @@ foreach gap $gaps {
 }
 puts "floorplan: [llength $gaps] soft blockages over channels and edge gaps"
 
+# The central gap is too wide for a channel blockage, but each SRAM face
+# along it carries side pins (port 0 control of u_sack and u_ctx, read
+# address bits of u_stg1 and u_stg3) and the routes that pass round the SRAM
+# to its outer face: u_sack's write port (din0, wmask0, clk0) is reached
+# round its west face from the tracker in the corridor. Logic packed against
+# that face overflowed global routing at u_sack's south-west corner, so a
+# strip along each face bordering the gap is kept clear too.
+set gap_west [expr {$x_stg_east + $stg_w}]
+set strips 0
+foreach box $macro_boxes {
+  lassign $box x0 y0 x1 y1
+  if {abs($x0 - $x_sack) < 0.01} {
+    set strip [list [expr {$x0 - $gap_face_strip}] $y0 $x0 $y1]
+  } elseif {abs($x1 - $gap_west) < 0.01} {
+    set strip [list $x1 $y0 [expr {$x1 + $gap_face_strip}] $y1]
+  } else {
+    continue
+  }
+  lassign $strip sx0 sy0 sx1 sy1
+  create_blockage -soft -region [list $sx0 [expr {max($core_y0, $sy0 - $channel_overhang)}] \
+                                      $sx1 [expr {min($core_y1, $sy1 + $channel_overhang)}]]
+  incr strips
+}
+puts "floorplan: $strips soft blockages along the SRAM faces of the central gap"
+
 # ---------------------------------------------------------------- ports
 source flow/pins.tcl
 

@@ -104,3 +104,69 @@ proc buffer_wide_nets {} {
     }
   }
 }
+
+# Synthesis drives constant inputs of the SRAM wrappers through a buffer from
+# one tie cell, so a single buf_2 drove a constant data bit of both
+# descriptor SRAMs across the die. The timer treats such a net as a constant
+# and no repair touches it, while sign-off read 5.5 ns of slew at the far
+# pin. The buffer goes and its loads join the tie cell's net, which
+# repair_tie_fanout then splits into a tie cell beside each load.
+proc unbuffer_constants {} {
+  upvar #0 tie_master tie_master
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} continue
+    set input  [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set source [$input getNet]
+    set net    [$output getNet]
+    if {$source eq "NULL" || $net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set tied 0
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $tie_master} { set tied 1 }
+    }
+    if {!$tied} continue
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      $iterm disconnect
+      $iterm connect $source
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+# Every port but the clock gets a buffer of its own between it and the
+# logic (sign-off's electrical check asks for one). buffer_ports leaves out
+# inputs under case analysis (test_mode in the flow's constraints), so
+# those get one by insert_buffer. Returns the number of ports still without
+# a buffer, which must be none.
+proc buffer_every_port {buffer_name} {
+  upvar #0 clock_port clock_port
+  set block [ord::get_db_block]
+  buffer_ports -inputs -outputs -buffer_cell $buffer_name
+  set missing 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq $clock_port} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {![string match sky130_fd_sc_hd__buf_* [[[$iterm getInst] getMaster] getName]] \
+          || [llength [$net getITerms]] > 1} { set direct 1 }
+    }
+    if {!$direct} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $buffer_name -net [$net getName] -buffer_name port_buf_[$bterm getId]
+    } else {
+      incr missing
+      puts "ports: [$bterm getName] has no buffer of its own"
+    }
+  }
+  return $missing
+}

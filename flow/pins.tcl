@@ -58,8 +58,22 @@ set_io_pin_constraint -pin_names {rx0_* rx1_*} \
 set_io_pin_constraint -pin_names {rx2_* rx3_*} \
   -region left:$edge_lo-[expr {$south_bottom + 150.0}]
 
+# The packet-buffer and MSDU ports face the corridor, where their logic is.
+# Their span is the corridor, widened evenly by what the ports need beyond
+# it at the pin spacing, plus 20 um a side. With 200 um a side the placer
+# packed the pins from the bottom of that span, and the 147 pins beside
+# u_desc1 overflowed the vertical tracks of its 60 um east margin.
+set east_ports [port_names {pb_* msdu_*}]
+set hor_track  [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_hor_layer]]
+set hor_grid   [$hor_track getGridY]
+set hor_pitch  [um [expr {[lindex $hor_grid 1] - [lindex $hor_grid 0]}]]
+set east_need  [expr {[llength $east_ports] * $pin_spacing_tracks * $hor_pitch}]
+set east_wide  [expr {max(0.0, ($east_need - ($corridor_hi - $corridor_lo)) / 2.0) + 20.0}]
+puts [format "pins: %d east ports need %.0f um, corridor %.0f um, span %.0f to %.0f um" \
+        [llength $east_ports] $east_need [expr {$corridor_hi - $corridor_lo}] \
+        [expr {$corridor_lo - $east_wide}] [expr {$corridor_hi + $east_wide}]]
 set_io_pin_constraint -pin_names {pb_* msdu_*} \
-  -region right:[expr {$corridor_lo - 200.0}]-[expr {$corridor_hi + 200.0}]
+  -region right:[expr {$corridor_lo - $east_wide}]-[expr {$corridor_hi + $east_wide}]
 
 set_io_pin_constraint -pin_names {cfg_* sack_* irq} \
   -region top:$east_x0-$edge_hi_x

@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 drop_idle_ties
 puts "scan: $gates clock gates, $rewired test enables moved to $scan_enable_port"
+puts "netlist: [unbuffer_constants] buffers of constants taken out"
 
 # ---------------------------------------------------------------- global placement
 # The tie cell beside some cells breaks npc.2, so it keeps a site clear on
@@ -89,6 +90,14 @@ write_db $build_dir/2_1_global.odb
 # ---------------------------------------------------------------- spares and chains
 source flow/spares.tcl
 source flow/scan_chains.tcl
+
+# Port buffers go in once the chains have their ports, and ahead of the
+# trees of the wide nets, so that scan_en's tree hangs from its buffer.
+estimate_parasitics -placement
+set unbuffered [buffer_every_port $port_buffer]
+if {$unbuffered > 0} {
+  error "$unbuffered ports without a buffer of their own"
+}
 
 # Scan enable and the resets are split into trees by the final positions of
 # their loads, spare flops included.

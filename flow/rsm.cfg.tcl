@@ -61,6 +61,10 @@ set corridor_min      250.0
 set corridor_height   500.0
 set macro_halo        10.0
 set channel_overhang  20.0
+# Width of the strip kept clear along each SRAM face that borders the
+# central gap: about 70 usable vertical tracks on met2 and met4 after the
+# global-route reductions, for the 46 routes to u_sack's west and north faces.
+set gap_face_strip    30.0
 
 # SRAM top edges sit 0.8 um above a multiple of 6.9 um. That offset is known
 # to route on sky130, and offsets of 2.5 and 3.6 um overflowed.
@@ -113,6 +117,7 @@ set place_pad_tie     1
 set fanout_trigger    200
 set fanout_limit      32
 set fanout_buffer     sky130_fd_sc_hd__buf_8
+set port_buffer       sky130_fd_sc_hd__buf_4
 set spare_grid        75.0
 set spare_reach       60.0
 set spare_target      54.0
@@ -138,6 +143,10 @@ set route_adjustments {
   met4  0.10
 }
 set route_iterations  10
+# The last route, the one that detailed routing follows, runs more passes:
+# on run r1's repaired placement 30 passes left 547 units of overflow where
+# 10 left 1,122, in 11 minutes instead of 3.
+set route_final_iterations 30
 # The worst tenth of the nets by slack keep their shortest routes while the
 # router resolves overflow.
 set route_critical_pct 10
@@ -221,14 +230,32 @@ set hold_margin       0.05
 
 # ---------------------------------------------------------------- routing
 # Detailed routing runs on more threads than the other stages. Its last
-# iteration is bounded so that a layout that does not converge fails in time
-# (iterations are counted from 0, so 48 means 49 passes).
+# iteration is bounded so that a layout that does not converge ends in time
+# with its violations reported (iterations are counted from 0, so 15 means
+# 16 passes). In run f5 the passes after the tenth removed only 50 to 100 of
+# the violations at the one congested corner each, and the twelfth took 18
+# minutes on one thread: a layout that has not converged by then needs a
+# placement fix, not more passes.
 set route_thread_count  8
-set route_end_iteration 48
+set route_end_iteration 15
 if {[info exists ::env(RSM_ROUTE_ITERATIONS)]} { set route_end_iteration $::env(RSM_ROUTE_ITERATIONS) }
 set antenna_diode       sky130_fd_sc_hd__diode_2
+# A filler of the diode's width holds a slot free beside each logic cell
+# while the decap goes in.
+set diode_keepout       sky130_fd_sc_hd__fill_2
 set antenna_margin      30
-set antenna_reroutes    2
+# One repair round, and a short route of the diodes' nets after it: the
+# check after it reports what is left.
+set antenna_reroutes    1
+set antenna_route_iterations 4
+
+# ---------------------------------------------------------------- ECO
+# Timing repair on the extracted routed block. Its route ends sooner still,
+# since only the nets of new and resized cells changed. The hold margin
+# covers the spread between the ECO's extraction and sign-off's.
+set eco_hold_margin      0.02
+set eco_route_iterations 4
+if {[info exists ::env(RSM_ECO_ROUTE_ITERATIONS)]} { set eco_route_iterations $::env(RSM_ECO_ROUTE_ITERATIONS) }
 set decap_cells {
   sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3

@@ -78,16 +78,69 @@ set total [llength $flops]
 # Each chain takes a strip of equal flop count, goes north through the west
 # half of its strip and comes back south through the east half, so both of
 # its ports are on the south edge.
-set chains {}
+set parts {}
 for {set k 0} {$k < $scan_chains} {incr k} {
   set strip [lrange $flops [expr {$k * $total / $scan_chains}] [expr {($k + 1) * $total / $scan_chains - 1}]]
   set half  [expr {([llength $strip] + 1) / 2}]
   set chain [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] up] \
                     [serpentine [lrange $strip $half end] down]]
+  lappend parts [list [lsearch -all -inline -index 3 -exact $chain cfg] \
+                      [lsearch -all -inline -index 3 -exact $chain core]]
+}
 
-  # The clk_cfg flops lead their chain, so that it changes clock tree once.
-  set chain [concat [lsearch -all -inline -index 3 -exact $chain cfg] \
-                    [lsearch -all -inline -index 3 -exact $chain core]]
+# The clk_cfg flops lead their chain, so that it changes clock tree once.
+# The last of them drives the lockup latch, which is a path in every mode,
+# so it may not be a synchroniser's first stage either: the crossing check
+# failed a chain that passed from the clk_cfg reset synchroniser's first
+# stage into its latch (a first stage is told by its constant D). A chain
+# whose clk_cfg flops are all such stages hands them to the first chain
+# that has another clk_cfg flop, where they go ahead of it.
+proc sync_first_stage {inst} {
+  upvar #0 tie_master tie_master
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL"} { return 0 }
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $tie_master} { return 1 }
+  }
+  return 0
+}
+proc cfg_end {cfg} {
+  for {set last [expr {[llength $cfg] - 1}]} {$last >= 0} {incr last -1} {
+    if {![sync_first_stage [lindex $cfg $last 0]]} { return $last }
+  }
+  return -1
+}
+set orphans {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  lassign [lindex $parts $k] cfg core
+  if {[llength $cfg] > 0 && [cfg_end $cfg] < 0} {
+    set orphans [concat $orphans $cfg]
+    lset parts $k [list {} $core]
+    puts "scan: chain $k hands [llength $cfg] clk_cfg flops on, none may drive its lockup latch"
+  }
+}
+if {[llength $orphans] > 0} {
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    lassign [lindex $parts $k] cfg core
+    if {[llength $cfg] > 0} {
+      lset parts $k [list [concat $orphans $cfg] $core]
+      set orphans {}
+      break
+    }
+  }
+  if {[llength $orphans] > 0} {
+    error "scan: no chain has a clk_cfg flop that may drive a lockup latch"
+  }
+}
+
+set chains {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  lassign [lindex $parts $k] cfg core
+  if {[llength $cfg] > 0 && [llength $core] > 0} {
+    set last [cfg_end $cfg]
+    set cfg  [concat [lreplace $cfg $last $last] [list [lindex $cfg $last]]]
+  }
+  set chain [concat $cfg $core]
   for {set end [expr {[llength $chain] - 1}]} {$end > 0} {incr end -1} {
     if {[chain_end_ok [lindex $chain $end 0]]} break
   }
