@@ -147,7 +147,7 @@ proc buffer_groups {loads limit span master prefix} {
   foreach group $groups {
     lassign [group_center $group] x y
     set inst [odb::dbInst_create $block $cell ${prefix}_$index]
-    set net  [odb::dbNet_create $block ${prefix}_$index]
+    set net  [odb::dbNet_create $block ${prefix}_${index}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     foreach item $group {
@@ -261,7 +261,7 @@ set width  [$buffer getWidth]
 set pitch  [expr {$width + round(2.0 * $dbu)}]
 set row    [expr {round($band_row_step * $dbu)}]
 set root [odb::dbInst_create $block $buffer clk_trunk_root]
-set root_net [odb::dbNet_create $block clk_trunk_root]
+set root_net [odb::dbNet_create $block clk_trunk_root_net]
 $root_net setSigType CLOCK
 [$root findITerm A] connect $clock_net
 [$root findITerm X] connect $root_net
@@ -295,7 +295,7 @@ dict for {key loads} $bands {
     set row_items [lrange $branches $first [expr {$first + $band_loads - 1}]]
     set name clk_band_${zone}_${side}_$index
     set band [odb::dbInst_create $block $buffer $name]
-    set band_net [odb::dbNet_create $block $name]
+    set band_net [odb::dbNet_create $block ${name}_net]
     $band_net setSigType CLOCK
     [$band findITerm A] connect $root_net
     [$band findITerm X] connect $band_net

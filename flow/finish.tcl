@@ -3,10 +3,11 @@
 # ============================================================================
 
 source flow/rsm.cfg.tcl
-set input_db $build_dir/5_route.odb
+set input_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/clocks.tcl
+source flow/layout_edits.tcl
 
 set reports $build_dir/reports
 
@@ -21,26 +22,9 @@ global_connect
 unsuppress_message ODB 383
 
 # ---------------------------------------------------------------- names
-# A Verilog module has one namespace for nets and instances, and the clock
-# tree names each buffer's output net after the buffer, so such nets are
-# renamed before the netlist is written.
-set block [ord::get_db_block]
-set instance_names [dict create]
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $instance_names $name]} continue
-  set suffix 0
-  while {[$block findNet "${name}_net$suffix"] ne "NULL" || [dict exists $instance_names "${name}_net$suffix"]} {
-    incr suffix
-  }
-  $net rename "${name}_net$suffix"
-  incr renamed
-}
-puts "finish: $renamed nets renamed apart from instances"
+# A Verilog module and a SPEF file have one namespace for nets and
+# instances (flow/layout_edits.tcl).
+rename_nets_apart finish
 
 # ---------------------------------------------------------------- outputs
 # The database and DEF are written before extraction, which drops the

@@ -7,6 +7,7 @@ set input_db $build_dir/3_cts.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/clocks.tcl
+source flow/layout_edits.tcl
 
 set block   [ord::get_db_block]
 set reports $build_dir/reports
@@ -22,15 +23,15 @@ pin_access
 # Each route starts afresh. The incremental router took over 20 minutes on a
 # single thread for the nets that the slew repair had changed, against about
 # four for a whole route on four threads.
-proc route_globally {report} {
-  upvar #0 route_iterations iterations route_critical_pct critical
+proc route_globally {report iterations} {
+  upvar #0 route_critical_pct critical
   global_route -congestion_iterations $iterations -allow_congestion -verbose \
     -critical_nets_percentage $critical -congestion_report_file $report
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
 }
-route_globally $reports/4_groute_congestion.rpt
+route_globally $reports/4_groute_congestion.rpt $route_iterations
 
 # ---------------------------------------------------------------- repair
 # Setup reads worse with route parasitics than at the tree stage, since the
@@ -40,12 +41,14 @@ route_globally $reports/4_groute_congestion.rpt
 if {$route_repair} {
   repair_design
   detailed_placement
-  route_globally $reports/4_groute_congestion_design.rpt
+  route_globally $reports/4_groute_congestion_design.rpt $route_iterations
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin 0
   detailed_placement
-  route_globally $reports/4_groute_congestion_repair.rpt
+  route_globally $reports/4_groute_congestion_repair.rpt $route_final_iterations
+} else {
+  route_globally $reports/4_groute_congestion.rpt $route_final_iterations
 }
 
 # ---------------------------------------------------------------- antennas
@@ -56,43 +59,9 @@ if {$route_repair} {
 check_antennas -report_file $reports/4_groute_antennas.rpt
 
 # ---------------------------------------------------------------- decap
-# Decap cells go into the free sites now, since cells added after detailed
-# routing can break spacing to the wires. The filler fills a gap greedily
-# and fails on a remainder narrower than its narrowest cell, so thin filler
-# cells close each gap and are taken out again: the final stage puts filler
-# cells back there.
-filler_placement -prefix DECAP_ [concat $decap_cells $thin_fillers]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $thin_fillers} {
-    odb::dbInst_destroy $inst
-  }
-}
-
-# The filler ignores the padding that keeps cells off the tie cells (npc.2),
-# so the decaps it put against a tie cell go too.
-set decap_edges {}
-foreach inst [$block getInsts] {
-  if {![string match DECAP_* [$inst getName]]} continue
-  set box [$inst getBBox]
-  dict lappend decap_edges "[$box yMin],[$box xMin]" $inst
-  dict lappend decap_edges "[$box yMin],[$box xMax]" $inst
-}
-set removed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tie_master} continue
-  set box [$inst getBBox]
-  foreach key [list "[$box yMin],[$box xMin]" "[$box yMin],[$box xMax]"] {
-    if {[dict exists $decap_edges $key]} {
-      foreach decap [dict get $decap_edges $key] {
-        if {$decap ni $removed} { lappend removed $decap }
-      }
-    }
-  }
-}
-foreach decap $removed {
-  odb::dbInst_destroy $decap
-}
-puts "route: [llength $removed] decap cells beside tie cells taken out"
+# Decap cells go into the free sites now, with a slot beside each logic
+# cell held free for antenna diodes (flow/layout_edits.tcl).
+insert_decap
 check_placement -verbose
 suppress_message ODB 383
 global_connect
