@@ -80,28 +80,36 @@ repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin 0
 
 # Cells that kept their master stay where they are while the new and
-# resized ones are legalised.
+# resized ones are legalised. The legaliser takes a resized cell that still
+# stands on a site as placed, even where it now covers its neighbour: a
+# trial on run f5 left 207 overlaps (DPL-0005). Each resized cell is
+# therefore moved one database unit off its site first, so that it is
+# legalised like a new one.
+# The router leaves its cells FIRM, which the legaliser does not move, so
+# a resized cell is set PLACED again.
 set locked {}
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $snapshot $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  if {![dict exists $snapshot $name] || [$inst getPlacementStatus] ni {PLACED FIRM}} continue
+  if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 1}] $y
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
+puts "eco: $resized resized cells to legalise"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# A trial on run f5 left resized cells over their neighbours with the rest
-# locked (DPL-0005). The block is then legalised again with every cell free,
-# which moves only the cells that are not legal; the nets of moved cells are
-# routed again below like the others.
-if {[catch {check_placement} message]} {
-  puts "eco: WARNING placement not legal with the unchanged cells locked ($message), legalised again"
-  detailed_placement
-  check_placement -verbose
-}
+check_placement -verbose
 
 # ---------------------------------------------------------------- nets to route again
 set changed_cells 0
