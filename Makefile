@@ -116,7 +116,7 @@ VIEWS_OUT  := $(PNR)/views
 $(STAMPS)/3_cts.sig:     $(SETUP) $(PNR)/2_place.odb flow/cts.tcl flow/netlist.tcl $(CLOCKS)
 $(STAMPS)/4_groute.sig:  $(SETUP) $(PNR)/3_cts.odb flow/route.tcl flow/layout_edits.tcl $(CLOCKS)
 $(STAMPS)/5_route.sig:   $(SETUP) $(PNR)/4_groute.odb flow/droute.tcl flow/layout_edits.tcl
-$(STAMPS)/5_eco.sig:     $(SETUP) $(PNR)/5_route.odb flow/eco.tcl flow/layout_edits.tcl $(CLOCKS)
+$(STAMPS)/5_eco.sig:     $(SETUP) $(PNR)/5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/layout_edits.tcl $(CLOCKS)
 $(STAMPS)/6_final.sig:   $(SETUP) $(PNR)/5_eco.odb flow/finish.tcl $(CLOCKS) scripts/def2gds.py
 $(STAMPS)/views.sig:     $(SETUP) $(PNR)/6_final.odb flow/views.tcl
 
@@ -148,6 +148,7 @@ eco: $(PNR)/5_eco.odb
 
 $(PNR)/5_eco.odb: $(STAMPS)/5_eco.sig
 	mkdir -p $(LOGS)
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 
 # The GDS takes the kit's cell layouts and the SRAM layouts, with every LEF

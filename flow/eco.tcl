@@ -9,7 +9,7 @@
 # nothing leaves the routed database as it was.
 
 source flow/rsm.cfg.tcl
-set input_db $build_dir/5_route.odb
+set input_db $build_dir/5_eco_input.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/clocks.tcl
@@ -19,6 +19,9 @@ set_thread_count $route_thread_count
 set block   [ord::get_db_block]
 set reports $build_dir/reports
 
+# The input's parasitics come from flow/eco_extract.tcl, run in a session
+# of its own, since extraction changes the wires that the router reads
+# again here. The block is extracted again only after its last route.
 proc extract_corners {tag} {
   upvar #0 corners corners extraction_rules rules build_dir build_dir
   foreach scene [dict keys $corners] {
@@ -38,8 +41,9 @@ proc slack_line {tag} {
 }
 
 # ---------------------------------------------------------------- before
-rename_nets_apart eco
-extract_corners before
+foreach scene [dict keys $corners] {
+  read_spef -corner $scene $build_dir/5_eco_input_$scene.spef
+}
 set summary [open $reports/5_eco_summary.rpt w]
 puts $summary [slack_line before]
 puts [slack_line before]
@@ -166,15 +170,6 @@ if {[dict get $antennas violations] >= 0} {
   set violations [dict get $antennas violations]
 }
 
-# ---------------------------------------------------------------- after
-extract_corners after
-puts $summary [slack_line after]
-puts [slack_line after]
-puts $summary "violations $violations"
-puts $summary "antenna_nets [dict get $antennas antenna_nets]"
-if {[dict exists $antennas stopped]} { puts $summary "antenna_repair_stopped [dict get $antennas stopped]" }
-close $summary
-
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -186,3 +181,12 @@ if {$unrouted > 0} {
   error "the ECO left $unrouted unrouted nets (see $reports)"
 }
 write_db $build_dir/5_eco.odb
+
+# ---------------------------------------------------------------- after
+extract_corners after
+puts $summary [slack_line after]
+puts [slack_line after]
+puts $summary "violations $violations"
+puts $summary "antenna_nets [dict get $antennas antenna_nets]"
+if {[dict exists $antennas stopped]} { puts $summary "antenna_repair_stopped [dict get $antennas stopped]" }
+close $summary
