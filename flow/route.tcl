@@ -46,9 +46,7 @@ if {$route_repair} {
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin 0
   detailed_placement
-  route_globally $reports/4_groute_congestion_repair.rpt $route_final_iterations
-} else {
-  route_globally $reports/4_groute_congestion.rpt $route_final_iterations
+  route_globally $reports/4_groute_congestion_repair.rpt $route_iterations
 }
 
 # ---------------------------------------------------------------- antennas

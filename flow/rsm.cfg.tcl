@@ -142,11 +142,12 @@ set route_adjustments {
   met3  0.10
   met4  0.10
 }
+# More passes leave less overflow but detour nets that the repair had just
+# closed: the last route of run q1 with 30 passes left 321 units against 885
+# after 10, but its setup fell from -0.12 to -12.0 ns (TNS -12,573 ns, the
+# tracker's pipeline through nets of 9 ns slew), as 60 passes had done in run
+# g5. Every route runs the same ten passes.
 set route_iterations  10
-# The last route, the one that detailed routing follows, runs more passes:
-# on run r1's repaired placement 30 passes left 547 units of overflow where
-# 10 left 1,122, in 11 minutes instead of 3.
-set route_final_iterations 30
 # The worst tenth of the nets by slack keep their shortest routes while the
 # router resolves overflow.
 set route_critical_pct 10
