@@ -245,17 +245,23 @@ set antenna_diode       sky130_fd_sc_hd__diode_2
 # while the decap goes in.
 set diode_keepout       sky130_fd_sc_hd__fill_2
 set antenna_margin      30
-# One repair round, and a short route of the diodes' nets after it: the
-# check after it reports what is left.
-set antenna_reroutes    1
-set antenna_route_iterations 4
+# Antenna diodes need a route of their nets after the detailed route, and
+# the router starts every call with a rip-up of the whole block: in a trial
+# on run f5's routed block its first pass after a small change found 17,190
+# violations at 70%, as the first route of that block had. A repair round
+# therefore costs a whole detailed route, which the run time does not allow
+# while the route does not converge, so the stage only counts the antenna
+# nets (0 rounds); the rounds and their route bound stay for when it does.
+set antenna_reroutes    0
+set antenna_route_iterations 16
 
 # ---------------------------------------------------------------- ECO
-# Timing repair on the extracted routed block. Its route ends sooner still,
-# since only the nets of new and resized cells changed. The hold margin
-# covers the spread between the ECO's extraction and sign-off's.
+# Timing repair on the extracted routed block (make eco, outside make
+# signoff). For the reason above its route is a whole detailed route and
+# takes the same bound. The hold margin covers the spread between the
+# ECO's extraction and sign-off's.
 set eco_hold_margin      0.02
-set eco_route_iterations 4
+set eco_route_iterations 15
 if {[info exists ::env(RSM_ECO_ROUTE_ITERATIONS)]} { set eco_route_iterations $::env(RSM_ECO_ROUTE_ITERATIONS) }
 set decap_cells {
   sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
