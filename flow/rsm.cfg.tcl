@@ -57,8 +57,11 @@ set channel_width     60.0
 set corridor_min      250.0
 
 # At 360 um the corridor's horizontal tracks ran out beside the central gap,
-# while the bands north and south of the SRAMs were under 15% full.
-set corridor_height   500.0
+# while the bands north and south of the SRAMs were under 15% full. At 500 um
+# the tracker, at 40 to 56% density in the corridor south-west of u_sack,
+# still left 909 units of global-route overflow there (run r2); at 600 um,
+# with the bands 221 um deep, it left 157 and -0.78 ns (run q2).
+set corridor_height   600.0
 set macro_halo        10.0
 set channel_overhang  20.0
 # Width of the strip kept clear along each SRAM face that borders the
