@@ -79,6 +79,11 @@ def next_flop(net):
             found = next_flop(iterm.getInst().findITerm("X").getNet())
             if found is not None:
                 return found
+        # a lockup latch where the chain changes clock tree
+        if iterm.getMTerm().getName() == "D" and "__dlxtn_" in iterm.getInst().getMaster().getName():
+            found = next_flop(iterm.getInst().findITerm("Q").getNet())
+            if found is not None:
+                return found
     return None
 
 
