@@ -186,9 +186,12 @@ $(VIEWS_OUT)/rsm.lef: $(STAMPS)/views.sig
 OWN_CHECKS ?=
 -include flow/checks.mk
 
+# -k: every check runs even when an earlier one fails; any failure fails
+# the target (run r2's make signoff stopped at the clock report and left
+# the layout check out).
 own-checks:
 	@test -n "$(strip $(OWN_CHECKS))" || { echo "own-checks: OWN_CHECKS names no check"; exit 1; }
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) -k $(OWN_CHECKS)
 
 # Every stage to GDS and the views, then sign-off and the own checks. Both
 # run even when the first fails, and either failure fails the target.

@@ -46,6 +46,12 @@ c3     p15, band buffers    cts        +0.03     --        +0.06     --        -
 r1     clean clone, p16     groute     -0.79     --        -0.14     1,122     --     --          this table
 f4     r1 tree              route      --        --        --        --        576    --          this table
 f5     r1 global route      signoff    -2.24     -97.05    -0.019    --        468    --          this table
+q1     054cfad placement    groute     -12.02    -12,573   -0.29     321       --     2,830,230   Global route passes, antennas
+e1     f5 routed block      eco        --        --        --        --        --     --          Global route passes, antennas
+a1     q1 tree, bc34c50     groute     --        --        --        --        --     --          Global route passes, antennas
+r2     clean clone bc34c50  signoff    -2.02     -451.6    -0.027    909       43     2,830,230   this table
+q2     bc34c50, 600 um      groute     -0.78     -27.30    +0.06     157       --     2,829,319   this table
+r3     clean clone 1aabe5f  route      -2.10     --        +0.03     129       --     --          this table
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -172,3 +178,60 @@ chains with 0 wrong bits, both four-state reset simulations passed, the
 spare and chain check passed (12.31%, 55.1 um, chains within 0.06%), and the
 clock report failed: clk_core reaches 2.65 to 3.76 ns at ss with 1.12 ns of
 skew, against 2.82 to 3.27 ns and 0.45 ns on the placement estimate.
+
+Runs of 26 December, afternoon
+==============================
+
+The README's synthesis, placement, clock-tree, layout and sign-off figures
+now come from run r2. Runs q1, e1 and a1 are in the run record Global route
+passes, antennas and the ECO after detailed routing; in the table, q1's
+figures are those of its last route with 30 passes, and its placed slack was
+-0.01 ns with 885 units of overflow after ten.
+
+Run r2 was make signoff on a clean clone of commit bc34c50 with an empty
+build folder, from synthesis to the own checks in 152 minutes. Its
+placement repeated run q1's exactly (WNS -0.01 ns, 2,830,230 um2). The tree
+stage read +0.11 ns of setup and +0.05 ns of hold on the placement estimate.
+The global route left 909 units of overflow with -1.28 ns of setup and
++0.04 ns of hold after the repairs. Detailed routing converged much further
+than run f5's:
+
+::
+
+   passes 1 to 16: 44838 20119 18701 5000 1521 723 526 369 312 231 103 95 81 81 43 43
+   route: pass 5_route left 43 violations after at most 15 iterations
+   [INFO ANT-0002] Found 1147 net violations.
+
+The 43 are all shorts at the south and west edges of ``u_sack``. The
+sign-off run (the whole configuration) gave SIGNOFF FAIL with 17 checks
+passed: design, size, bench, equiv, grid, coverage, parasitics, macros,
+corners, mutants, placement, exceptions, gatesim, constrained, sdc, power
+and ir (0.92% on VPWR, 0.83% on VGND at 143 mW, an estimate). structure and
+crossings passed on the design and failed only on their pending rows,
+which this record's commit removes: the lockup latches are listed, and no
+chain passes from a synchroniser's first stage into a latch any more. Open:
+slack (setup -2.02 ns at ss_100C_1v60 in func on 637 endpoints, hold
+-0.027 ns on two scan inputs behind a spare flop at ff_n40C_1v95 and
+tt_025C_1v80), clocks (port registers 0.547 ns from the mean against 0.5),
+electrical (2,186 pins over the slew limit at ss, most in the release
+parser; no port without a buffer and no tie-driven SRAM input among them),
+routing (44 shorts), antenna (1,147 nets), drc (1 marker, m1.2, at u_sack's
+west edge, in 42 minutes), lvs (2 shorts and 2 faults there), rtl (the
+eight tt_limit registers), goals and record. The own checks: scan shift
+simulation 0 wrong bits in all eight chains, both reset simulations pass,
+the clock report fails (clk_core 2.53 to 3.70 ns at ss, 1.17 ns of skew),
+and the layout check, which make had left out after the clock report
+failed, passes when run in the same folder afterwards (12.12%, 54.9 um,
+chains within 0.06%); ``make own-checks`` now runs every check.
+
+Run q2 was run q1's flow (commit bc34c50) with the corridor at 600 um
+instead of 500, the SRAMs moved out into the bands (221 um deep instead of
+276): placed +0.02 ns, tree stage +0.14 ns, and a global route that left
+157 units of overflow with -0.78 ns of setup and +0.06 ns of hold after the
+repairs, against run r2's 909 units and -1.28 ns. The floorplan check
+passed (spares 13.49% in 826 groups, reach 53.9 um). Commit 1aabe5f takes
+the 600 um corridor, and run r3 is make signoff on a clean clone of it: its
+placement and tree repeated q2's, and its global route left 129 units with
+-2.10 ns and +0.03 ns (the global router's results differ between runs of
+the same database: run q1 read -4.57 ns after its first route where r2 read
+-4.18). r3 was still in detailed routing when these records were written.

@@ -11,42 +11,44 @@ sky130 (sky130_fd_sc_hd, eight sky130_sram_macros) at 75 MHz.
 
 ![Routed rsm block](runs/figures/rsm_routed.png)
 
-The picture shows the routed block of run f5: the four staging SRAMs in the
+The picture shows the routed block of run r2: the four staging SRAMs in the
 west half around the corridor, the station-record, descriptor and context
 SRAMs in the east half, and the logic in the corridor and the bands north and
 south of the SRAMs. Excerpts of its reports (worst path of each mode, corner
-and check, the worst setup path, global-route congestion by region and the
-IR drop) are in runs/f5/, and runs/figures/rsm_groute_congestion.png maps
-the overflow that is left before detailed routing.
+and check, the worst setup path, global-route congestion by region, the IR
+drop, the project's own checks and the sign-off run's own lines) are in
+runs/r2/, and runs/figures/rsm_groute_congestion.png maps the overflow that
+is left before detailed routing.
 
 ## Targets and results
 
 Function figures come from commit c12f98b through `signoff run
-signoff/rsm.toml --only lock,design,bench,coverage,mutants,goals`.
-Synthesis, placement and clock-tree figures come from `make signoff` on a
-clean clone of commit 48fba81 with an empty build folder (run r1 of the table
-in runs/), whose placement repeated run p16 exactly. Layout and sign-off
-figures come from run f5: r1's global route, taken at commit 90754d7 through
-detailed routing bounded at 13 passes and one antenna round, finishing, GDS,
-the whole sign-off run and the project's own checks. Every figure that rests
-on the SRAMs' timing rests on their typical-only views and is an estimate.
+signoff/rsm.toml --only lock,design,bench,coverage,mutants,goals`; the
+whole sign-off run of r2 repeated them. Synthesis, placement, clock-tree,
+layout and sign-off figures come from run r2: `make signoff` on a clean
+clone of commit bc34c50 with an empty build folder, which built every stage
+to GDS and the hand-off views, ran the whole sign-off run and the project's
+own checks (make stopped at the failing clock report before the layout
+check, which was run after it with `make layout-check` in the same folder;
+`make own-checks` now runs every check). Every figure that rests on the
+SRAMs' timing rests on their typical-only views and is an estimate.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| setup, func, every corner | slack >= 0 | -2.24 ns at ss_100C_1v60 in func (350 endpoints, 97 ns in all), +3.12 ns at tt_025C_1v80, +4.24 ns at ff_n40C_1v95; shift met at every corner (+17.15 ns at ss) | run f5, sign-off slack |
-| hold, func and shift, every corner | slack >= 0 | -0.019 ns at ff_n40C_1v95 on 3 endpoints behind pb_rdata, in func and shift; +0.016 ns at tt, +0.050 ns at ss | run f5, sign-off slack |
-| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.65 to 3.76 ns at ss_100C_1v60 (missed; SRAM pins up to 3.63 ns), 1.46 to 2.17 ns at tt, 0.96 to 1.42 ns at ff; clk_cfg 2.67 to 3.32 ns at ss | run f5, own clock report |
-| clock skew | <= 0.6 ns | clk_core 1.12 ns at ss and 0.72 ns at tt (missed), 0.46 ns at ff; clk_cfg 0.65 ns at ss (missed), 0.35 ns at tt | run f5, own clock report |
-| clock pin slew | <= 150 ps at tt_025C_1v80 | none over 150 ps; worst 0.136 ns by the flow's own report | run f5, sign-off clocks |
-| routing | met1 to met4, no violation | 468 violations of the router's checker after 13 passes, 123 of them shorts (missed) | run f5, sign-off routing |
-| global-route overflow before detailed routing | none | 1,122 units (met1 241, met2 514, met3 253, met4 114), at the south-west corner of u_sack and the east edge beside u_desc1 | run r1 |
-| antennas | none | 1,277 nets break the rule (missed) | run f5, sign-off antenna |
-| DRC and LVS | clean | DRC: 81 markers of 7 rules (m1.2 36, m2.2 23, m3.2 8, m2.7 6, m1.7 3, m4.2 3, m3.1 2); LVS: 7 shorts, one of them VPWR to VGND, and 26 faults at u_sack's edge; all at the south-west corner of u_sack (missed) | run f5, sign-off drc and lvs |
-| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.92% on VPWR, 0.83% on VGND at 141 mW (estimate) | run f5, sign-off ir |
-| scan | 8 chains within 5% | 8 chains of 1,781 to 1,782 flops (0.06%), 2 lockup latches; shift simulation flushes every chain of the final netlist with 0 wrong bits | run r1, run f5 own checks |
+| setup, func, every corner | slack >= 0 | -2.02 ns at ss_100C_1v60 in func (637 endpoints, 452 ns in all), +3.10 ns at tt_025C_1v80, +4.28 ns at ff_n40C_1v95; shift met at every corner (+17.06 ns at ss) | run r2, sign-off slack |
+| hold, func and shift, every corner | slack >= 0 | -0.027 ns at ff_n40C_1v95 and -0.026 ns at tt_025C_1v80 on 2 endpoints (a spare flop into a scan input), in func and shift; +0.119 ns at ss | run r2, sign-off slack |
+| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.53 to 3.70 ns at ss_100C_1v60 (missed, 656 sinks; SRAM pins up to 3.62 ns), 1.40 to 2.12 ns at tt, 0.92 to 1.38 ns at ff; clk_cfg 2.64 to 3.19 ns at ss | run r2, own clock report |
+| clock skew | <= 0.6 ns | clk_core 1.17 ns at ss and 0.72 ns at tt (missed), 0.46 ns at ff; clk_cfg 0.55 ns at ss, 0.29 ns at tt | run r2, own clock report |
+| clock pin slew | <= 150 ps at tt_025C_1v80 | none over 150 ps; worst 0.139 ns by the flow's own report | run r2, sign-off clocks |
+| routing | met1 to met4, no violation | 43 violations after 16 passes, all shorts at the south and west edges of u_sack (missed; run f5: 468 after 13) | run r2, sign-off routing |
+| global-route overflow before detailed routing | none | 909 units (met1 261, met2 260, met3 303, met4 85), in the corridor south-west of u_sack (run r1: 1,122); with a 600 um corridor 157 units (run q2) | run r2 |
+| antennas | none | 1,147 nets break the rule (missed; no repair runs, see Open) | run r2, sign-off antenna |
+| DRC and LVS | clean | DRC: 1 marker (m1.2); LVS: 2 shorts, one of them VPWR to VGND through a scan-enable net, and 2 faults at u_sack's west edge, where routing left its shorts (missed; run f5: 81 markers, 7 shorts, 26 faults) | run r2, sign-off drc and lvs |
+| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.92% on VPWR, 0.83% on VGND at 143 mW (estimate) | run r2, sign-off ir |
+| scan | 8 chains within 5% | 8 chains of 1,781 to 1,782 flops (0.06%), 2 lockup latches, none after a synchroniser's first stage; shift simulation flushes every chain of the final netlist with 0 wrong bits | run r2 own checks |
 | clock gating | throughout | 92.8% of flops behind 415 inferred gates | `make synth` |
-| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601), 45.99% with taps at the floorplan; decap cells fill every free site after routing | run r1, run f5 |
-| spare cells | >= 2% of instances, <= 60 um | 815 groups, 12.31% of logic instances, farthest site 55.1 um | run f5 own layout check |
+| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601), 45.99% with taps at the floorplan; decap in the free sites after global route, with a diode slot beside each logic cell | run r2 |
+| spare cells | >= 2% of instances, <= 60 um | 815 groups, 12.12% of logic instances, farthest site 54.9 um | run r2 own layout check |
 | SACK latency without contention | <= 6 cycles | 6 | bench, test=sack_latency |
 | SACK latency, four last words on one edge | 12 cycles (specified bound) | 12 | bench, test=sack_latency |
 | lane throughput | no stall at one word per cycle | 0 stall cycles | bench, test=workload |
@@ -73,46 +75,52 @@ Closed:
   and mutants in CI. Control-logic mutants: 19 of 20 caught.
 - Constraints for both modes; synthesis with hierarchy and clock gating;
   floorplan, power grid, scan replacement and stitching by location with
-  lockup latches, read registers beside their SRAMs, spare cells, placement,
-  a clock tree built by script, global route with repair, detailed routing,
-  antenna repair, finishing, GDS streaming and hand-off views, all scripted
-  stages of `make signoff`.
+  lockup latches (no chain passes from a synchroniser's first stage into a
+  latch), read registers beside their SRAMs, spare cells, a buffer on every
+  port but the clock, a tie cell beside every constant load, placement, a
+  clock tree built by script, global route with repair, decap with a free
+  slot for a diode beside every logic cell, detailed routing, finishing,
+  GDS streaming and hand-off views, all scripted stages of `make signoff`.
+- An ECO stage (`make eco`) that repairs timing on the extracted routed
+  block and routes the changed nets again, tried on run f5's routed block
+  up to its route; outside `make signoff` (see Build and test).
 - The project's own checks (flow/checks.mk): scan shift simulation, a
   four-state Icarus reset simulation with its own SRAM models, the clock
   insertion, skew and slew report, and the spare and chain check. Each is
   seen to fail on a damaged input (`make checks-bad`).
 
-Open:
-- Timing: setup misses by 2.24 ns at ss_100C_1v60 in func mode on 350
+Open (figures of run r2 unless named):
+- Timing: setup misses by 2.02 ns at ss_100C_1v60 in func mode on 637
   endpoints, mostly between the release scheduler, the tracker's row port
-  and the tracker's pipeline, and hold by 0.019 ns on three registers behind
-  pb_rdata at ff_n40C_1v95. The shift mode meets setup and hold everywhere.
-- Routing: the global route leaves 1,122 units of overflow at the south-west
-  corner of u_sack and on the east edge beside u_desc1 (run records
-  Global route: the row port and the tracker cluster, and Placement: the slew
-  limit, the density and the station-record SRAM). Detailed routing, bounded
-  at 13 passes in run f5, left 468 violations there, 123 of them shorts.
-- Clock tree: after routing the tree's skew at ss_100C_1v60 grows past the
-  limits (clk_core 2.65 to 3.76 ns with 1.12 ns of skew at ss_100C_1v60, against 2.82 to 3.27 ns and 0.45 ns on the placement estimate), and three port registers lie 0.515 ns from the mean
-  clock arrival against 0.5 ns.
-- Antennas: 1,277 nets break the rule. The repair after detailed routing
-  could not legalise its diodes among the decap cells, which fill every free
-  site, so the decap must leave room for them.
-- Electrical: the descriptor SRAMs' tie-driven data bits reach 5.5 ns of
-  slew, 261 pins are over their capacitance limit and 553 ports meet logic
-  without a buffer.
-- Crossings: a scan chain passes from the clk_cfg reset synchroniser's first
-  stage into a lockup latch; the lockup latches were not yet listed under
-  [[allow]] in run f5 (the entry is added since).
-- `make signoff` on a clean clone has not yet run to its end (signoff/pending,
-  make_signoff): its first run stopped in the antenna repair at global route,
-  and run f5 completed the rest from its global route with bounded routing.
-- DRC and LVS: the kit's deck finds 81 markers and LVS 7 shorts and 26
-  faults at the edge of u_sack, all where detailed routing left its
-  violations.
+  and the tracker's pipeline, and hold by 0.027 ns on two scan inputs behind
+  a spare flop at tt_025C_1v80 and ff_n40C_1v95. The shift mode meets setup
+  everywhere. `make eco` repaired run f5's routed block to -0.001 ns on its
+  own estimate, but its route was not run to its end (see Build and test).
+- Routing: the global route leaves 909 units of overflow in the corridor
+  south-west of u_sack, where the tracker stands at 40 to 56% density (run
+  record Global route passes, antennas and the ECO after detailed routing).
+  Detailed routing, bounded at 16 passes, left 43 shorts at u_sack's south
+  and west edges, from which the one DRC marker and the LVS shorts and
+  faults come. A corridor of 600 um instead of 500 left 157 units of
+  overflow (run q2); commit 1aabe5f takes it, and its whole run (r3) had not
+  ended when these records were written.
+- Clock tree: after routing the tree's skew grows past the limit (clk_core
+  2.53 to 3.70 ns with 1.17 ns of skew at ss_100C_1v60, 0.72 ns at
+  tt_025C_1v80, against 0.45 ns on the tree stage's estimate), and three
+  port registers lie 0.547 ns from the mean clock arrival against 0.5 ns.
+- Antennas: 1,147 nets break the rule, and no repair runs. Decap now leaves
+  a slot for a diode beside every logic cell, but the diodes' nets need a
+  route: after detailed routing that is a second whole route, since the
+  router rips up the whole block at every call, and at global route the
+  repair's incremental reroute did not end in 40 minutes (run a1).
+- Electrical: 2,186 pins over the slew limit and 278 over their capacitance
+  limit at ss_100C_1v60, most in the release parser's wide data registers;
+  the ports and the constant SRAM inputs, run f5's worst, pass now.
 - RTL against the final netlist: 8 registers of u_release.tt_limit are
-  unmatched, while equiv proves the final netlist equal to the synthesised
-  one; the cause is not yet found.
+  unmatched. Synthesis replaces bits 1 and 3 of u_release's turn_limit,
+  which have no reset and are 1 in every value loaded, by the constant 1;
+  [[retimed]] does not serve (signoff/pending, rsm:rtl).
+- Record: no whole run is in runs/signoff.csv yet.
 - Release over many stations: the stations run drains 685 cycles later than
   an ideal release of the same landings plus the pipeline. The packet-buffer
   read port is 99% busy, and reading PB padding and re-reading header beats
@@ -149,7 +157,7 @@ database and the floorplan check on the placed database and on a damaged
 copy, and ends with a pass and fail count.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make groute`,
-`make check-floorplan`, `make cts`, `make route`, `make final`,
+`make check-floorplan`, `make cts`, `make route`, `make eco`, `make final`,
 `make views-handoff`, `make signoff` (every stage to GDS, then the sign-off
 command and `make own-checks`), `make checks-bad`, `make unit` and
 `make model`. `make unit` runs the unit benches of the ingress, merge,
@@ -157,9 +165,16 @@ release, register and tracker units; `make model` runs the Murphi models and
 needs the Debian package rumur. `build/` holds every result and may be a link
 to a cache folder. Each stage of the layout keeps a stamp of its inputs'
 contents and is redone only when one of them changes. For bring-up,
-RSM_ROUTE_ITERATIONS bounds the detailed route's passes (the flow's own
-bound is 49), and RSM_BUILD, RSM_NETLIST, RSM_SDC and RSM_VIEWS point the
-OpenROAD scripts at other folders.
+RSM_ROUTE_ITERATIONS and RSM_ECO_ROUTE_ITERATIONS bound the detailed
+route's passes (the flow's own bound is 16), and RSM_BUILD, RSM_NETLIST,
+RSM_SDC and RSM_VIEWS point the OpenROAD scripts at other folders.
+
+`make eco` repairs slew, setup and hold on the extracted routed block
+(flow/eco_extract.tcl, flow/eco.tcl) and routes the changed nets again. It
+is not part of `make signoff`: the detailed router rips up the whole block
+at every call, so the ECO costs a whole detailed route, as would a
+post-route antenna round (run record Global route passes, antennas and the
+ECO after detailed routing).
 
 Tools: the `signoff` sign-off command, OpenROAD, Yosys with read_slang,
 Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, rumur for the
