@@ -51,7 +51,7 @@ e1     f5 routed block      eco        --        --        --        --        -
 a1     q1 tree, bc34c50     groute     --        --        --        --        --     --          Global route passes, antennas
 r2     clean clone bc34c50  signoff    -2.02     -451.6    -0.027    909       43     2,830,230   this table
 q2     bc34c50, 600 um      groute     -0.78     -27.30    +0.06     157       --     2,829,319   this table
-r3     clean clone 1aabe5f  route      -2.10     --        +0.03     129       --     --          this table
+r3     clean clone 1aabe5f  signoff    -2.97     -3,548    +0.013    129       0      2,829,319   this table
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -234,4 +234,34 @@ the 600 um corridor, and run r3 is make signoff on a clean clone of it: its
 placement and tree repeated q2's, and its global route left 129 units with
 -2.10 ns and +0.03 ns (the global router's results differ between runs of
 the same database: run q1 read -4.57 ns after its first route where r2 read
--4.18). r3 was still in detailed routing when these records were written.
+-4.18).
+
+Run r3 is the source of the README's layout and sign-off figures. Its
+detailed routing converged:
+
+::
+
+   passes 1 to 14: 41676 17617 16828 4529 1161 433 227 151 99 56 12 2 2 0
+   route: pass 5_route left 0 violations after at most 15 iterations
+   [INFO ANT-0002] Found 1075 net violations.
+
+The sign-off run gave SIGNOFF FAIL with 17 checks passed (as in r2), and
+structure, crossings, routing, drc (in 48 minutes), lvs and clocks (the
+port-register skew too) passing on the design and failing only on their
+pending rows, which this record's commit removes. Open: slack (setup
+-2.97 ns at ss_100C_1v60 in func on 2,517 endpoints, 3,548 ns in all,
+worst from ``u_sack``'s read register r_data[7] into the tracker's
+pipeline; hold met at every corner, +0.013 ns at ff_n40C_1v95), electrical
+(2,059 pins over the slew limit at ss), antenna (1,075 nets), rtl, goals
+and record. The static IR drop was 0.88% on VPWR and 0.84% on VGND at 142
+mW (an estimate). Setup is worse than r2's: ``u_sack`` stands 48 um further
+north with the deeper corridor, and the tracker's pipeline paths from its
+read registers and the release scheduler take the difference; an ECO on the
+routed block (make eco, which costs a second whole route) or the read
+registers' placement are the next steps. The own checks: scan shift
+simulation 0 wrong bits in all eight chains (1,783 to 1,784 flops, three
+lockup latches), both reset simulations pass, the clock report fails at
+ss_100C_1v60 only (clk_core 2.78 to 3.61 ns with 0.83 ns of skew, clk_cfg
+0.63 ns; run r2: 1.17 ns), and the layout check, again run after make had
+stopped at the clock report, passes (12.29%, 53.8 um). make signoff took
+150 minutes.

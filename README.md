@@ -11,44 +11,46 @@ sky130 (sky130_fd_sc_hd, eight sky130_sram_macros) at 75 MHz.
 
 ![Routed rsm block](runs/figures/rsm_routed.png)
 
-The picture shows the routed block of run r2: the four staging SRAMs in the
-west half around the corridor, the station-record, descriptor and context
-SRAMs in the east half, and the logic in the corridor and the bands north and
-south of the SRAMs. Excerpts of its reports (worst path of each mode, corner
-and check, the worst setup path, global-route congestion by region, the IR
-drop, the project's own checks and the sign-off run's own lines) are in
-runs/r2/, and runs/figures/rsm_groute_congestion.png maps the overflow that
-is left before detailed routing.
+The picture shows the routed block of run r3: the four staging SRAMs in the
+west half around the 600 um corridor, the station-record, descriptor and
+context SRAMs in the east half, and the logic in the corridor and the bands
+north and south of the SRAMs. Excerpts of its reports (worst path of each
+mode, corner and check, the worst setup path, global-route congestion by
+region, the IR drop, the project's own checks and the sign-off run's own
+lines) are in runs/r3/, those of run r2 (the 500 um corridor) in runs/r2/,
+and runs/figures/rsm_groute_congestion.png maps the overflow that is left
+before detailed routing in run r3.
 
 ## Targets and results
 
 Function figures come from commit c12f98b through `signoff run
 signoff/rsm.toml --only lock,design,bench,coverage,mutants,goals`; the
-whole sign-off run of r2 repeated them. Synthesis, placement, clock-tree,
-layout and sign-off figures come from run r2: `make signoff` on a clean
-clone of commit bc34c50 with an empty build folder, which built every stage
-to GDS and the hand-off views, ran the whole sign-off run and the project's
-own checks (make stopped at the failing clock report before the layout
-check, which was run after it with `make layout-check` in the same folder;
-`make own-checks` now runs every check). Every figure that rests on the
-SRAMs' timing rests on their typical-only views and is an estimate.
+whole sign-off runs of r2 and r3 repeated them. Synthesis, placement,
+clock-tree, layout and sign-off figures come from run r3: `make signoff` on
+a clean clone of commit 1aabe5f with an empty build folder, which built
+every stage to GDS and the hand-off views, ran the whole sign-off run and
+the project's own checks (make stopped at the failing clock report before
+the layout check, which was run after it with `make layout-check` in the
+same folder; `make own-checks` now runs every check). Run r2 was the same
+on commit bc34c50, with the 500 um corridor. Every figure that rests on
+the SRAMs' timing rests on their typical-only views and is an estimate.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| setup, func, every corner | slack >= 0 | -2.02 ns at ss_100C_1v60 in func (637 endpoints, 452 ns in all), +3.10 ns at tt_025C_1v80, +4.28 ns at ff_n40C_1v95; shift met at every corner (+17.06 ns at ss) | run r2, sign-off slack |
-| hold, func and shift, every corner | slack >= 0 | -0.027 ns at ff_n40C_1v95 and -0.026 ns at tt_025C_1v80 on 2 endpoints (a spare flop into a scan input), in func and shift; +0.119 ns at ss | run r2, sign-off slack |
-| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.53 to 3.70 ns at ss_100C_1v60 (missed, 656 sinks; SRAM pins up to 3.62 ns), 1.40 to 2.12 ns at tt, 0.92 to 1.38 ns at ff; clk_cfg 2.64 to 3.19 ns at ss | run r2, own clock report |
-| clock skew | <= 0.6 ns | clk_core 1.17 ns at ss and 0.72 ns at tt (missed), 0.46 ns at ff; clk_cfg 0.55 ns at ss, 0.29 ns at tt | run r2, own clock report |
-| clock pin slew | <= 150 ps at tt_025C_1v80 | none over 150 ps; worst 0.139 ns by the flow's own report | run r2, sign-off clocks |
-| routing | met1 to met4, no violation | 43 violations after 16 passes, all shorts at the south and west edges of u_sack (missed; run f5: 468 after 13) | run r2, sign-off routing |
-| global-route overflow before detailed routing | none | 909 units (met1 261, met2 260, met3 303, met4 85), in the corridor south-west of u_sack (run r1: 1,122); with a 600 um corridor 157 units (run q2) | run r2 |
-| antennas | none | 1,147 nets break the rule (missed; no repair runs, see Open) | run r2, sign-off antenna |
-| DRC and LVS | clean | DRC: 1 marker (m1.2); LVS: 2 shorts, one of them VPWR to VGND through a scan-enable net, and 2 faults at u_sack's west edge, where routing left its shorts (missed; run f5: 81 markers, 7 shorts, 26 faults) | run r2, sign-off drc and lvs |
-| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.92% on VPWR, 0.83% on VGND at 143 mW (estimate) | run r2, sign-off ir |
-| scan | 8 chains within 5% | 8 chains of 1,781 to 1,782 flops (0.06%), 2 lockup latches, none after a synchroniser's first stage; shift simulation flushes every chain of the final netlist with 0 wrong bits | run r2 own checks |
+| setup, func, every corner | slack >= 0 | -2.97 ns at ss_100C_1v60 in func (2,517 endpoints, 3,548 ns in all; run r2: -2.02 ns on 637), +3.24 ns at tt_025C_1v80, +4.33 ns at ff_n40C_1v95; shift met at every corner | run r3, sign-off slack |
+| hold, func and shift, every corner | slack >= 0 | met: +0.013 ns at ff_n40C_1v95, +0.031 ns at tt_025C_1v80, +0.158 ns at ss_100C_1v60 | run r3, sign-off slack |
+| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.78 to 3.61 ns at ss_100C_1v60 (missed, 199 sinks; SRAM pins up to 3.44 ns), 1.55 to 2.05 ns at tt, 1.02 to 1.34 ns at ff; clk_cfg 2.67 to 3.30 ns at ss | run r3, own clock report |
+| clock skew | <= 0.6 ns | clk_core 0.83 ns at ss (missed), 0.50 ns at tt, 0.32 ns at ff; clk_cfg 0.63 ns at ss (missed), 0.33 ns at tt (run r2: clk_core 1.17 ns at ss) | run r3, own clock report |
+| clock pin slew | <= 150 ps at tt_025C_1v80 | none over 150 ps; worst 0.136 ns by the flow's own report | run r3, sign-off clocks |
+| routing | met1 to met4, no violation | none after 14 of 16 passes (run r2: 43 shorts after 16) | run r3, sign-off routing |
+| global-route overflow before detailed routing | none | 129 units (met1 9, met2 43, met3 50, met4 27), mostly in the corridor's east end and the channels (run r2, 500 um corridor: 909) | run r3 |
+| antennas | none | 1,075 nets break the rule (missed; no repair runs, see Open) | run r3, sign-off antenna |
+| DRC and LVS | clean | clean: the kit's DRC deck finds no marker (density not checked), LVS matches (SRAMs as the kit's black boxes; run r2: 1 marker, 2 shorts, 2 faults) | run r3, sign-off drc and lvs |
+| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.88% on VPWR, 0.84% on VGND at 142 mW (estimate) | run r3, sign-off ir |
+| scan | 8 chains within 5% | 8 chains of 1,783 to 1,784 flops (0.06%), 3 lockup latches, none after a synchroniser's first stage; shift simulation flushes every chain of the final netlist with 0 wrong bits | run r3 own checks |
 | clock gating | throughout | 92.8% of flops behind 415 inferred gates | `make synth` |
-| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601), 45.99% with taps at the floorplan; decap in the free sites after global route, with a diode slot beside each logic cell | run r2 |
-| spare cells | >= 2% of instances, <= 60 um | 815 groups, 12.12% of logic instances, farthest site 54.9 um | run r2 own layout check |
+| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601), 45.99% with taps at the floorplan; corridor 609.9 um; decap in the free sites after global route, with a diode slot beside each logic cell | run r3 |
+| spare cells | >= 2% of instances, <= 60 um | 826 groups, 12.29% of logic instances, farthest site 53.8 um | run r3 own layout check |
 | SACK latency without contention | <= 6 cycles | 6 | bench, test=sack_latency |
 | SACK latency, four last words on one edge | 12 cycles (specified bound) | 12 | bench, test=sack_latency |
 | lane throughput | no stall at one word per cycle | 0 stall cycles | bench, test=workload |
@@ -81,6 +83,9 @@ Closed:
   clock tree built by script, global route with repair, decap with a free
   slot for a diode beside every logic cell, detailed routing, finishing,
   GDS streaming and hand-off views, all scripted stages of `make signoff`.
+- On run r3's layout: detailed routing without a violation, DRC and LVS
+  clean, hold met at every corner, port-register skew met, static IR drop
+  under 0.9% (estimate), scan chains flushed without a wrong bit.
 - An ECO stage (`make eco`) that repairs timing on the extracted routed
   block and routes the changed nets again, tried on run f5's routed block
   up to its route; outside `make signoff` (see Build and test).
@@ -89,38 +94,37 @@ Closed:
   insertion, skew and slew report, and the spare and chain check. Each is
   seen to fail on a damaged input (`make checks-bad`).
 
-Open (figures of run r2 unless named):
-- Timing: setup misses by 2.02 ns at ss_100C_1v60 in func mode on 637
-  endpoints, mostly between the release scheduler, the tracker's row port
-  and the tracker's pipeline, and hold by 0.027 ns on two scan inputs behind
-  a spare flop at tt_025C_1v80 and ff_n40C_1v95. The shift mode meets setup
-  everywhere. `make eco` repaired run f5's routed block to -0.001 ns on its
-  own estimate, but its route was not run to its end (see Build and test).
-- Routing: the global route leaves 909 units of overflow in the corridor
-  south-west of u_sack, where the tracker stands at 40 to 56% density (run
-  record Global route passes, antennas and the ECO after detailed routing).
-  Detailed routing, bounded at 16 passes, left 43 shorts at u_sack's south
-  and west edges, from which the one DRC marker and the LVS shorts and
-  faults come. A corridor of 600 um instead of 500 left 157 units of
-  overflow (run q2); commit 1aabe5f takes it, and its whole run (r3) had not
-  ended when these records were written.
-- Clock tree: after routing the tree's skew grows past the limit (clk_core
-  2.53 to 3.70 ns with 1.17 ns of skew at ss_100C_1v60, 0.72 ns at
-  tt_025C_1v80, against 0.45 ns on the tree stage's estimate), and three
-  port registers lie 0.547 ns from the mean clock arrival against 0.5 ns.
-- Antennas: 1,147 nets break the rule, and no repair runs. Decap now leaves
+Open (figures of run r3 unless named):
+- Timing: setup misses by 2.97 ns at ss_100C_1v60 in func mode on 2,517
+  endpoints (run r2: 2.02 ns on 637), the worst from u_sack's read
+  registers into the tracker's pipeline: with the corridor at 600 um the
+  station-record SRAM stands 48 um further north, and its read register
+  r_data[7] drives the tracker through 479 fF. Hold is met at
+  every corner, and the shift mode meets setup everywhere. `make eco`
+  repaired run f5's routed block to -0.001 ns on its own estimate, but its
+  route was not run to its end (see Build and test).
+- Routing: detailed routing is clean after 14 passes. The global route
+  still leaves 129 units of overflow, mostly at the corridor's east end and
+  in the channels (run r2 with the 500 um corridor: 909, and 43 shorts after
+  detailed routing).
+- Clock tree: after routing the tree misses at the slow corner only:
+  clk_core 2.78 to 3.61 ns at ss_100C_1v60 (199 sinks over 3.5 ns) with
+  0.83 ns of skew, and clk_cfg 0.63 ns, against 0.6 ns; tt and ff meet both
+  limits (run r2: 1.17 ns at ss and 0.72 ns at tt).
+- Antennas: 1,075 nets break the rule, and no repair runs. Decap now leaves
   a slot for a diode beside every logic cell, but the diodes' nets need a
   route: after detailed routing that is a second whole route, since the
   router rips up the whole block at every call, and at global route the
   repair's incremental reroute did not end in 40 minutes (run a1).
-- Electrical: 2,186 pins over the slew limit and 278 over their capacitance
-  limit at ss_100C_1v60, most in the release parser's wide data registers;
+- Electrical: 2,059 pins over the slew limit and 248 over their capacitance
+  limit at ss_100C_1v60 (worst the tracker's p3_reserve register, 4.4 ns);
   the ports and the constant SRAM inputs, run f5's worst, pass now.
 - RTL against the final netlist: 8 registers of u_release.tt_limit are
   unmatched. Synthesis replaces bits 1 and 3 of u_release's turn_limit,
   which have no reset and are 1 in every value loaded, by the constant 1;
   [[retimed]] does not serve (signoff/pending, rsm:rtl).
-- Record: no whole run is in runs/signoff.csv yet.
+- Record: runs/signoff.csv holds the figures of a whole sign-off run with
+  --record on run r2's layout; run r3's is not recorded.
 - Release over many stations: the stations run drains 685 cycles later than
   an ideal release of the same landings plus the pipeline. The packet-buffer
   read port is 99% busy, and reading PB padding and re-reading header beats
