@@ -264,4 +264,6 @@ lockup latches), both reset simulations pass, the clock report fails at
 ss_100C_1v60 only (clk_core 2.78 to 3.61 ns with 0.83 ns of skew, clk_cfg
 0.63 ns; run r2: 1.17 ns), and the layout check, again run after make had
 stopped at the clock report, passes (12.29%, 53.8 um). make signoff took
-150 minutes.
+150 minutes. A second whole sign-off run on r3's layout with --record
+(signoff run signoff/rsm.toml --record, its own output folder) gave the
+same verdict and wrote runs/signoff.csv.

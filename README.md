@@ -124,7 +124,7 @@ Open (figures of run r3 unless named):
   which have no reset and are 1 in every value loaded, by the constant 1;
   [[retimed]] does not serve (signoff/pending, rsm:rtl).
 - Record: runs/signoff.csv holds the figures of a whole sign-off run with
-  --record on run r2's layout; run r3's is not recorded.
+  --record on run r3's layout (the same verdict as r3's own run).
 - Release over many stations: the stations run drains 685 cycles later than
   an ideal release of the same landings plus the pipeline. The packet-buffer
   read port is 99% busy, and reading PB padding and re-reading header beats
