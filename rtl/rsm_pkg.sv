@@ -27,4 +27,10 @@ package rsm_pkg;
   localparam logic WINDOW_OPENED    = 1'b0;
   localparam logic WINDOW_DISCARDED = 1'b1;
 
+  // ---------------------------------------------------------------- release read limits
+  // Every byte limit of a release turn is 10 modulo 16 (a multiple of 512
+  // less 6, or a beat start plus 10). The limit registers hold bits 15:4
+  // only, so that no register bit is a constant that synthesis removes.
+  localparam logic [3:0] LIMIT_LOW = 4'hA;
+
 endpackage

@@ -260,7 +260,7 @@ module rsm_release #(
   logic [6:0]  tt_landed  [4];
   logic [1:0]  tt_state   [4];
   logic [8:0]  tt_offset  [4];
-  logic [15:0] tt_limit   [4];
+  logic [15:4] tt_limit   [4];
   logic [2:0]  tt_wptr;
   logic [1:0]  tt_last;
   logic [2:0]  tt_pptr;
@@ -294,12 +294,12 @@ module rsm_release #(
       tt_landed[tt_wptr[1:0]]  <= turn_landed;
       tt_state[tt_wptr[1:0]]   <= turn_state;
       tt_offset[tt_wptr[1:0]]  <= turn_offset;
-      tt_limit[tt_wptr[1:0]]   <= turn_limit;
+      tt_limit[tt_wptr[1:0]]   <= turn_limit[15:4];
     end
 
     // A sliding turn is always the newest entry; its limits grow in place.
     if (grow_valid) begin
-      tt_limit[tt_last]  <= grow_limit;
+      tt_limit[tt_last]  <= grow_limit[15:4];
       tt_landed[tt_last] <= grow_landed;
     end
   end
@@ -520,13 +520,13 @@ module rsm_release #(
     .turn_cur_landed   (tt_landed[tt_pptr[1:0]]),
     .turn_cur_state    (tt_state[tt_pptr[1:0]]),
     .turn_cur_offset   (tt_offset[tt_pptr[1:0]]),
-    .turn_cur_limit    (tt_limit[tt_pptr[1:0]]),
+    .turn_cur_limit    ({tt_limit[tt_pptr[1:0]], rsm_pkg::LIMIT_LOW}),
     .turn_nxt_station  (tt_station[tt_pnext[1:0]]),
     .turn_nxt_head     (tt_head[tt_pnext[1:0]]),
     .turn_nxt_landed   (tt_landed[tt_pnext[1:0]]),
     .turn_nxt_state    (tt_state[tt_pnext[1:0]]),
     .turn_nxt_offset   (tt_offset[tt_pnext[1:0]]),
-    .turn_nxt_limit    (tt_limit[tt_pnext[1:0]]),
+    .turn_nxt_limit    ({tt_limit[tt_pnext[1:0]], rsm_pkg::LIMIT_LOW}),
     .turn_done         (turn_done),
     .grow_valid        (grow_valid),
     .grow_station      (grow_station),

@@ -512,10 +512,16 @@ module rsm_release_fetch #(
       grow_valid <= slide && state != F_IDLE && state != F_PREP1 && state != F_PREP2;
   end
 
+  logic [15:0] grow_bytes;
+  logic [15:4] grow_limit_high;
+
+  assign grow_bytes = {commit, 9'd0} - 16'd6;
+  assign grow_limit = {grow_limit_high, rsm_pkg::LIMIT_LOW};
+
   always_ff @(posedge clk) begin
-    grow_station <= station;
-    grow_limit   <= {commit, 9'd0} - 16'd6;
-    grow_landed  <= verified;
+    grow_station    <= station;
+    grow_limit_high <= grow_bytes[15:4];
+    grow_landed     <= verified;
   end
 
   // ---------------------------------------------------------------- datapath
@@ -561,9 +567,13 @@ module rsm_release_fetch #(
 
   // ---------------------------------------------------------------- turn record
   logic [15:0] limit_bytes;
+  logic [15:0] resync_bytes;
+  logic [15:4] turn_limit_high;
 
-  assign limit_bytes = slide ? {((first_commit < {1'b0, landed_run}) ? first_commit : {1'b0, landed_run}), 9'd0} - 16'd6
-                             : {2'd0, chosen_end, 4'd0} + 16'd10;
+  assign limit_bytes  = slide ? {((first_commit < {1'b0, landed_run}) ? first_commit : {1'b0, landed_run}), 9'd0} - 16'd6
+                              : {2'd0, chosen_end, 4'd0} + 16'd10;
+  assign resync_bytes = {7'd0, resync_beat, 4'd0} + 16'd10;
+  assign turn_limit   = {turn_limit_high, rsm_pkg::LIMIT_LOW};
 
   always_ff @(posedge clk) begin
     if (state == F_PREP2) begin
@@ -572,9 +582,9 @@ module rsm_release_fetch #(
       turn_landed  <= {1'b0, landed_run};
       turn_state   <= ctx_state;
       turn_offset  <= ctx_offset;
-      turn_limit   <= limit_bytes;
+      turn_limit_high <= limit_bytes[15:4];
     end else if (state == F_WAIT3 && resync_short && pb == 7'd0) begin
-      turn_limit   <= {7'd0, resync_beat, 4'd0} + 16'd10;
+      turn_limit_high <= resync_bytes[15:4];
     end
   end
 

@@ -228,9 +228,11 @@ module rsm_release_parse (
   logic [4:0]  t_head;
   logic [6:0]  t_landed;
   logic [15:0] t_limit;
+  logic [15:4] t_limit_high;
   logic [15:0] t_landed_limit;
 
   assign t_landed_limit = {t_landed - 7'd1, 9'd506};
+  assign t_limit        = {t_limit_high, rsm_pkg::LIMIT_LOW};
 
   logic [1:0]  mode;
   logic        ready;
@@ -491,7 +493,7 @@ module rsm_release_parse (
       t_station      <= load_nxt ? turn_nxt_station : turn_cur_station;
       t_head         <= load_nxt ? turn_nxt_head : turn_cur_head;
       t_landed       <= load_landed;
-      t_limit        <= load_nxt ? turn_nxt_limit : turn_cur_limit;
+      t_limit_high   <= load_nxt ? turn_nxt_limit[15:4] : turn_cur_limit[15:4];
       pos            <= {7'd0, load_offset};
       hbeat          <= {7'd0, 5'(({1'b0, load_offset} + 10'd1) >> 4)};
       share          <= 1'b0;
@@ -502,7 +504,7 @@ module rsm_release_parse (
       pend_stall     <= 1'b0;
     end else begin
       if (t_valid && grow_valid && grow_station == t_station) begin
-        t_limit        <= grow_limit;
+        t_limit_high   <= grow_limit[15:4];
         t_landed       <= grow_landed;
       end
       if (step) begin
