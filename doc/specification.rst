@@ -77,6 +77,12 @@ burst-buffer flops. No register stage was removed to reach the estimate. The
 netlist has 13,439 flops, and 12,469 of them (92.8%) are behind 415 inferred
 clock gates.
 
+The size estimate of the block is therefore about 45,000 cells at
+``STATIONS`` = 48, the figure of the first synthesis. The cell ceiling of
+sign-off is 72,000 cells, twice the plan, because synthesis settings alone
+can move a count by half. It is a bound on the netlist and not the size
+target.
+
 2.2 Ingress and merge
 ---------------------
 
@@ -514,9 +520,12 @@ by synthesis.
 -------------
 
 The outline is a rectangle 1.6 wide to 1 high. Standard cells, taps and macros
-fill 46% of the core at RTL freeze. The floorplan script computes the size from
-the synthesised netlist. The derivation below uses the planning estimate of
-the cell area.
+fill 46% of the core at RTL freeze. The die and the SRAM positions are fixed
+numbers from that point, so that a resynthesis or an ECO moves no macro or
+pin. The floorplan script prints the die that each netlist would need and the
+utilisation it reaches in the fixed core, and the floorplan check holds that
+utilisation to 46% within one point. The derivation below uses the planning
+estimate of the cell area.
 
 ========================================================  =============
 Item                                                      Area
@@ -540,17 +549,19 @@ height a whole number of 2.72 um rows.
 
 The synthesised netlist has 502,446 um2 of standard cells at ``STATIONS`` = 48
 in place of the 440,000 um2 estimate, which gives
-(502,446 + 2,054,402) / 0.4436 = 5.76 mm2. The last placement run, on a
-netlist of 489,971 um2, has a core of 5.733 mm2. The outline of the placement run
-is listed below.
+(502,446 + 2,054,402) / 0.4436 = 5.76 mm2. The netlist of RTL freeze has
+489,971 um2 of standard cells, which at 46% and 1.6:1 calls for a die of
+3,055.80 x 1,909.88 um (5,836,197 um2). Rounded to whole sites and rows, that
+gives the fixed outline listed below.
 
 ==========================  =========================
-Item                        Placement run
+Item                        Fixed outline
 ==========================  =========================
 Core                        3,036.92 x 1,887.68 um
 Die                         3,057.16 x 1,909.44 um
+Die area                    5,837,464 um2
 Core area                   5.733 mm2
-Utilisation at floorplan    46.03%
+Utilisation at RTL freeze   46.03%
 ==========================  =========================
 
 6.2 Macro placement
@@ -572,30 +583,29 @@ descriptor and context SRAMs a 2 x 2 block in the east.
    +---------------------------------------------------------------------------+
    west: rx0_*, rx1_* (north band), rx2_*, rx3_* (south band)   south: scan_*, test_mode
 
-The macro positions of the placement run are listed below, as lower-left
-corners in die coordinates, rounded. The script finds each SRAM by its
-instance name and derives every position from the core size, so the figures
-move with the synthesised area.
+The fixed macro positions are listed below, as lower-left corners in die
+coordinates. The floorplan script finds each SRAM by its instance name.
 
-=========  ======  ======  ===========  ===================================
-Instance   x (um)  y (um)  Orientation  Position
-=========  ======  ======  ===========  ===================================
-u_stg0     70      1,206   FS           North of the corridor, west
-u_stg1     814     1,206   FS           North of the corridor, east of u_stg0
-u_stg2     70      288     N            South of the corridor, west
-u_stg3     814     288     N            South of the corridor, east of u_stg2
-u_sack     1,764   1,211   FS           North, west column of the east block
-u_desc0    2,304   1,206   FS           North, east column of the east block
-u_ctx      1,764   307     N            South, west column of the east block
-u_desc1    2,304   288     N            South, east column of the east block
-=========  ======  ======  ===========  ===================================
+=========  ========  ========  ===========  =====================================
+Instance   x (um)    y (um)    Orientation  Position
+=========  ========  ========  ===========  =====================================
+u_stg0     70.38     1,260.96  FS           North of the corridor, west
+u_stg1     813.74    1,260.96  FS           North of the corridor, east of u_stg0
+u_stg2     70.38     232.86    N            South of the corridor, west
+u_stg3     813.74    232.86    N            South of the corridor, east of u_stg2
+u_sack     1,763.64  1,259.30  FS           North, west column of the east block
+u_desc0    2,303.68  1,260.96  FS           North, east column of the east block
+u_ctx      1,763.64  251.90    N            South, west column of the east block
+u_desc1    2,303.68  232.86    N            South, east column of the east block
+=========  ========  ========  ===========  =====================================
 
 The script puts each SRAM's top edge 0.8 um above a multiple of 6.9 um, the
 offset at which the met4 pins on the top face fall on routing tracks. North of
-the corridor the SRAMs start at the first such step above the corridor's
-nominal 500 um, south of it at the first step below, so the corridor comes out
-at 501.2 um (704.60 to 1,205.76 um). The first global route set the nominal
-height: with 360 um the corridor overflowed where it meets the central gap. The 1 KiB SRAMs stand within one step of the corridor face of
+the corridor the SRAMs start at the first such step above a nominal 600 um,
+south of it at the first step below, so the corridor is 609.9 um (649.40 to
+1,259.30 um). Global routes set the nominal height: at 360 um the corridor
+overflowed where it meets the central gap, and at 500 um the tracker south-west
+of ``u_sack`` still left 909 units of overflow. The 1 KiB SRAMs stand within one step of the corridor face of
 the 2 KiB ones.
 
 Each SRAM has its read port (``dout1``, ``clk1`` and two ``addr1`` bits, met4)
@@ -620,13 +630,13 @@ channels and the bands. Their sizes are listed below.
 ===========================  ==========  ===========================================
 Space                        Size        Contents
 ===========================  ==========  ===========================================
-Corridor                     506 um      Staging read, gearboxes, merge, W path,
-                                         release, 186 rows
+Corridor                     610 um      Staging read, gearboxes, merge, W path,
+                                         release, 224 rows
 Vertical channels            60 um       Between the two SRAMs of each row
-Central gap                  279 um      Clock trunk, tracker-to-release and
+Central gap                  267 um      Clock trunk, tracker-to-release and
                                          ``u_desc1`` write wires
 North and south bands        about       Lane logic west, tracker and CSR north-east,
-                             275 um      aging south-east
+                             221 um      aging south-east
 ===========================  ==========  ===========================================
 
 The corridor must be at least 250 um. A 60 um gap holds 22 rows and about 190

@@ -29,22 +29,29 @@ set tap_share [expr {[um [$tap getWidth]] / (2.0 * $tap_distance)}]
 set util      [expr {$target_util_pct / 100.0}]
 set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($util - $tap_share)}]
 
-# Die of the given aspect ratio whose core, inside the margins, has that area
+# Outline that the target and aspect ratio call for with this netlist, for
+# the log only: the die is the one of RTL freeze, so that a resynthesis or an
+# ECO moves no macro or pin.
 set a [expr {1.0 / $aspect_ratio}]
 set b [expr {-(2.0 * $die_margin_y + 2.0 * $die_margin_x / $aspect_ratio)}]
 set c [expr {4.0 * $die_margin_x * $die_margin_y - $core_area}]
 set die_width_estimate [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+puts [format "floorplan: this netlist at %.1f%% and %.1f:1 asks for a die of %.2f x %.2f um" \
+        $target_util_pct $aspect_ratio $die_width_estimate [expr {$die_width_estimate / $aspect_ratio}]]
 
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite $site_name]
   if {$site ne "NULL"} break
 }
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-set core_width  [expr {round(($die_width_estimate - 2.0 * $die_margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_width_estimate / $aspect_ratio - 2.0 * $die_margin_y) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $die_margin_x}]
-set die_height  [expr {$core_height + 2.0 * $die_margin_y}]
+set site_width  [um [$site getWidth]]
+set row_height  [um [$site getHeight]]
+set core_width  [expr {$die_width - 2.0 * $die_margin_x}]
+set core_height [expr {$die_height - 2.0 * $die_margin_y}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "core size $size um is not a whole number of $step um steps"
+  }
+}
 
 set core_rounded [expr {$core_width * $core_height}]
 set util_rounded [expr {100.0 * ($cell_area + $macro_area + $tap_share * ($core_rounded - $macro_area)) / $core_rounded}]
@@ -77,79 +84,20 @@ proc find_macro {unit} {
   error "no SRAM found under $unit"
 }
 
-proc macro_size {unit} {
-  set master [[find_macro $unit] getMaster]
-  return [list [um [$master getWidth]] [um [$master getHeight]]]
-}
-
-proc on_site {x} {
-  upvar core_x0 core_x0 site_width site_width
-  return [expr {$core_x0 + ceil(($x - $core_x0) / $site_width - 1e-6) * $site_width}]
-}
-
-# Bottom edge that puts the top edge on the SRAM rule, first at or above
-# (north of the corridor) or at or below (south of it) the requested top.
-proc sram_y {top height direction} {
-  upvar sram_y_pitch pitch sram_top_offset offset
-  set steps [expr {($top - $offset) / $pitch}]
-  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-  return [expr {round(($steps * $pitch + $offset - $height) * 200.0) / 200.0}]
-}
-
-set corridor_height [expr {max($corridor_height, $corridor_min)}]
-set corridor_mid    [expr {($core_y0 + $core_y1) / 2.0}]
-set corridor_lo     [expr {$corridor_mid - $corridor_height / 2.0}]
-set corridor_hi     [expr {$corridor_mid + $corridor_height / 2.0}]
-
-lassign [macro_size u_stg0] stg_w stg_h
-lassign [macro_size u_sack] sack_w sack_h
-lassign [macro_size u_desc0] desc_w desc_h
-
-# Staging block on the west, descriptor and context SRAMs on the east
-set x_stg_west   [on_site [expr {$core_x0 + $macro_edge_west}]]
-set x_stg_east   [on_site [expr {$x_stg_west + $stg_w + $channel_width}]]
-set x_desc       [on_site [expr {$core_x1 - $macro_edge_east - $desc_w - $site_width}]]
-set x_sack       [on_site [expr {$x_desc - $channel_width - $sack_w - $site_width}]]
-set central_gap  [expr {$x_sack - ($x_stg_east + $stg_w)}]
-if {$central_gap < $channel_width} {
-  error [format "core too narrow: %.1f um between the staging block and the east SRAMs" $central_gap]
-}
-
-# The SRAM's read port (dout1, clk1 and two addr1 bits, met4) is on its top
-# face and the write port (din0, dout0, wmask0, two addr0 bits, met4) on its
-# bottom face. Port 0 control (clk0, csb0, web0, seven addr0 bits, met3) is on
-# the left face and the remaining addr1 bits and csb1 (met3) on the right.
-# North of the corridor the SRAMs are mirrored (MX, FS in DEF) so that the
-# read port faces down into the corridor and the write port up to the lane
-# logic; south of it they stand upright (R0, N in DEF).
-set sram_plan [list \
-  u_stg0  $x_stg_west  north \
-  u_stg1  $x_stg_east  north \
-  u_stg2  $x_stg_west  south \
-  u_stg3  $x_stg_east  south \
-  u_sack  $x_sack      north \
-  u_desc0 $x_desc      north \
-  u_ctx   $x_sack      south \
-  u_desc1 $x_desc      south ]
-
-foreach {unit x side} $sram_plan {
-  lassign [macro_size $unit] width height
-  if {$side eq "north"} {
-    set y [sram_y [expr {$corridor_hi + $height}] $height up]
-    set orientation MX
-  } else {
-    set y [sram_y $corridor_lo $height down]
-    set orientation R0
-  }
+foreach {unit x y orientation} $sram_places {
   place_macro -macro_name [[find_macro $unit] getName] -location [list $x $y] \
     -orientation $orientation -exact
 }
+set x_stg_east [lindex $sram_places [expr {[lsearch -exact $sram_places u_stg1] + 1}]]
+set x_sack     [lindex $sram_places [expr {[lsearch -exact $sram_places u_sack] + 1}]]
+set stg_w      [um [[[find_macro u_stg1] getMaster] getWidth]]
+set central_gap [expr {$x_sack - ($x_stg_east + $stg_w)}]
 
 # ---------------------------------------------------------------- SRAM check
 set north_bottom $core_y1
 set south_top    $core_y0
 puts "floorplan: SRAM          master                               x        y  orient  west  east south north  top%6.9"
-foreach {unit x side} $sram_plan {
+foreach {unit x y orientation} $sram_places {
   set inst [find_macro $unit]
   set box  [$inst getBBox]
   set x0 [um [$box xMin]]
@@ -166,7 +114,7 @@ foreach {unit x side} $sram_plan {
   if {abs($top_rule - $sram_top_offset) > 0.01} {
     error "$unit top edge is off the SRAM row rule"
   }
-  if {$side eq "north"} {
+  if {$orientation eq "MX"} {
     set north_bottom [expr {min($north_bottom, $y0)}]
   } else {
     set south_top [expr {max($south_top, $y1)}]

@@ -51,17 +51,33 @@ set util_tolerance    1.0
 set die_margin_x      10.12
 set die_margin_y      10.88
 set macro_edge_min    40.0
-set macro_edge_west   60.0
-set macro_edge_east   60.0
 set channel_width     60.0
 set corridor_min      250.0
 
+# Die and SRAM places of RTL freeze, from the derivation in the specification
+# (Floorplan), rounded to whole sites and rows. They stay fixed, so that a
+# resynthesis or an ECO moves no macro or pin; the floorplan check reports
+# the utilisation of each netlist against the target.
+set die_width         3057.16
+set die_height        1909.44
+
+# Lower-left corners of the SRAMs (um). The north row is mirrored so that
+# every read port faces the corridor. West and east SRAMs stand 60 um from
+# their core edge and 60 um apart, and the rows leave a corridor of 609.9 um.
 # At 360 um the corridor's horizontal tracks ran out beside the central gap,
-# while the bands north and south of the SRAMs were under 15% full. At 500 um
-# the tracker, at 40 to 56% density in the corridor south-west of u_sack,
-# still left 909 units of global-route overflow there (run r2); at 600 um,
-# with the bands 221 um deep, it left 157 and -0.78 ns (run q2).
-set corridor_height   600.0
+# at 500 um the tracker left 909 units of global-route overflow south-west of
+# u_sack (run r2), and at 600 um 157 (run q2).
+set sram_places {
+  u_stg0    70.38  1260.96  MX
+  u_stg1   813.74  1260.96  MX
+  u_stg2    70.38   232.86  R0
+  u_stg3   813.74   232.86  R0
+  u_sack  1763.64  1259.30  MX
+  u_desc0 2303.68  1260.96  MX
+  u_ctx   1763.64   251.90  R0
+  u_desc1 2303.68   232.86  R0
+}
+
 set macro_halo        10.0
 set channel_overhang  20.0
 # Width of the strip kept clear along each SRAM face that borders the

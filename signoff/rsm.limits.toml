@@ -105,3 +105,10 @@ min = 15.5
 [[goal]]
 figure = "bench_sack_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: 46% utilisation (cells, taps and SRAMs over the core)
+# and 1.6:1 call for a die of 5,836,197 um2; the bound allows the rounding of
+# the core to whole sites and rows.
+[[goal]]
+figure = "die_area_um2"
+max = 5840000
