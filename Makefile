@@ -18,7 +18,7 @@ SDC      := constraints/rsm.sdc
 SETUP    := flow/rsm.cfg.tcl flow/setup.tcl $(SDC) $(VIEWS)
 TOOLS    := $(shell openroad -version 2>/dev/null)
 
-.PHONY: all floorplan place groute check-floorplan check-floorplan-bad early ci model unit clean FORCE
+.PHONY: all floorplan place groute check-floorplan check-floorplan-bad early ci model unit backlog clean FORCE
 
 all: place
 
@@ -94,6 +94,11 @@ unit:
 	bash tests/unit/release/run.sh
 	bash tests/unit/csr/run.sh
 	$(MAKE) -C tests/unit/tracker test
+
+# ---------------------------------------------------------------- release backlog
+# Outside CI: four full lanes over 48 stations for about 630,000 cycles.
+backlog:
+	bash tests/backlog/run.sh
 
 # ---------------------------------------------------------------- protocol models
 # Outside CI: each model runs for minutes.

@@ -907,9 +907,13 @@ module rsm_tb;
     $finish;
   endtask
 
+  longint watchdog_cycles = WATCHDOG_CYCLES;
+
   initial begin
     #(period_ns * real'(WATCHDOG_CYCLES));
-    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    while (cycle_now < watchdog_cycles)
+      @(posedge clk_core);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
     $display("BENCH FAIL: watchdog");
     $finish;
   end
@@ -2991,14 +2995,342 @@ module rsm_tb;
     check_irq("stations", 6'h00);
   endtask
 
+  // ================================================================ backlog at full load
+  // Read-port accounting of the release, one entry per AR burst
+  bit     port_watch     = 1'b0;
+  int     port_burst_rel [$];
+  int     port_burst_len [$];
+  int     port_beat      = 0;
+  int     port_last_seg  [MAX_STATIONS];
+  bit     port_seen      [MAX_STATIONS][int];
+  longint port_new       = 0;
+  longint port_padding   = 0;
+  longint port_header    = 0;
+  longint port_reread    = 0;
+  longint port_wait      = 0;
+  longint port_none      = 0;
+  longint port_unmapped  = 0;
+  longint port_pad_bytes = 0;
+
+  // frame bytes among the 16 bytes of a beat
+  function automatic int beat_frame_bytes(int s, int from, output bit header);
+    int low;
+    int high;
+    int middle;
+    int count;
+    int first;
+    int last;
+    header = 1'b0;
+    count = 0;
+    if (frames[s].size() == 0)
+      return 0;
+
+    // last frame starting before the beat ends
+    low = 0;
+    high = frames[s].size() - 1;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      if (frames[s][middle].start < from + 16)
+        low = middle;
+      else
+        high = middle - 1;
+    end
+
+    for (int i = low; i >= 0; i--) begin
+      if (frames[s][i].start + frames[s][i].len + 6 <= from)
+        break;
+      if (frames[s][i].len == 0)
+        continue;
+      first = (frames[s][i].start > from) ? frames[s][i].start : from;
+      last = (frames[s][i].start + frames[s][i].len + 6 < from + 16) ? frames[s][i].start + frames[s][i].len + 6
+                                                                      : from + 16;
+      if (last > first)
+        count += last - first;
+      if (frames[s][i].start + 1 >= from && frames[s][i].start < from + 16)
+        header = 1'b1;
+    end
+    return count;
+  endfunction
+
+  // The PB that a slot holds while it is read: the last one landed there.
+  function automatic int slot_seg(int s, int slot);
+    int seg;
+    seg = port_last_seg[s] - 8;
+    if (seg < 0)
+      seg = 0;
+    seg += (slot - ssn_base[s] - seg) & 31;
+    while (seg + 32 < seg_landed_at[s].size() && seg_landed_at[s][seg + 32] >= 0)
+      seg += 32;
+    while (seg >= 32 && (seg >= seg_landed_at[s].size() || seg_landed_at[s][seg] < 0))
+      seg -= 32;
+    if (seg >= seg_landed_at[s].size() || seg_landed_at[s][seg] < 0)
+      return -1;
+    return seg;
+  endfunction
+
+  always @(posedge clk_core)
+    if (port_watch) begin
+      int  rel;
+      int  s;
+      int  seg;
+      int  key;
+      int  count;
+      bit  header;
+
+      // R beat
+      if (pb_rvalid && pb_rready && port_burst_rel.size() != 0) begin
+        rel = port_burst_rel[0] + 16 * port_beat;
+        s = rel / STATION_SPAN;
+        seg = slot_seg(s, (rel % STATION_SPAN) / BODY_BYTES);
+        if (seg < 0) begin
+          port_unmapped++;
+        end else begin
+          port_last_seg[s] = seg;
+          key = seg * 32 + (rel % BODY_BYTES) / 16;
+          count = beat_frame_bytes(s, seg * BODY_BYTES + (rel % BODY_BYTES), header);
+          if (port_seen[s].exists(key)) begin
+            if (header)
+              port_header++;
+            else
+              port_reread++;
+          end else if (count == 0) begin
+            port_seen[s][key] = 1'b1;
+            port_padding++;
+          end else begin
+            port_seen[s][key] = 1'b1;
+            port_new++;
+            port_pad_bytes += 16 - count;
+          end
+        end
+        port_beat++;
+        if (port_beat == port_burst_len[0]) begin
+          void'(port_burst_rel.pop_front());
+          void'(port_burst_len.pop_front());
+          port_beat = 0;
+        end
+      end else if (port_burst_rel.size() != 0) begin
+        port_wait++;
+      end else begin
+        port_none++;
+      end
+
+      // AR burst
+      if (pb_arvalid && pb_arready) begin
+        port_burst_rel.push_back(int'(pb_araddr - pb_base_addr));
+        port_burst_len.push_back(int'(pb_arlen) + 1);
+      end
+    end
+
+  // ---------------------------------------------------------------- backlog samples
+  typedef struct packed {
+    longint cycle;
+    bit     input_on;
+    int     landed;
+    int     backlog;
+    longint backlog_bytes;
+    longint ready_bytes;
+    int     worst;
+    int     unlanded;
+    longint ahead;
+    longint port_new;
+    longint port_padding;
+    longint port_header;
+    longint port_reread;
+    longint port_wait;
+    longint port_none;
+    longint port_pad_bytes;
+  } backlog_sample_t;
+
+  backlog_sample_t backlog_samples [$];
+  bit              backlog_watch    = 1'b0;
+  int              backlog_interval = 10000;
+
+  // Landed PBs at or beyond the first byte of the station's next undelivered frame.
+  function automatic backlog_sample_t backlog_take();
+    backlog_sample_t sample;
+    int              next;
+    int              from;
+    int              count;
+    int              i;
+    bit              whole;
+    sample = '0;
+    sample.cycle = cycle_now;
+    sample.input_on = feeding;
+    sample.landed = u_score.landings;
+    sample.unlanded = u_score.unlanded_all;
+    sample.ahead = u_score.counts[V_AHEAD];
+    for (int s = 0; s < stations; s++) begin
+      next = u_score.next_frame[s];
+      from = (next < frames[s].size()) ? frames[s][next].start : stream[s].size();
+      count = 0;
+      for (int seg = from / BODY_BYTES; seg < seg_landed_at[s].size(); seg++)
+        if (seg_landed_at[s][seg] >= 0) begin
+          count++;
+          sample.backlog_bytes += (seg == from / BODY_BYTES) ? (seg + 1) * BODY_BYTES - from : BODY_BYTES;
+        end
+      sample.backlog += count;
+      if (count > sample.worst)
+        sample.worst = count;
+
+      // whole frames that wait only for the release
+      for (i = next; i < frames[s].size(); i++) begin
+        whole = 1'b1;
+        for (int seg = frame_start_seg(s, i); seg <= frame_end_seg(s, i) && whole; seg++)
+          if (seg >= seg_landed_at[s].size() || seg_landed_at[s][seg] < 0)
+            whole = 1'b0;
+        if (!whole)
+          break;
+        sample.ready_bytes += frames[s][i].len + 6;
+      end
+    end
+    sample.port_new = port_new;
+    sample.port_padding = port_padding;
+    sample.port_header = port_header;
+    sample.port_reread = port_reread;
+    sample.port_wait = port_wait;
+    sample.port_none = port_none;
+    sample.port_pad_bytes = port_pad_bytes;
+    return sample;
+  endfunction
+
+  always @(posedge clk_core)
+    if (backlog_watch && cycle_now % backlog_interval == 0) begin
+      backlog_sample_t sample;
+      sample = backlog_take();
+      backlog_samples.push_back(sample);
+      $display("backlog: cycle %0d input %0b landed %0d unreleased %0d PBs (%0d bytes, worst station %0d) ready %0d bytes, in flight %0d, ahead %0d",
+               sample.cycle, sample.input_on, sample.landed, sample.backlog, sample.backlog_bytes, sample.worst,
+               sample.ready_bytes, sample.unlanded, sample.ahead);
+    end
+
+  // Least-squares slope of the unreleased PBs over the steady samples, in PBs per 10,000 cycles.
+  function automatic real backlog_slope(int first, int last);
+    real mean_x;
+    real mean_y;
+    real sxx;
+    real sxy;
+    int  n;
+    n = last - first + 1;
+    if (n < 3)
+      return 0.0;
+    mean_x = 0.0;
+    mean_y = 0.0;
+    for (int i = first; i <= last; i++) begin
+      mean_x += real'(backlog_samples[i].cycle) / real'(n);
+      mean_y += real'(backlog_samples[i].backlog) / real'(n);
+    end
+    sxx = 0.0;
+    sxy = 0.0;
+    for (int i = first; i <= last; i++) begin
+      sxx += (real'(backlog_samples[i].cycle) - mean_x) ** 2;
+      sxy += (real'(backlog_samples[i].cycle) - mean_x) * (real'(backlog_samples[i].backlog) - mean_y);
+    end
+    return 10000.0 * sxy / sxx;
+  endfunction
+
+  task automatic test_backlog();
+    int              segs;
+    int              feed;
+    int              warm;
+    int              first;
+    int              last;
+    longint          start;
+    longint          stalls;
+    longint          span;
+    real             slope;
+    backlog_sample_t from;
+    backlog_sample_t to;
+    segs = 400;
+    feed = 0;
+    warm = 30000;
+    void'($value$plusargs("backlog_pbs=%d", segs));
+    void'($value$plusargs("backlog_feed=%d", feed));
+    void'($value$plusargs("backlog_warm=%d", warm));
+    void'($value$plusargs("backlog_interval=%d", backlog_interval));
+    bring_up(1'b0);
+    configure(32'h1F, 12'h5C7);
+    backpressure(0);
+    void'($value$plusargs("backlog_ready=%d", msdu_ready_pct));
+    u_score.latency_bound = SACK_ANY_LIMIT;
+    min_records = segs * stations;
+    min_msdus = segs * stations / 4;
+    watchdog_cycles = longint'(segs) * stations * PB_WORDS / LANES * 3 + 300000;
+
+    // Every station is equally loaded, each lane serving its own stations in turn (feed 0) or in
+    // runs of PBs that are longer for stations 0 to 7 (feed 2, as in the stations test).
+    gen_len_min = 40;
+    gen_len_max = 1536;
+    gen_pad_pct = 10;
+    plan_clear();
+    for (int s = 0; s < stations; s++) begin
+      plan_station(s, segs);
+      lane_stations[s % LANES].push_back(s);
+      port_last_seg[s] = 0;
+    end
+    feed_mode = (feed == 2) ? 2 : 0;
+    for (int l = 0; l < LANES; l++)
+      lane_stalls[l] = 0;
+    port_watch = 1'b1;
+    backlog_watch = 1'b1;
+    lane_measure = 1'b1;
+    start = cycle_now;
+    run_traffic(longint'(segs) * stations * PB_WORDS / LANES * 2, "backlog");
+    wait_lanes(4000, "backlog");
+    lane_measure = 1'b0;
+    stalls = sum_stalls();
+    wait_quiet(200000, "backlog");
+    backlog_watch = 1'b0;
+    port_watch = 1'b0;
+
+    // steady part of the input phase
+    first = -1;
+    last = -1;
+    foreach (backlog_samples[i])
+      if (backlog_samples[i].input_on && backlog_samples[i].cycle >= start + warm) begin
+        if (first < 0)
+          first = i;
+        last = i;
+      end
+    if (first < 0 || last - first < 2) begin
+      fail($sformatf("backlog: only %0d samples in the steady input phase", (first < 0) ? 0 : last - first + 1));
+    end else begin
+      slope = backlog_slope(first, last);
+      from = backlog_samples[first];
+      to = backlog_samples[last];
+      span = to.cycle - from.cycle;
+      $display("backlog: steady samples at cycles %0d..%0d, %0d PBs landed, %0.3f PBs per cycle", from.cycle, to.cycle,
+               to.landed - from.landed, real'(to.landed - from.landed) / real'(span));
+      $display("backlog: read port over %0d cycles: %0d beats of frame bytes (%0d padding bytes among them), %0d padding beats, %0d header re-reads, %0d other re-reads, %0d cycles waiting on a read, %0d with no read outstanding",
+               span, to.port_new - from.port_new, to.port_pad_bytes - from.port_pad_bytes,
+               to.port_padding - from.port_padding, to.port_header - from.port_header, to.port_reread - from.port_reread,
+               to.port_wait - from.port_wait, to.port_none - from.port_none);
+      $display("backlog: shares of the read port: frame beats %0.2f%%, padding beats %0.2f%%, header re-reads %0.2f%%, other re-reads %0.2f%%, idle %0.2f%%",
+               100.0 * real'(to.port_new - from.port_new) / real'(span),
+               100.0 * real'(to.port_padding - from.port_padding) / real'(span),
+               100.0 * real'(to.port_header - from.port_header) / real'(span),
+               100.0 * real'(to.port_reread - from.port_reread) / real'(span),
+               100.0 * real'(to.port_wait - from.port_wait + to.port_none - from.port_none) / real'(span));
+      $display("FIGURE backlog_growth_pbs_per_10k_cycles %0.2f", slope);
+    end
+    $display("FIGURE backlog_lane_stall_cycles %0d", stalls);
+    $display("FIGURE backlog_ahead_pbs %0d", u_score.counts[V_AHEAD]);
+    if (port_unmapped != 0)
+      fail($sformatf("backlog: %0d R beats read a slot with no landed PB of its station", port_unmapped));
+    if (u_score.counts[V_AHEAD] != 0)
+      fail($sformatf("%0d PBs rejected as ahead of the window", u_score.counts[V_AHEAD]));
+    final_probes("backlog");
+    check_counters("backlog");
+    check_irq("backlog", 6'h00);
+  endtask
+
   // ---------------------------------------------------------------- test selection
   // Each test runs in a process of its own, which keeps every process a moderate size to compile.
   int selected = -1;
 
   initial begin
-    string names [11];
+    string names [12];
     names = '{"workload", "sack_latency", "random", "errors", "aging", "window_cases", "reset_core", "reset_cfg",
-              "reset_both", "registers", "stations"};
+              "reset_both", "registers", "stations", "backlog"};
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     prng_seed(32'(seed));
@@ -3081,6 +3413,12 @@ module rsm_tb;
   initial begin
     wait (selected == 10);
     test_stations();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 11);
+    test_backlog();
     test_done = 1'b1;
   end
 
