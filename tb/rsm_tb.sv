@@ -1918,50 +1918,74 @@ module rsm_tb;
     data_discards++;
   endtask
 
-  // Stations whose only turn ends on a lost PB inside their first frame, served after another
-  // station's turns, must be marked stalled and have their windows dropped at the limit. The three
-  // stalled stations are spread over the station range.
-  task automatic aging_stall_after_turns();
-    int     id;
-    int     c;
-    int     stalled [3];
-    int     opened [3];
-    longint stamp;
-    c = 21;
-    stalled = '{29, 37, 45};
-    plan_clear();
-    new_station(c, 1100);
-    gen_to_segs(c, 4);
-    id = send_seg(0, c, 0, 1'b1, V_ACCEPTED, 1100, 1);
-    wait_verdict(id);
-    send_rest(c, 1);
-    wait_station(c, 4000, "turns before the stalled stations");
-    wait_cycles(100);
+  // Every station gets a turn that ends on a lost PB inside its first frame, after the turns of
+  // other stations, and must be marked stalled and have its window dropped at the limit. The case
+  // runs after the drain, so that a station that an earlier case used continues its stream. The
+  // stations go through in groups of three, and a group starts only after the previous group has
+  // been discarded. Each stalled turn is then followed by at most two others before its discard,
+  // so its entry in the four-entry advance queue is never the one left at the read pointer, and a
+  // mark taken from that stale entry cannot stand in for the right one.
+  localparam int STALL_GROUP = 3;
+  localparam int STALL_LIMIT = 2;
 
-    // the second PB of each window is lost
-    foreach (stalled[i]) begin
-      new_station(stalled[i], 1200 + 100 * i);
-      void'(gen_frame(stalled[i], 1100));
-      gen_to_segs(stalled[i], 6);
-      opened[i] = send_seg(i, stalled[i], 0, 1'b1, V_ACCEPTED, 1200 + 100 * i, 1);
+  task automatic aging_stall_every_station();
+    int          id;
+    int          first [MAX_STATIONS];
+    int          members;
+    int          lane;
+    int          s;
+    logic [31:0] before_count;
+    logic [31:0] count;
+    longint      start;
+
+    // Every window closes first, so that each group opens its own windows. The limit is cut to a
+    // few ticks, which is safe here because a window with a landed head and no hole is never dropped.
+    csr_write(R_AGE_LIMIT, 32'(STALL_LIMIT));
+    csr_write(R_CTRL, 32'h3F);
+    wait_cycles(AGE_TICK_CYCLES * (STALL_LIMIT + 2) + 8 * stations);
+    for (s = 0; s < stations; s++) begin
+      id = tx_probe(s % LANES, s, 16'(ssn_base[s] - 16'd20000), 1'b0);
+      tx_send(id);
     end
-    foreach (stalled[i])
-      id = send_seg(i, stalled[i], 2, 1'b0, V_ACCEPTED, 1200 + 100 * i, 1);
-    wait_verdict(id);
-    foreach (stalled[i]) begin
-      stamp = tx[opened[i]].last_cycle;
-      wait_until(stamp + STAMP_AFTER);
-      id = probe(3, stalled[i], V_DUPLICATE, 1203 + 100 * i, 1);
-      wait_verdict(id);
+    wait_lanes(6000, "windows closed before the stalled stations");
+
+    for (s = 0; s < stations; s++) begin
+      if (seg_total(s) == 0)
+        ssn_base[s] = 2000 + 100 * s;
+      first[s] = seg_total(s);
+      void'(gen_frame(s, 1100));
+      gen_to_segs(s, first[s] + 3);
     end
 
-    foreach (stalled[i]) begin
-      id = send_seg(i, stalled[i], 3, 1'b0, V_ACCEPTED, 1203 + 100 * i, 1);
+    // PB first + 1 of each window is lost
+    for (int g = 0; g < stations; g += STALL_GROUP) begin
+      members = (stations - g < STALL_GROUP) ? stations - g : STALL_GROUP;
+      csr_read(R_COUNTERS + 12'(4 * C_DISCARD_DATA), before_count);
+      for (int i = 0; i < members; i++) begin
+        s = g + i;
+        lane = (g / STALL_GROUP + i) % LANES;
+        id = send_seg(lane, s, first[s], 1'b1, V_ACCEPTED, ssn_of(s, first[s]), 1);
+        id = send_seg(lane, s, first[s] + 2, 1'b0, V_ACCEPTED, ssn_of(s, first[s]), 1);
+      end
       wait_verdict(id);
-      send_rest(stalled[i], 4);
-      seg_abandoned[stalled[i]][1] = 1'b1;
-      data_discards++;
+      start = cycle_now;
+      count = before_count;
+      while (count < before_count + 32'(members) && cycle_now < start + STAMP_AFTER)
+        csr_read(R_COUNTERS + 12'(4 * C_DISCARD_DATA), count);
+      if (count != before_count + 32'(members))
+        fail($sformatf("stalled stations %0d to %0d: CNT_DISCARD_DATA went from %0d to %0d, expected %0d discards",
+                       g, g + members - 1, before_count, count, members));
+      for (int i = 0; i < members; i++) begin
+        s = g + i;
+        seg_abandoned[s][first[s] + 1] = 1'b1;
+        data_discards++;
+      end
     end
+
+    // The emptied windows close again before aging is off, which the read-back shows.
+    csr_write(R_CTRL, 32'h1F);
+    csr_write(R_AGE_LIMIT, 32'(AGE_LIMIT_TICKS));
+    aging_on = 1'b1;
   endtask
 
   // A discard of a station queued for release waits until its candidate has left the queue, and
@@ -2102,8 +2126,6 @@ module rsm_tb;
     used = {used, plan};
     aging_busy_release();
     used = {used, plan};
-    aging_stall_after_turns();
-    used = {used, plan};
     aging_event_behind_kill();
     used = {used, plan};
 
@@ -2120,6 +2142,15 @@ module rsm_tb;
       tx_send(id);
     end
     wait_lanes(6000, "aging read-back");
+
+    aging_stall_every_station();
+    wait_quiet(30000, "stalled windows");
+    wait_cycles(200);
+    for (int s = 0; s < stations; s++) begin
+      id = tx_probe(s % 3, s, 16'(ssn_base[s] - 16'd20000), 1'b0);
+      tx_send(id);
+    end
+    wait_lanes(6000, "read-back after the stalled windows");
     aging_on = 1'b0;
     u_score.expect_count[C_DISCARD_DATA] = data_discards;
     u_score.expect_count[C_DISCARD] = data_discards + u_score.deactivations;
