@@ -122,7 +122,7 @@ $(STAMPS)/3_cts.sig:     $(SETUP) $(PNR)/2_place.odb flow/cts.tcl flow/netlist.t
 $(STAMPS)/4_groute.sig:  $(SETUP) $(PNR)/3_cts.odb flow/route.tcl flow/layout_edits.tcl $(CLOCKS)
 $(STAMPS)/5_route.sig:   $(SETUP) $(PNR)/4_groute.odb flow/droute.tcl flow/layout_edits.tcl
 $(STAMPS)/5_eco.sig:     $(SETUP) $(PNR)/5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/layout_edits.tcl $(CLOCKS)
-$(STAMPS)/6_final.sig:   $(SETUP) $(PNR)/5_route.odb flow/finish.tcl flow/layout_edits.tcl $(CLOCKS) scripts/def2gds.py
+$(STAMPS)/6_final.sig:   $(SETUP) $(PNR)/5_eco.odb flow/finish.tcl flow/layout_edits.tcl $(CLOCKS) scripts/def2gds.py
 $(STAMPS)/views.sig:     $(SETUP) $(PNR)/6_final.odb flow/views.tcl
 
 .PHONY: cts global-route route eco final views-handoff own-checks signoff
@@ -147,10 +147,10 @@ $(PNR)/5_route.odb: $(STAMPS)/5_route.sig
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# Timing repair on the extracted routed block, and a route of the nets it
-# changed. The router starts every call with a rip-up of the whole block,
-# so this costs a whole detailed route; it stays outside make signoff until
-# the route converges, and finishing reads the detailed route's database.
+# Antenna diodes and timing repair on the extracted routed block, and a
+# route of the nets they changed. The router starts every call with a
+# rip-up of the whole block, so this costs a second whole detailed route
+# (about 45 minutes), and finishing reads its database.
 eco: $(PNR)/5_eco.odb
 
 $(PNR)/5_eco.odb: $(STAMPS)/5_eco.sig

@@ -721,6 +721,16 @@ the gearbox, in the middle of the corridor and at the east edge, so no stage
 is longer than about 1.2 mm. The realigner's shift amounts and the ICV CRC's
 byte enables are registered per 32-bit slice to limit fan-out.
 
+Every repair of the flow splits nets longer than 1,000 um. At the slow
+corner such a run carries 0.16 pF on met2 and 0.22 pF on met3, about the
+0.19 pF capacitance limit of a size-2 flop output (sdfxtp_2), and its met2
+resistance of 1.7 kohm adds 0.13 ns of wire delay. The repairs also keep
+20% below the 1.5 ns slew limit and the capacitance limits, because the
+estimate before detailed routing reads long nets about 10% light. The
+estimate takes each corner's metal resistance from the kit's extraction
+rules and a capacitance per micron fitted to an extracted layout, which
+put the estimate of a global route within 0.03 ns of its extraction.
+
 7.4 Port budgets
 ----------------
 

@@ -24,6 +24,7 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 
 if {[grt::have_detailed_route [ord::get_db_block]]} {
   extract_parasitics -ext_model_file [dict get $extraction_rules $corner]

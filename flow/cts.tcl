@@ -462,7 +462,7 @@ foreach sdc $sdc_files {
 }
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 repair_timing -hold -hold_margin $hold_margin

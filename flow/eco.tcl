@@ -76,9 +76,32 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $decaps decap cells taken out for the repair"
 
+# ---------------------------------------------------------------- antennas
+# Diodes go in on the routed wires ahead of the timing repair, so that the
+# one route below serves both. The ratio margin covers nets that the route
+# then takes another way. A repair that stops takes its cells out again and
+# leaves the antenna nets to the count after the route.
+set antenna_before [check_antennas -report_file $reports/5_eco_antennas_before.rpt]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin} message]} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  puts "eco: WARNING the antenna repair stopped ($message)"
+  puts $summary "antenna_repair_stopped $message"
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { incr diodes }
+}
+puts "eco: $antenna_before antenna nets on the routed wires, $diodes diodes"
+puts $summary "antenna_nets_before $antenna_before"
+puts $summary "diodes $diodes"
+
 global_route -start_incremental
 set_placement_padding -masters $tie_master -left $place_pad_tie -right $place_pad_tie
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin 0

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/rsm.cfg.tcl
-set input_db $build_dir/5_route.odb
+set input_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/clocks.tcl

@@ -105,7 +105,7 @@ buffer_wide_nets
 
 # ---------------------------------------------------------------- repair and legalisation
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 estimate_parasitics -placement

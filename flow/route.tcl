@@ -39,12 +39,12 @@ route_globally $reports/4_groute_congestion.rpt $route_iterations
 # detours and thin layers. Slew, then setup and hold are repaired on the
 # routes, and the block is routed again after each.
 if {$route_repair} {
-  repair_design
+  repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   route_globally $reports/4_groute_congestion_design.rpt $route_iterations
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $route_setup_margin
   detailed_placement
   route_globally $reports/4_groute_congestion_repair.rpt $route_iterations
 }

@@ -25,6 +25,39 @@ set corners {
   fast  ff_n40C_1v95
 }
 
+# ---------------------------------------------------------------- parasitic estimates
+# Placement and global-route estimates by corner, at minimum width. The
+# platform's values put met1 and met2 at 0.89 ohm/um, below even the kit's
+# minimum extraction rule, so the estimate of run r3's global route read
+# -2.10 ns where its extraction read -2.96 ns. Resistance (kohm/um) is the
+# kit's extraction rule for the corner (max, nom, min). Capacitance (pF/um)
+# is the per-layer fit of r3's extracted nets to their routed length at the
+# slow and fast corners, and their mean at the typical one. With these
+# values the estimate of r3's global route reads -2.94 ns, 1,731 slew and
+# 196 capacitance violations against -2.96, 2,059 and 248 extracted (run
+# record Parasitic estimates against extraction).
+#                 capacitance  resistance
+set layer_rc {
+  slow {
+    met1          1.886e-4     1.66468e-3
+    met2          1.609e-4     1.66468e-3
+    met3          2.225e-4     2.32242e-4
+    met4          1.805e-4     2.32242e-4
+  }
+  typical {
+    met1          1.735e-4     1.23763e-3
+    met2          1.457e-4     1.23763e-3
+    met3          2.021e-4     1.70909e-4
+    met4          1.677e-4     1.70909e-4
+  }
+  fast {
+    met1          1.583e-4     9.3671e-4
+    met2          1.304e-4     9.3671e-4
+    met3          1.816e-4     1.26988e-4
+    met4          1.548e-4     1.26988e-4
+  }
+}
+
 # ---------------------------------------------------------------- inputs and build folder
 set netlist_file      build/synth/rsm.v
 set sdc_files         {constraints/rsm.sdc}
@@ -130,6 +163,15 @@ set feed_length       8.0
 # of the constraints at 1.5 ns, 0.40 left half the global-route overflow of
 # 0.50 (342 against 693 units) for 0.3 ns of placed slack.
 set place_density     0.40
+
+# Electrical repair at placement, after the tree, at global route and in the
+# ECO keeps a margin (percent) under the slew and capacitance limits, and
+# splits every net longer than the wire length (um), so that no long net
+# is left to a weak driver. The specification (Timing budget, long nets)
+# derives the length for met2 and met3 at the slow corner.
+set max_wire_length   1000
+set slew_margin       20
+set cap_margin        20
 set sram_register_gap  12.0
 set sram_register_rows 4
 set place_pad_tie     1
@@ -171,6 +213,10 @@ set route_iterations  10
 # router resolves overflow.
 set route_critical_pct 10
 set route_repair      1
+
+# Setup is repaired at global route with a margin for the spread between
+# the route estimate and the extraction after detailed routing.
+set route_setup_margin 0.30
 if {[info exists ::env(RSM_GROUTE_ITERATIONS)]} { set route_iterations $::env(RSM_GROUTE_ITERATIONS) }
 
 # ---------------------------------------------------------------- scan
@@ -268,17 +314,17 @@ set antenna_margin      30
 # the router starts every call with a rip-up of the whole block: in a trial
 # on run f5's routed block its first pass after a small change found 17,190
 # violations at 70%, as the first route of that block had. A repair round
-# therefore costs a whole detailed route, which the run time does not allow
-# while the route does not converge, so the stage only counts the antenna
-# nets (0 rounds); the rounds and their route bound stay for when it does.
+# therefore costs a whole detailed route, so the diodes go in with the ECO's
+# timing repair and share its route, and the detailed route stage only counts
+# the antenna nets (0 rounds).
 set antenna_reroutes    0
 set antenna_route_iterations 16
 
 # ---------------------------------------------------------------- ECO
-# Timing repair on the extracted routed block (make eco, outside make
-# signoff). For the reason above its route is a whole detailed route and
-# takes the same bound. The hold margin covers the spread between the
-# ECO's extraction and sign-off's.
+# Antenna diodes and timing repair on the extracted routed block, a stage
+# of make signoff. Its route is a whole detailed route and takes the same
+# bound. The hold margin covers the spread between the ECO's extraction and
+# sign-off's.
 set eco_hold_margin      0.02
 set eco_route_iterations 15
 if {[info exists ::env(RSM_ECO_ROUTE_ITERATIONS)]} { set eco_route_iterations $::env(RSM_ECO_ROUTE_ITERATIONS) }

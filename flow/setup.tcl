@@ -41,9 +41,10 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 
-# Placement estimates use the platform's correlated layer values, and
-# extraction after routing uses the kit's calibre rules.
+# Estimates take the platform's layer values with each corner's own
+# metal values over them, and extraction after routing uses the kit's rules.
 source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 
 # Layers need tracks, which the floorplan stage makes.
 if {[info exists input_db]} {
