@@ -756,37 +756,123 @@ are kept within 500 ps of the mean clock arrival.
 8 Clock tree
 ============
 
-The clk_core root enters at the north edge over the central gap. A trunk runs
-south down the gap to the corridor and branches west to the staging block and
-east to the release side. The farthest sinks are about 3 mm of route from the
-root (0.8 mm down the gap, 1.7 mm west along the corridor and 0.5 mm into a
-band). The trunk is built by script from sky130_fd_sc_hd__clkbuf_16 cells
-about every 0.8 to 1 mm on met3 and met4 with a double-width rule. The clock
-gates sit at the trunk taps, and the tree builder makes the leaf level below
-them.
+The clock tree is built by script in levels, so that every clk_core register
+and SRAM clock pin lies below the same six stages: the root, a band buffer, a
+branch buffer, two levels of cluster buffers and a leaf driver. Delay cells
+for balance can stand between a branch buffer and its level-2 buffers. The
+SRAM rows block the clock layers, so every load is sorted into the north band,
+the corridor or the south band, and no group of loads spans a row. Loads in a
+channel between two SRAMs go to the nearer end of the channel.
 
-The insertion budget to the farthest sink is derived below from the ss
-Liberty, with the loads of the planned stages. It is an estimate until the
-clock tree run measures it.
+The root stands 15 um inside the north edge under the clk_core pin, at
+(1640.1, 1883.6) um, and drives one wire of 0.93 mm down the central gap to the
+junction in the corridor at (1640.1, 954.4) um. Its only loads are the band
+buffers, one for each band and side, with a second one on a side that has more
+than eight branches. Those of the north band stand beside the root and the
+others at the junction. Each band buffer drives a short row of branch buffers
+beside it, and each branch buffer drives a point-to-point wire to its level-2
+buffers. Every buffer from the root to level 1 is a sky130_fd_sc_hd__clkbuf_16,
+and the clock nets keep the default wire rule.
 
-================================================  ===============  ============
-Stage                                             Load             Delay (ns)
-================================================  ===============  ============
-Root buffer, clkbuf_16, north edge                0.25 pF          0.52
-Trunk buffer, clkbuf_16, corridor junction        0.25 pF          0.63
-Trunk buffer, clkbuf_16, branch tap               0.10 pF          0.47
-Clock gate, sdlclkp_4                             0.08 pF          0.61
-Leaf buffer, clkbuf_8                             0.06 pF          0.46
-Wire, input slew and margin                                        0.31
-Target at the slow corner                                          3.00
-With 5% late derate                                                3.15
-================================================  ===============  ============
+The stages of the tree built on the placement of run s1 are listed below. The
+span of a group is the width plus the height of its box.
 
-The limit is 3.5 ns to every sink, SRAM clock pins included, so the target
-keeps 0.35 ns after derate. Skew is at most 0.6 ns. The tree is built to the
-same target as every other tree of the chip. The project's clock script
-measures insertion and skew at every sink, SRAM clock pins included, at every
-corner after clock tree synthesis and after routing.
+=================  ======  ===========================================  ======================================
+Stage              Cells   Master                                       Loads of one cell, at most
+=================  ======  ===========================================  ======================================
+Root               1       clkbuf_16                                    7 band buffers
+Band buffer        7       clkbuf_16                                    8 branch buffers
+Branch buffer      32      clkbuf_16                                    4 level-2 buffers
+Delay cell         131     clkbuf_2, clkdlybuf4s18_2, clkdlybuf4s25_2   1
+Level-2 buffer     97      clkbuf_16                                    6 within a span of 450 um
+Level-1 buffer     431     clkbuf_16                                    16 within a span of 250 um
+Clock gate copy    3,203   sdlclkp_4                                    8 registers within a span of 80 um
+Leaf buffer        913     clkbuf_8, clkdlybuf4s18_2, clkdlybuf4s25_2   8 registers within a span of 80 um,
+                                                                        or one SRAM clock pin
+=================  ======  ===========================================  ======================================
+
+The 416 clock gates of the netlist are sized to sdlclkp_4 and copied, so that
+a gate drives its registers without a buffer tree below it. Ungated registers
+get a leaf buffer for each such group, and every SRAM clock pin gets its own,
+so that they sit as deep in the tree as the registers behind a gate.
+
+Branches whose mean arrival at the slow corner is more than 0.25 ns before the
+latest branch get a delay cell ahead of their level-2 buffer, chosen by the
+lateness, in up to three rounds. Leaf buffers with at most three loads that
+arrive more than 0.15 ns early are replaced by a clkdlybuf4s18_2 or
+clkdlybuf4s25_2. A clk_core sink therefore passes six cells and up to three
+delay cells.
+
+The clk_cfg gate (``u_clocking/u_cfg_gate``) takes the place of a branch
+buffer below the north-east band buffer. It drives two clk_cfg band buffers
+beside it through delay cells, and these drive five level-1 buffers, below
+which stand the 27 gate copies of the clk_cfg domain. The 11 ungated clk_cfg
+registers are driven by a level-1 buffer directly, so a clk_cfg sink passes
+seven or eight cells.
+
+The project's clock script measures insertion and skew at every sink, SRAM
+clock pins included, at every corner after clock tree synthesis and after
+routing.
+
+8.1 Insertion budget
+--------------------
+
+Each stage is counted from its input pin to the input pin of the next stage,
+so it contains the cell and the wire that it drives, and the root is counted
+from the clk_core pin. The budget of each stage at ss_100C_1v60 without derate
+is given below, beside the tree built on the placement of run s1 (placement
+estimate). Every path that keeps to the budget reaches its clock pin between
+2.90 and 3.39 ns with the 5% late derate, SRAM clock pins included.
+
+=========================================  ===================  ===============  =====================
+Stage                                      Cell                 Budget (ns)      Run s1, clk_core (ns)
+=========================================  ===================  ===============  =====================
+Root and its wire to the band buffers      clkbuf_16            0.59 to 0.64     0.59 to 0.63
+Band buffer                                clkbuf_16            0.40 to 0.48     0.40 to 0.48
+Branch buffer, its wire and delay cells    clkbuf_16            0.83 to 0.93     0.68 to 1.35
+Level-2 buffer                             clkbuf_16            0.31 to 0.37     0.28 to 0.69
+Level-1 buffer                             clkbuf_16            0.30 to 0.38     0.25 to 0.48
+Leaf driver                                sdlclkp_4, clkbuf_8  0.33 to 0.43     0.20 to 0.61
+Root to clock pin                                               2.76 to 3.23     2.96 to 3.41
+With 5% late derate                                             2.90 to 3.39     3.11 to 3.58
+=========================================  ===================  ===============  =====================
+
+On clk_cfg the gate that makes the clock counts with its delay cells as the
+branch stage, its band buffers as level 2 and its level-1 buffers as level 1.
+The leaf driver of a clk_core register is a gate copy or a leaf buffer, and
+the leaf buffer of an ungated register or an SRAM clock pin is a delay cell
+where it would otherwise arrive early.
+
+The branch stage is the main excess. Branch ``clk_south_west_0`` drives a
+0.52 pF net and takes 0.83 ns, and its level-2 buffer ``clk_level2_83``
+takes 0.69 ns with six loads, 0.32 ns over its budget. Balancing pads every
+other level-2 group towards the mean arrival of this one (3.31 ns), so 27 of
+the 32 branches end above 0.93 ns with their delay cells, by up to 0.42 ns,
+and the tree is on average 0.16 ns later than the middle of the budget
+(3.16 against 3.00 ns). Further, 19 level-2 buffers exceed their budget by up to 0.32 ns,
+86 level-1 buffers (76 of them with 13 to 16 loads) by up to 0.10 ns, and 379
+leaf drivers by up to 0.18 ns. These are delay cells with one to three
+registers and gate copies with seven or eight. At the other end, 514 leaf
+drivers are up to 0.13 ns faster than the budget, most of them clkbuf_8 leaf
+buffers and gate copies with one or two registers.
+
+On clk_cfg the gate and its delay cells take 1.15 ns, the band buffer to the
+far level-1 group takes 0.75 ns, and the 11 ungated registers have no leaf
+stage. With the 5% late derate clk_core reaches 3.11 to 3.58 ns (1,551 sinks
+above 3.40 ns and 68 above 3.5 ns, 48 of them below ``clk_south_west_0``),
+clk_cfg 2.92 to 3.36 ns with 0.43 ns of skew, and the SRAM clock pins 3.28
+to 3.46 ns (four above 3.40 ns). The root and the band buffers keep to their
+budgets within 1 ps.
+
+The limits are 3.5 ns of insertion at every corner, SRAM clock pins
+included, and 0.6 ns of skew, both with the late derate. The slow corner sets
+the budget, since the tree of run s1 reaches at most 1.98 ns at tt_025C_1v80
+and 1.31 ns at ff_n40C_1v95. A tree that keeps to the budget has 0.11 ns left
+to the insertion limit and 0.11 ns of skew left for the change that routing
+brings, and the branch stage of run r3 moved by -0.37 to +0.27 ns after
+routing (run record Clock tree: skew after routing). The clock pin slew is at
+most 150 ps at tt_025C_1v80, where the tree of run s1 reaches 0.136 ns. At
+ss_100C_1v60 it reaches 0.228 ns, and 3,068 clock pins are above 150 ps.
 
 9 Power grid
 ============

@@ -36,6 +36,17 @@ for line in open(report):
             blocked[kind] += over
 
 def region_of(x, y):
+    # Gcells cut by an SRAM edge hold its pins and count as its face.
+    half = gcell / 2
+    for name, (a, b, c, d) in macros.items():
+        if a <= x < c and abs(y - d) < half:
+            return name + " top face"
+        if a <= x < c and abs(y - b) < half:
+            return name + " bottom face"
+        if b <= y < d and abs(x - a) < half:
+            return name + " west face"
+        if b <= y < d and abs(x - c) < half:
+            return name + " east face"
     inside = [name for name, (a, b, c, d) in macros.items() if a <= x < c and b <= y < d]
     if inside:
         return "over " + inside[0]
@@ -66,9 +77,9 @@ for kind in "HV":
         entry = totals.setdefault(name, {"H": 0, "V": 0, "tiles": 0})
         entry[kind] += overflow[kind][row, column]
         entry["tiles"] += 1
-print(f"{'region':18s} {'H overflow':>10s} {'V overflow':>10s} {'gcells':>7s}")
+print(f"{'region':20s} {'H overflow':>10s} {'V overflow':>10s} {'gcells':>7s}")
 for name, entry in sorted(totals.items(), key=lambda item: -(item[1]["H"] + item[1]["V"])):
-    print(f"{name:18s} {entry['H']:10.0f} {entry['V']:10.0f} {entry['tiles']:7d}")
+    print(f"{name:20s} {entry['H']:10.0f} {entry['V']:10.0f} {entry['tiles']:7d}")
 print(f"on zero-capacity gcells: H {blocked['H']} V {blocked['V']}")
 print(f"total: H {overflow['H'].sum():.0f} V {overflow['V'].sum():.0f}")
 
