@@ -176,6 +176,17 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $changed_cells cells new, resized or moved, $removed removed, [dict size $nets] nets to route again"
+
+# The router rips up the whole block at every call anyway, and on the wires
+# kept from the first route it stopped on a reset pin that had lost its
+# access point beside a new diode (DRT-1231, run s1). Every signal wire
+# therefore goes, and the block is routed again from its guides.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 puts $summary "cells_changed $changed_cells"
 puts $summary "cells_removed $removed"
 puts $summary "nets_rerouted [dict size $nets]"
