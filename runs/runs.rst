@@ -52,6 +52,18 @@ a1     q1 tree, bc34c50     groute     --        --        --        --        -
 r2     clean clone bc34c50  signoff    -2.02     -451.6    -0.027    909       43     2,830,230   this table
 q2     bc34c50, 600 um      groute     -0.78     -27.30    +0.06     157       --     2,829,319   this table
 r3     clean clone 1aabe5f  signoff    -2.97     -3,548    +0.013    129       0      2,829,319   this table
+s1     71d4d63, 45,252      placement  -0.13     -1.45     --        --        --     2,846,672   this table
+s1     s1 placement         cts        +0.06     0         +0.05     --        --     --          this table
+s1     s1 tree              groute     -0.44     -26.2     +0.03     623       --     --          this table
+s1     s1 global route      route      --        --        --        --        29     --          this table
+e2     s1 routed block      eco        -0.91     -6.41     +0.012    --        --     --          this table
+s1     s1, ECO (93735b7)    signoff    -0.25     -0.97     -0.035    623       49     --          this table
+s2     s1 tree, route fix   groute     -0.83     -114.9    +0.06     120       --     --          Global route: SRAM faces
+gA     r3 tree, route fix   groute     -0.92     -67.4     +0.04     28        --     --          Global route: SRAM faces
+pC     gA, corner blockage  groute     -1.41     -42.2     +0.04     37        --     --          Global route: SRAM faces
+t4     r3, tree by stages   cts        +0.04     --        +0.29     --        --     --          Clock tree: skew
+t3     r3, tree by stages   groute     -1.08     -195.7    +0.05     240       --     --          Clock tree: skew
+s3     s1, t4 tree, fix     groute     -0.16     -0.87     +0.02     149       249    --          this table
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -267,3 +279,111 @@ stopped at the clock report, passes (12.29%, 53.8 um). make signoff took
 150 minutes. A second whole sign-off run on r3's layout with --record
 (signoff run signoff/rsm.toml --record, its own output folder) gave the
 same verdict and wrote runs/signoff.csv.
+
+Runs of 26 December, evening
+============================
+
+The README's figures now come from run s1. Its netlist is that of commit
+71d4d63, in which the release unit's limit registers hold bits 15:4 and
+the low nibble is a constant (45,252 cells, 489,170 um2), and the flow is
+that of commits 2096de5 and 93735b7: estimates at each corner's extraction
+values (run record Parasitic estimates against extraction), repair of nets
+over 1,000 um with 20% margins at every stage, a 0.30 ns setup margin at
+global route, and the ECO with antenna diodes as a stage of make signoff.
+The die and SRAM places are those of r3, now fixed numbers.
+
+Run s1 was made stage by stage with make in the cache build folder, from
+synthesis on. Placement read -0.13 ns (TNS -1.45 ns) with ideal clocks on
+the new estimates, after repair_design had found 3,297 slew, 389
+capacitance and 381 long-wire violations (r3: 1,897, 172 and none) and
+inserted 2,216 buffers. The tree stage read +0.06 ns of setup and +0.05 ns
+of hold; its tree reached clk_core 2.96 to 3.41 ns at ss (0.45 ns of skew,
+3.58 ns late-derated) and clk_cfg 0.42 ns. The global route stage took 55
+minutes, most of it in the setup repair towards its 0.30 ns margin: 643,
+609 and 623 units of overflow after its three routes, nearly all below
+``u_sack``'s south-west corner in the tracker's cluster, and -0.44 ns
+(TNS -26.2 ns) at the end, the worst from the release parser's lane_hot
+register. Detailed routing ended after its 16 passes with 29 violations,
+all shorts of two tracker nets with ``u_sack``'s bottom face but one:
+
+::
+
+   passes 1 to 16: 41559 18278 17701 4368 1509 645 379 272 190 124 58 53 52 52 33 29
+   violations 29
+   antenna_nets 922
+
+The ECO's own extraction of that block read -0.911 ns of setup (TNS
+-6.409 ns) and +0.012 ns of hold, against r3's -2.97 ns and -3,548 ns at
+sign-off. Its first route stopped in its first pass on a pin without an
+access point (run e2):
+
+::
+
+   eco: 922 antenna nets on the routed wires, 6556 diodes
+   eco: 6759 cells new, resized or moved, 0 removed, 2256 nets to route again
+   [ERROR DRT-1231] Pin u_tracker/landed_bits\[1419\]$_DFF_PN0_/RESET_B does not have access point
+
+The pin's net had not been touched. Commit 93735b7 takes out every signal
+wire before the ECO's route, which costs nothing more, since the router
+rips up the whole block anyway.
+
+Run s2 took s1's tree through the global-route stage with met3 and met4 at
+no reduction and the SRAM access points cleared before each route (run
+record Global route: overflow at the SRAM faces): 144, 109 and 120 units
+against s1's 643, 609 and 623, and -0.83 ns (TNS -114.9 ns) against
+-0.44 ns, the worst again from the release parser.
+
+Run s3 built the tree by structure of the run record Clock tree: skew after
+routing (five stages for every sink, no delay cell above the leaves, track
+reserve under the root and spines) on s1's placement, with s2's route
+changes. The tree stage gave clk_core 2.80 to 3.29 ns at ss (0.49 ns, 3.45 ns
+late-derated), 1.52 to 1.79 ns at tt and 0.98 to 1.17 ns at ff, and clk_cfg
+0.54 ns at ss. Its global route left 135, 132 and 149 units after its three
+routes and read -0.16 ns (TNS -0.87 ns), but the global-route estimate of
+clk_core at ss spread from 2.73 to 3.64 ns, 0.91 ns, against 0.49 ns at the
+tree stage. Its detailed route was stopped after ten passes to free the
+machine for run s1's ECO, converging more slowly than s1's:
+
+::
+
+   passes 1 to 10: 45375 19637 18191 5247 1442 586 390 312 293 249
+
+After that commit the ECO ran on s1's routed block to its end: it took out
+211,323 decap cells, inserted 6,556 antenna diodes on the 922 antenna nets
+(ratio margin 30), resized 151 cells and added the repair's buffers (6,759
+cells new, resized or moved, 2,256 nets touched), and routed the whole
+block again in its 16 passes. Its own extraction read, before and after:
+
+::
+
+   eco: before  setup -0.911 ns (total -6.409), hold 0.012 ns (total 0.000)
+   eco: after   setup -0.252 ns (total -0.934), hold 0.024 ns (total 0.000)
+   passes 1 to 16: 46605 23144 22080 7207 2970 1509 1108 890 740 606 171 85 66 65 65 49
+   route: pass 5_eco left 49 violations after at most 15 iterations
+   [INFO ANT-0002] Found 238 net violations.
+
+Run s1's finishing, views, whole sign-off run and own checks followed on
+that ECO. The sign-off run gave SIGNOFF FAIL with 21 checks passed. The rtl
+check passes on the design and failed only on its pending row, which this
+record's commit removes. Open or failed: slack (setup -0.254 ns at
+ss_100C_1v60 in func on 15 endpoints, 0.97 ns in all, the release
+scheduler's scan register into the tracker's p3 registers with 0.31 ns of
+skew against the path; hold -0.035 ns at ff_n40C_1v95 on 12 endpoints and
+-0.021 ns at tt_025C_1v80 on 2, from pb_rdata into the release parser's
+read register), electrical (one tracker buffer at 2.71 ns of slew and
+147 fF), antenna (238 nets), routing (the ECO route's 49 violations), drc
+(34 spacing markers at u_sack's bottom face, in 52 minutes), lvs (5 shorts
+and 155 faults at u_sack's edge), goals and record. The static IR drop was
+0.88% on VPWR and 0.84% on VGND at 143 mW (an estimate). The own checks: scan
+shift 0 wrong bits in 8 chains of 1,780 to 1,781 flops (2 lockup latches),
+both reset simulations pass, the layout check passes (11.99%, 53.8 um), and
+the clock report fails at ss only: clk_core 2.82 to 3.55 ns (23 sinks over
+3.5 ns) with 0.73 ns of skew, clk_cfg 0.43 ns, against r3's 2.78 to 3.61 ns
+and 0.83 ns.
+
+Against r3, the estimates at extraction values and the long-net repair
+took setup from -2.97 ns on 2,517 endpoints to -0.91 ns on the first
+route's extraction, and the ECO to -0.25 ns on 15; slew pins fell from
+2,059 to 2. The tracker's cluster then packed tighter below ``u_sack``'s
+south-west corner: global-route overflow rose from 129 to 623 units, and
+the routing, DRC and LVS errors of s1 lie there.
