@@ -869,3 +869,45 @@ Figure                                 Measurement                              
 ``stations_release_bytes_per_cycle``   MSDU bytes over cycles with every station             no AHEAD
                                        receiving and releasing at once                       verdict
 =====================================  ====================================================  ===========
+
+12 Revision B
+=============
+
+Revision B is a metal-only stepping of revision A. Every port, address and
+reset value above is unchanged, and the two changes below are the only
+differences a user can see. ``ID`` reads the same value in both revisions.
+
+12.1 Burst arbitration
+----------------------
+
+In revision A the write channel is granted one burst at a time, round-robin
+among the lanes that hold a full burst, starting after the lane granted last.
+In revision B a lane whose ``NO_FREE_SLOT`` status bit is set is served first.
+When at least one lane holds a full burst and has ``NO_FREE_SLOT`` set, the
+grant goes to such a lane, the first of them after the lane granted last.
+Otherwise the grant is round-robin among all lanes that hold a full burst, as
+in revision A. The bit and the full burst are taken at the grant edge itself.
+The change lets a lane whose three staging slots are busy free a slot sooner,
+so that ``rxN_tready`` is held low for fewer cycles when the write channel is
+shared with slower lanes or ``pb_wready`` is low for a while. It has no effect
+on the order of the verdicts or on the SACK records.
+
+12.2 Sticky discard status
+--------------------------
+
+Bit 6 of ``IRQ_STATUS`` is ``DISCARD_DATA`` in revision B. It is set by
+every event counted in ``CNT_DISCARD_DATA``, that is an aging discard of a
+window that still held accepted PBs (section 4.4). It is cleared by
+``rst_core_n`` and by writing 1 to it, under the rule of section 8.5 for the
+other bits: the clear needs ``wstrb[0]`` at 1, and an event sampled at the
+clk_core edge that carries out the clear wins. The bit raises no interrupt of
+its own. Bit 6 of ``IRQ_ENABLE`` stays reserved and reads 0, and ``irq`` is
+the OR of bits 5 to 0 as in revision A. The same discard always sets
+``IRQ_STATUS.DISCARD`` (bit 2) as well, so software that enables bit 2 is
+interrupted and reads bit 6 to learn whether received PBs were dropped.
+
+=====  ===========  ===========  ========================================
+Bit    Revision A   Revision B   Set by
+=====  ===========  ===========  ========================================
+6      Reads 0      DISCARD_DATA Every event counted in CNT_DISCARD_DATA
+=====  ===========  ===========  ========================================

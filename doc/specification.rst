@@ -951,7 +951,22 @@ status bit in revision A, so its net already reaches the arbiter's region.
 Second, a sticky status bit is set when aging discards a window that still
 holds received PBs. The discard-with-data event already drives
 ``CNT_DISCARD_DATA``, and the register bit and interrupt position (bit 6 of
-``IRQ_STATUS`` and ``IRQ_ENABLE``) are reserved in revision A.
+``IRQ_STATUS`` and ``IRQ_ENABLE``) are reserved in revision A. The behaviour
+seen at the ports is defined in the interface manual (rsm Reassembler:
+Interface Manual, section 12).
+
+The arbiter of revision B takes masked requests. Lane n stays a candidate
+when it holds a full burst and either its NO_FREE_SLOT bit is set or no lane
+with a full burst has that bit set. The round-robin search and the grant
+itself are unchanged, and the OR of the masked requests equals the OR of the
+full-burst flags, so the grant cycle does not move. This needs about 16
+two-input gates: four for the urgent lanes, three for their OR and two for
+each lane's mask. The sticky bit is one spare flop on clk_core, whose next
+state is the discard-with-data event OR the bit held and not cleared, and one
+more input to the read multiplexer at ``IRQ_STATUS``, about 6 gates with the
+clear term. Bit 6 of ``IRQ_ENABLE`` stays reserved and the bit raises no
+interrupt of its own, so no second flop is needed: the same discard sets
+``IRQ_STATUS.DISCARD``, whose enable already exists.
 
 The change is an ECO script on the frozen revision-A database that reconnects
 spare cells on mcon and above, with the RTL change as a patch. It uses at most
