@@ -15,10 +15,39 @@ bridge (east edge) and the MAC controller (north edge). Its ports, formats and
 registers are specified in the interface manual (rsm Reassembler: Interface
 Manual), and its floorplan and budgets in the design specification (rsm
 Reassembler: Design Specification). These notes cover what the chip must
-provide. The outline of the placement run is 3,064.52 x 1,914.88 um, and
+provide. The die is 3,057.16 x 1,909.44 um, fixed since run s1, and
 ``STATIONS`` is 48.
 
-2 Clocks
+Figures marked run s1 come from that run's final layout and its sign-off
+parasitics. They will be replaced by those of the final run.
+
+2 Pins
+======
+
+Every signal pin lies on the die edge, on met3 at the west and east edges and
+on met2 at the north and south edges. The pins of run s1 are listed below by
+edge, with the span that each group takes along its edge (x from the west
+edge, y from the south edge).
+
+=====  =====  ====  ===================================================  =====================
+Edge   Layer  Pins  Ports                                                Span
+=====  =====  ====  ===================================================  =====================
+West   met3   98    ``rx0_*``, ``rx1_*``                                 y 1,528 to 1,736 um
+West   met3   98    ``rx2_*``, ``rx3_*``                                 y 201 to 382 um
+East   met3   382   ``pb_*``                                             y 571 to 1,338 um
+East   met3   154   ``msdu_*``                                           y 620 to 1,112 um
+North  met2   4     ``clk_core``, ``clk_cfg_phase``, ``rst_core_n``,     x 1,551 to 1,640 um
+                    ``rst_cfg_n``
+North  met2   173   ``cfg_*``, ``sack_*``, ``irq``                       x 1,764 to 1,923 um
+South  met2   18    ``scan_in``, ``scan_out``, ``scan_en``,              x 55 to 2,898 um
+                    ``test_mode``
+=====  =====  ====  ===================================================  =====================
+
+The block has 927 signal pins: 196 on the west edge, 536 on the east edge, 177
+on the north edge and 18 on the south edge. The supply pins are described in
+section 6.
+
+3 Clocks
 ========
 
 ``clk_core`` (75 MHz) enters at the north edge over the central gap between the
@@ -26,6 +55,28 @@ staging SRAMs and the east SRAMs. The block's tree reaches every sink,
 including eight SRAM clock pins, within 3.5 ns of that pin at the slow corner,
 with at most 0.6 ns of skew. The chip's other trees are built to the same
 insertion target.
+
+The insertion delay of run s1 is listed below, from the project's clock
+report. The figures are late arrivals with the SDC's 5% derate, from the pin
+to every register and SRAM clock pin.
+
+=============  ===================  ========  ===========  ===================  ========
+Corner         clk_core sinks       Skew      SRAM pins,   clk_cfg sinks        Skew
+                                              latest
+=============  ===================  ========  ===========  ===================  ========
+ss_100C_1v60   2.821 to 3.551 ns    0.731 ns  3.468 ns     2.852 to 3.284 ns    0.432 ns
+tt_025C_1v80   1.572 to 1.997 ns    0.425 ns  1.939 ns     1.566 to 1.780 ns    0.214 ns
+ff_n40C_1v95   1.037 to 1.320 ns    0.283 ns  1.270 ns     1.029 to 1.163 ns    0.134 ns
+=============  ===================  ========  ===========  ===================  ========
+
+Run s1 misses both limits at the slow corner: 23 sinks arrive after 3.5 ns
+(the latest a spare flop at 3.551 ns), and the skew is 0.731 ns. The port
+budgets of section 5 are taken against the mean arrival at the block's
+registers, which is 3.094 ns for clk_core and 3.040 ns for clk_cfg at the slow
+corner in run s1. The registers of the chip that face the block's ports must be
+clocked at that latency, so that the budgets hold on both sides. The timing
+model carries the block's insertion as its minimum and maximum clock tree
+path.
 
 The AXI4-Lite master runs on the chip's ``clk_cfg`` (37.5 MHz), divided from
 ``clk_core`` at the chip's top. The block does not divide ``clk_core`` itself.
@@ -45,7 +96,7 @@ the chip's ``clk_cfg`` rises. The chip must meet these rules:
 In shift mode the clock gate is held open by ``scan_en``, and
 ``clk_cfg_phase`` has no effect.
 
-3 Reset sequencing
+4 Reset sequencing
 ==================
 
 ``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low, and each is
@@ -82,12 +133,12 @@ The bring-up sequence is listed below.
    contexts are cleared.
 #. Set ``CTRL`` to enable the lanes, the release and aging.
 
-4 Port budgets
+5 Port budgets
 ==============
 
 The SDC gives every port an input or output delay against the mean clock
-arrival at the block's registers. The chip's side of each path must fit in
-that delay, as listed below.
+arrival at the block's registers (section 3). The chip's side of each path must
+fit in that delay, as listed below.
 
 ==============================  ============  =========================================
 Interface                       Edge          Chip's share of the clk_core period
@@ -101,30 +152,31 @@ AXI4-Lite (``cfg_*``)           North         9.3 ns of the 26.667 ns clk_cfg pe
 Scan (``scan_*``, test_mode)    South         5.3 ns in func, 10 ns of 40 ns in shift
 ==============================  ============  =========================================
 
-The block's timing model is written one corner per session, so that each
-corner's view carries its own clock-to-output figures. The chip's drivers and
-loads are taken as a sky130_fd_sc_hd__buf_4 and 15 fF in the SDC. A stronger
-load at a port needs a buffer in the chip.
+The resets have no input delay. Their paths inside the block are held to what
+the chip's share leaves of a clk_core period, 8.033 ns in func and 30 ns in
+shift, with no hold check. The chip's drivers and loads are taken as a
+sky130_fd_sc_hd__buf_4 and 15 fF in the SDC. A stronger load at a port needs a
+buffer in the chip.
 
-5 Supply connection
+6 Supply connection
 ===================
 
 The block has one supply pair, VPWR and VGND, which also feed the SRAMs'
 ``vccd1`` and ``vssd1``. Its grid has met5 straps running east to west (3.0 um
 every 150 um for each net) and met4 straps running north to south (1.6 um
-every 36.8 um). The chip
-connects to the block only at the ends of the met5 straps on the west and east
-edges. The north and south edges carry no supply connection, and the chip must
-not drop vias onto the block's grid elsewhere, because the block's IR analysis
-assumes the feed at the strap ends.
+every 36.8 um). The supply pins are the ends of the met5 straps, 12 of VPWR
+and 13 of VGND on each of the west and east edges. The chip connects to the
+block only there. The north and south edges carry no supply connection, and
+the chip must not drop vias onto the block's grid elsewhere, because the
+block's IR analysis assumes the feed at the strap ends.
 
 The block's static drop is at most 2.5% of the supply per rail, with 6 mW for
-each SRAM. The estimate for the met5 straps is 1.0%, and the drop of the built
-grid has not been analysed yet. The chip's own drop up to the strap ends adds to it, so the chip's
-grid is planned with its own share of the chip-level limit and the block's
-2.5% on top.
+each SRAM. Sign-off of run s1 read 0.88% on VPWR (15.8 mV) and 0.84% on VGND
+(15.2 mV) at 143 mW, an estimate because of the SRAM power. The chip's own
+drop up to the strap ends adds to it, so the chip's grid is planned with its
+own share of the chip-level limit and the block's 2.5% on top.
 
-6 SRAM views
+7 SRAM views
 ============
 
 The sky130 SRAM macros come with a typical view only
@@ -135,7 +187,7 @@ therefore an estimate, and so is the block's Liberty for paths through the
 macros. The macros' input pins carry a 0.04 ns transition limit in their
 Liberty that no cell meets, so the SDC sets its own limit on those pins.
 
-7 Scan
+8 Scan
 ======
 
 The scan ports and modes are listed below.
@@ -150,30 +202,118 @@ Port           Functional mode                 Shift mode
 ``scan_out``   Driven, value not used          Chain outputs, one per chain
 =============  ==============================  ===============================================
 
-Shift runs at 25 MHz (40 ns). The eight chains hold 14,265 scan flops, 1,783
-to 1,784 each in the last placement run, so one load takes about 71 us. During shift
+Shift runs at 25 MHz (40 ns). In run s1 the eight chains hold 14,245 scan
+flops, 1,780 to 1,781 each, so one load takes about 71 us. During shift
 both reset ports must be held high, because ``test_mode`` passes them straight
 to the flops. In capture the tester drives ``rst_core_n`` and ``rst_cfg_n`` as
 ordinary inputs.
 
-8 Hand-off views
+9 Hand-off views
 ================
 
-The Makefile builds the views below for revision A and for revision B.
+``make handoff REV=a`` writes the views of revision A into
+``build/handoff/rev_a``, and ``REV=b`` those of revision B into
+``build/handoff/rev_b``. The views and what the chip takes from each are
+listed below.
 
-==========  ==============================================================
-View        Content
-==========  ==============================================================
-GDS         Final layout of the block
-LEF         Abstract: outline, pins by edge and layer, obstructions on
-            met1 to met4, supply pins on met5 at the west and east edges
-Liberty     Timing model of the block, one file for each sign-off corner
-Netlist     Final Verilog netlist with scan chains and spare cells
-SPEF        Extracted parasitics, one file for each sign-off corner
-SDC         Constraints for the func and shift modes
-==========  ==============================================================
+==================  ======================  ==================================================
+View                Files                   Use in the chip
+==================  ======================  ==================================================
+GDS                 ``rsm.gds``             Final layout with the cell and SRAM layouts,
+                                            streamed in place of the abstract
+LEF                 ``rsm.lef``             Outline, pins of sections 2 and 6, and
+                                            obstructions from li1 to met5, for placement
+                                            and routing
+Liberty             ``rsm_ss_100C_1v60``,   Timing model at each sign-off corner: pin
+                    ``rsm_tt_025C_1v80``,   capacitances, setup and hold at the inputs,
+                    ``rsm_ff_n40C_1v95``    clock to output, and the clock tree path
+                    (``.lib``)
+Netlist             ``rsm.v``               Final netlist with scan chains and spare cells,
+                                            for flat timing and simulation
+SPEF                One per corner, named   Parasitics of the final layout, for flat timing
+                    as the Liberty
+SDC                 ``rsm_func.sdc``,       The block's constraints in each mode with every
+                    ``rsm_shift.sdc``       variable resolved, for flat timing
+Spare cells         ``rsm_spares.txt``,     The spare cells by type and region, and every
+                    ``rsm_spares.csv``      spare cell with its place and state (section 10)
+==================  ======================  ==================================================
 
-The hand-off also notes the spare cells left after revision B, by type and
-location, for later metal-only changes. Revision A has 829 spare groups of
-7,461 cells in the last placement run, with no site farther than 54.0 um from a
-group.
+Each corner's timing model and parasitics are written in a session of their
+own, because with several corners loaded the fast view takes the slow
+corner's clock-to-output. The SPEF is sign-off's extraction when the last
+sign-off run was made on the same database, and the flow's own extraction with
+the kit's rules otherwise. Each file declares its hierarchy divider in its
+header, and sign-off's files use ``|``.
+
+The timing model is written against ``clk_core`` alone and without port
+drivers, so the chip's own driver at each input is timed by the chip. Its arcs
+include the block's derates (5%, and 10% on the SRAMs), so the chip applies
+no further derate to the block. Because ``clk_cfg`` is made inside the block,
+the arcs of the AXI4-Lite ports also refer to ``clk_core``. Both ends of these
+paths act only on clk_cfg edges, so the chip times them with a setup
+multicycle of two clk_core cycles and a hold multicycle of one.
+
+The port delays of the SDC refer to the clock pin of one register, the one
+nearest the mean arrival of its clock at the slow corner (section 3).
+Constants such as ``pb_awlen`` and ``pb_wstrb`` have no arc in the model.
+
+10 Spare cells after revision B
+===============================
+
+Revision B uses spare cells for its two changes and leaves the rest for later
+metal-only changes. The figures below come from the spare report of the
+hand-off. A logic spare counts as used once one of its inputs other than the
+clock and scan pins leaves its group's tie nets, and a tie cell once its nets
+reach a cell outside the spares or a port. The revision A column is run s1,
+and the fields marked "revision B run" are filled from the report of the
+revision B database.
+
+The spare cells by type are listed below.
+
+=========  ================  =========================  =========================
+Type       Revision A,       Used by revision B         Left after revision B
+           run s1
+=========  ================  =========================  =========================
+nand2_2    1,652             revision B run             revision B run
+nor2_2     1,652             revision B run             revision B run
+inv_2      1,652             revision B run             revision B run
+mux2_2     826               revision B run             revision B run
+sdfrtp_1   826               revision B run             revision B run
+conb_1     826               revision B run             revision B run
+All        7,434             revision B run             revision B run
+=========  ================  =========================  =========================
+
+The groups are listed below by region, the die cut in thirds each way. The
+SRAM rows lie in the north and south thirds and the corridor in the middle one.
+A group is complete when none of its cells is used.
+
+==============  ================  =====================================
+Region          Groups, run s1    Complete after revision B
+==============  ================  =====================================
+North west      69                revision B run
+North centre    85                revision B run
+North east      74                revision B run
+Middle west     120               revision B run
+Middle centre   125               revision B run
+Middle east     130               revision B run
+South west      73                revision B run
+South centre    78                revision B run
+South east      72                revision B run
+All             826               revision B run
+==============  ================  =====================================
+
+The cells that revision B used are listed below with their places.
+
+==================  ==========  ====================  ==============================
+Cell                Type        Place (um)            Change
+==================  ==========  ====================  ==============================
+revision B run                  revision B run        revision B run
+==================  ==========  ====================  ==============================
+
+In run s1 no row site is farther than 53.8 um from a group, against the 60 um
+of the specification. After revision B the figure counts only the complete
+groups, and reads "revision B run". The report also gives, for each type, the
+largest distance from a row site to a free cell of that type. It is measured
+to the cells themselves rather than to the group's centre, so it reads longer:
+from 55.1 um (nor2_2) to 64.1 um (conb_1, which stands at the end of each
+group) in run s1.
