@@ -190,6 +190,7 @@ $(VIEWS_OUT)/rsm.lef: $(STAMPS)/views.sig
 # with none listed fails, since a check that cannot run does not pass.
 OWN_CHECKS ?=
 -include flow/checks.mk
+include flow/handoff.mk
 
 # -k: every check runs even when an earlier one fails; any failure fails
 # the target (run r2's make signoff stopped at the clock report and left
