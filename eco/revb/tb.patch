@@ -155,9 +155,9 @@
 +  // Sixteen windows, each with PB first + 1 lost, are dropped while IRQ_STATUS is cleared by one
 +  // write after another, with bits 2 and 6 both written 1. A dropped window sets both bits at one
 +  // edge, so every read must show them equal, also when a discard meets the edge of a clear. PBs
-+  // for inactive stations go in meanwhile, so that their verdicts hold the aging visits back by
-+  // varying amounts and the discards fall on either clk_core edge of a clk_cfg cycle. The limit
-+  // keeps the emptied windows from closing during the case, which the counters confirm. The last
++  // for inactive stations go in meanwhile, because their verdicts hold the aging visits back and
++  // so shift each discard against the clk_cfg edges. The limit keeps the emptied windows from
++  // closing during the case, which the counters confirm. The last
 +  // window opens late, so that its discard comes after the clears and leaves DISCARD_DATA set for
 +  // rst_core_n to clear.
 +  localparam int RACE_STATIONS = 16;
@@ -296,7 +296,7 @@
    endtask
  
    // ================================================================ window cases
-@@ -2669,6 +2868,70 @@
+@@ -2669,6 +2868,73 @@
    endtask
  
    // ================================================================ registers
@@ -304,7 +304,7 @@
 +  // PB, so it was granted last, and then loads a second PB alone while AW and W are held, so that
 +  // every grant the held channel can take goes to lane 3. Lanes 1 and 2 then fill their three
 +  // slots and lane 0 holds one PB. At the release every lane holds two full bursts, and the first
-+  // grant to another lane than 3 must go to lane 1, the first urgent lane after lane 3, and the
++  // grant to a lane other than 3 must go to lane 1, the first urgent lane after lane 3, and the
 +  // next to lane 2. Round-robin alone would give lane 0 and then lane 1.
 +  task automatic urgent_grants();
 +    int          id;
@@ -312,6 +312,8 @@
 +    int          held;
 +    logic [31:0] value;
 +    string       order;
++
++    // lane 3 granted last
 +    new_station(4, 4000);
 +    gen_to_segs(4, 2);
 +    new_station(5, 5000);
@@ -323,7 +325,7 @@
 +    aw_log_id.delete();
 +    address_log = 1'b1;
 +    id = send_seg(3, 4, 0, 1'b1, V_ACCEPTED, 4000, 1);
-+    wait_landed(3000, "urgent grants, lane 3 granted last");
++    wait_landed(3000, "urgent grants, first PB of lane 3");
 +
 +    // channel held while the lanes load
 +    pbm_aw_stall = 100;
@@ -350,6 +352,7 @@
 +    wait_landed(6000, "urgent grants");
 +    address_log = 1'b0;
 +
++    // grant order
 +    first = -1;
 +    order = "";
 +    foreach (aw_log_id[i]) begin
@@ -367,7 +370,7 @@
    task automatic test_registers();
      logic [31:0] value;
      logic [31:0] last_count;
-@@ -2878,6 +3141,7 @@
+@@ -2878,6 +3144,7 @@
      pbm_w_stall = 0;
      wait_cycles(800);
      csr_expect(R_STATUS, 32'h10, "STATUS after the slots drained");
@@ -375,7 +378,7 @@
  
      feed_mode = 1;
      run_traffic(40000, "registers drain");
-@@ -3023,7 +3287,7 @@
+@@ -3023,7 +3290,7 @@
      end
      final_probes("stations");
      check_counters("stations");
@@ -384,7 +387,7 @@
    endtask
  
    // ================================================================ backlog at full load
-@@ -3351,7 +3615,7 @@
+@@ -3351,7 +3618,7 @@
        fail($sformatf("%0d PBs rejected as ahead of the window", u_score.counts[V_AHEAD]));
      final_probes("backlog");
      check_counters("backlog");
