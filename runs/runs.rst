@@ -64,6 +64,7 @@ pC     gA, corner blockage  groute     -1.41     -42.2     +0.04     37        -
 t4     r3, tree by stages   cts        +0.04     --        +0.29     --        --     --          Clock tree: skew
 t3     r3, tree by stages   groute     -1.08     -195.7    +0.05     240       --     --          Clock tree: skew
 s3     s1, t4 tree, fix     groute     -0.16     -0.87     +0.02     149       249    --          this table
+b1     s1 final, rev. B     eco        -0.25     -0.93     -0.072    --        --     --          Revision B: spare-cell ECO
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit

@@ -1,0 +1,217 @@
+# ============================================================================
+# revb_wires.py  Route of the changed nets and wire comparison
+# ============================================================================
+#
+# Run by openroad -python -exit, in one of two modes:
+#   route   DEF NETS OUT_ODB THREADS REPORTS LAYERS LEF...
+#   compare START_ODB FINAL_ODB NETS REPORT
+
+import sys
+
+import odb
+from openroad import Design, Tech
+
+
+def net_names(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+# ---------------------------------------------------------------- held nets
+# Metal of a regular wire, decoded exactly: each segment with its end
+# extensions (half the width unless the point gives its own), each via's
+# boxes and each patch.
+def wire_boxes(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    boxes = []
+    points = {}
+    layer = None
+    width = 0
+    last = None
+    while True:
+        code = decoder.next()
+        if code == odb.dbWireDecoder.END_DECODE:
+            return boxes
+        if code in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                    odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            last = None
+            if code != odb.dbWireDecoder.PATH:
+                last = points[decoder.getJunctionValue()]
+        elif code == odb.dbWireDecoder.RULE:
+            width = decoder.getRule().getWidth()
+        elif code in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if code == odb.dbWireDecoder.POINT:
+                x, y = decoder.getPoint()
+                extension = width // 2
+            else:
+                x, y, extension = decoder.getPoint_ext()
+            if last is not None and (x, y) != last[:2]:
+                x0, y0, extension0 = last
+                half = width // 2
+                if y == y0:
+                    low, high = (x0, extension0), (x, extension)
+                    if x < x0:
+                        low, high = high, low
+                    boxes.append((layer, low[0] - low[1], y - half, high[0] + high[1], y + half))
+                else:
+                    low, high = (y0, extension0), (y, extension)
+                    if y < y0:
+                        low, high = high, low
+                    boxes.append((layer, x - half, low[0] - low[1], x + half, high[0] + high[1]))
+            last = (x, y, extension)
+            points[decoder.getJunctionId()] = last
+        elif code in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if code == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            x, y = last[:2]
+            for box in via.getBoxes():
+                boxes.append((box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            layer = via.getTopLayer() if layer == via.getBottomLayer() else via.getBottomLayer()
+            width = layer.getWidth()
+            last = (x, y, width // 2)
+            points[decoder.getJunctionId()] = last
+        elif code == odb.dbWireDecoder.RECT:
+            # getRect takes output arguments, which the Python binding
+            # cannot pass, so the four offsets are read from the data that
+            # follows the opcode.
+            index = decoder.getJunctionId()
+            left, bottom, right, top = (wire.getData(index + k) for k in range(4))
+            x, y = last[:2]
+            boxes.append((layer, x + left, y + bottom, x + right, y + top))
+
+
+# The detailed router rips up and reroutes every regular net it is given, so
+# each net that must keep its wires becomes a special net without wires, and
+# its metal becomes obstructions of the exact same shapes. Special wires
+# would serve too, but the router extends each special box by half its
+# width along its length, which made a line end 0.07 um longer than drawn
+# and a legal gap a spacing violation.
+def hold_net(block, net):
+    wire = net.getWire()
+    if wire is not None:
+        for layer, x0, y0, x1, y1 in wire_boxes(wire):
+            odb.dbObstruction_create(block, layer, x0, y0, x1, y1)
+        odb.dbWire_destroy(wire)
+    net.setSpecial()
+
+
+def route(def_file, nets_file, out_odb, threads, reports, layers, lefs):
+    tech = Tech()
+    for lef in lefs:
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(def_file)
+    design.evalTclString(f"set_thread_count {threads}")
+    block = design.getBlock()
+
+    changed = net_names(nets_file)
+    held = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in changed:
+            continue
+        hold_net(block, net)
+        held += 1
+    missing = [name for name in changed if block.findNet(name) is None]
+    if missing:
+        raise SystemExit(f"revb_wires: nets missing from the DEF: {' '.join(missing)}")
+    print(f"revb_wires: {held} nets held as obstructions, {len(changed)} to route")
+
+    design.evalTclString(f"set_routing_layers -signal {layers}")
+    design.evalTclString("global_route -allow_congestion")
+    # Vias onto the cells' li1 pins must sit inside the pin, so that li1
+    # stays as it was.
+    design.evalTclString(
+        f"detailed_route -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 "
+        f"-output_drc {reports}/revb_route_drc.rpt -droute_end_iter 20 -verbose 1")
+    design.writeDb(out_odb)
+
+
+# ---------------------------------------------------------------- comparison
+# Every opcode of a wire: paths, points, vias, rectangles and terminals.
+def wire_codes(wire):
+    if wire is None:
+        return None
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    codes = []
+    while True:
+        code = decoder.next()
+        if code == odb.dbWireDecoder.END_DECODE:
+            return codes
+        if code in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE):
+            codes.append((code, decoder.getLayer().getName(), decoder.getWireType()))
+        elif code == odb.dbWireDecoder.POINT:
+            codes.append((code, tuple(decoder.getPoint())))
+        elif code == odb.dbWireDecoder.POINT_EXT:
+            codes.append((code, tuple(decoder.getPoint_ext())))
+        elif code == odb.dbWireDecoder.TECH_VIA:
+            codes.append((code, decoder.getTechVia().getName()))
+        elif code == odb.dbWireDecoder.VIA:
+            codes.append((code, decoder.getVia().getName()))
+        elif code == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            codes.append((code, tuple(wire.getData(index + k) for k in range(4))))
+        else:
+            codes.append((code,))
+
+
+def special_boxes(net):
+    boxes = []
+    for special in net.getSWires():
+        for box in special.getWires():
+            layer = box.getTechLayer()
+            boxes.append((layer.getName() if layer else "", box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(boxes)
+
+
+def compare(start_odb, final_odb, nets_file, report):
+    databases = []
+    for path in (start_odb, final_odb):
+        database = odb.dbDatabase.create()
+        odb.read_db(database, path)
+        databases.append(database.getChip().getBlock())
+    start, final = databases
+    changed = net_names(nets_file)
+
+    counts = {"held": 0, "held_shapes": 0, "special": 0, "changed": 0}
+    differ = []
+    for net in start.getNets():
+        name = net.getName()
+        other = final.findNet(name)
+        if net.isSpecial():
+            counts["special"] += 1
+            if other is None or special_boxes(net) != special_boxes(other):
+                differ.append(f"special net {name}")
+            continue
+        if name in changed:
+            counts["changed"] += 1
+            continue
+        codes = wire_codes(net.getWire())
+        counts["held"] += 1
+        counts["held_shapes"] += len(codes or [])
+        if other is None or codes != wire_codes(other.getWire()):
+            differ.append(f"net {name}")
+
+    with open(report, "w") as handle:
+        for key, value in counts.items():
+            handle.write(f"{key} {value}\n")
+        handle.write(f"differ {len(differ)}\n")
+        for line in differ:
+            handle.write(f"  {line}\n")
+    print(f"revb_wires: {counts['held']} held nets ({counts['held_shapes']} wire codes) and "
+          f"{counts['special']} special nets compared, {len(differ)} differ")
+    if differ:
+        raise SystemExit(f"revb_wires: wires changed on {len(differ)} nets outside the change (see {report})")
+
+
+if __name__ == "__main__":
+    mode = sys.argv[1]
+    if mode == "route":
+        route(*sys.argv[2:8], sys.argv[8:])
+    elif mode == "compare":
+        compare(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
+    else:
+        raise SystemExit(f"revb_wires: unknown mode {mode}")
