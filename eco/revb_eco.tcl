@@ -563,8 +563,8 @@ foreach master $sram_masters {
 }
 set start [clock seconds]
 exec openroad -python -exit eco/revb_wires.py route $revb_dir/eco_patched.def $revb_dir/eco_nets.txt \
-  $revb_dir/eco_routed.odb $eco_threads $revb_dir $min_routing_layer-$max_routing_layer {*}$lefs \
-  >@ stdout 2>@ stderr
+  $revb_dir/eco_routed.odb $eco_threads $revb_dir $min_routing_layer-$max_routing_layer $antenna_margin \
+  {*}$lefs >@ stdout 2>@ stderr
 puts $summary "route_seconds [expr {[clock seconds] - $start}]"
 
 set drc $revb_dir/revb_route_drc.rpt
@@ -579,6 +579,19 @@ if {[file exists $drc]} {
 puts $summary "route_violations $violations"
 if {$violations > 0} {
   puts "eco: WARNING the route left $violations violations (see $drc)"
+}
+
+# Only the routed nets have wires in the scratch session, so its antenna
+# report covers exactly them.
+set antenna_nets 0
+set handle [open $revb_dir/revb_route_antennas.rpt]
+while {[gets $handle line] >= 0} {
+  if {[string match "Net:*" $line]} { incr antenna_nets }
+}
+close $handle
+puts $summary "route_antenna_nets $antenna_nets"
+if {$antenna_nets > 0} {
+  puts "eco: WARNING $antenna_nets routed nets break an antenna rule (see $revb_dir/revb_route_antennas.rpt)"
 }
 
 # ---------------------------------------------------------------- wires back

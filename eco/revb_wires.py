@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Run by openroad -python -exit, in one of two modes:
-#   route   DEF NETS OUT_ODB THREADS REPORTS LAYERS LEF...
+#   route   DEF NETS OUT_ODB THREADS REPORTS LAYERS ANTENNA_MARGIN LEF...
 #   compare START_ODB FINAL_ODB NETS REPORT
 
 import sys
@@ -97,7 +97,7 @@ def hold_net(block, net):
     net.setSpecial()
 
 
-def route(def_file, nets_file, out_odb, threads, reports, layers, lefs):
+def route(def_file, nets_file, out_odb, threads, reports, layers, antenna_margin, lefs):
     tech = Tech()
     for lef in lefs:
         tech.readLef(lef)
@@ -120,11 +120,17 @@ def route(def_file, nets_file, out_odb, threads, reports, layers, lefs):
 
     design.evalTclString(f"set_routing_layers -signal {layers}")
     design.evalTclString("global_route -allow_congestion")
+
+    # No diode can be added, so long new nets change layer near the gates
+    # they would otherwise break the antenna rule on: the first route left
+    # two of them, each from a NO_FREE_SLOT flop to its new NAND.
+    design.evalTclString(f"repair_antennas -jumper_only -ratio_margin {antenna_margin}")
     # Vias onto the cells' li1 pins must sit inside the pin, so that li1
     # stays as it was.
     design.evalTclString(
         f"detailed_route -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 "
         f"-output_drc {reports}/revb_route_drc.rpt -droute_end_iter 20 -verbose 1")
+    design.evalTclString(f"check_antennas -report_file {reports}/revb_route_antennas.rpt")
     design.writeDb(out_odb)
 
 
@@ -210,7 +216,7 @@ def compare(start_odb, final_odb, nets_file, report):
 if __name__ == "__main__":
     mode = sys.argv[1]
     if mode == "route":
-        route(*sys.argv[2:8], sys.argv[8:])
+        route(*sys.argv[2:9], sys.argv[9:])
     elif mode == "compare":
         compare(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
     else:

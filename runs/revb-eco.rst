@@ -2,7 +2,7 @@
 Revision B: spare-cell ECO and its route
 ================================================================================
 
-Run b1 is the first run of eco/revb_eco.tcl (make revb) on revision A's
+Run b1 is a run of eco/revb_eco.tcl (make revb, 8.6 minutes) on revision A's
 final database of run s1. It rewires 22 spare gates and one spare flop of
 seven groups, routes the 45 nets whose pins changed and leaves every other
 wire as it was. The ECO's equivalence with the patched RTL, the [frozen]
@@ -28,12 +28,24 @@ touch:
 The second is a scratch session on the patched DEF, in which every other
 net becomes a special net without wires, and its metal becomes obstructions
 of exactly its shapes, patches included (eco/revb_wires.py). The router
-then sees 45 nets and routes them in four passes to no violation. Only
-their wires are copied back into the database, opcode by opcode. Held as
-special wires instead, the nets kept a false violation: the router extends
-a special box by half its width along its length, so a line end of
+then sees 45 nets and routes them to no violation in about four minutes.
+Only their wires are copied back into the database, opcode by opcode. Held
+as special wires instead, the nets kept a false violation: the router
+extends a special box by half its width along its length, so a line end of
 ``u_csr/u_registers/irq_status[2]`` stood at 0.13 um from the new route of
 ``_054_`` instead of 0.20 um.
+
+No diode can be added, and the first complete route broke the antenna rule
+on two long new nets, ``no_free_slot[0]`` and ``no_free_slot[1]`` (side-area
+ratio 713 and 526 against 400 at the new NAND and at the register unit).
+The scratch session now runs repair_antennas -jumper_only on the global
+route, which changes layer near those gates:
+
+::
+
+  [INFO GRT-0012] Found 4 antenna violations.
+  [INFO GRT-0302] Inserted 3 jumpers for 3 nets.
+  [INFO ANT-0002] Found 0 net violations.
 
 The wires of both databases were then compared opcode by opcode.
 
@@ -43,7 +55,7 @@ Compared with revision A                    Run b1
 Nets outside the change                     57,686
 Wire opcodes of those nets                  3,556,206
 Nets whose wire differs                     0
-Special nets (VPWR, VGND) whose boxes differ  0 of 2
+Special nets whose boxes differ             0 of 2
 Nets routed by the ECO                      45
 Route violations                            0
 ==========================================  ==============
@@ -58,7 +70,7 @@ box of every old via that stands outside its pin as a li1 patch on the
 pin's present net (7 of 182), and the route takes vias into li1 pins only
 inside the pin (-via_in_pin_bottom_layer li1), after a via on a nor2_2
 output stood 20 nm out. The XOR of all 21 layers below mcon is then empty
-(eco/base_layers_xor.py, 121 s).
+(eco/base_layers_xor.py, 151 s).
 
 Timing
 ======
@@ -69,7 +81,7 @@ sdfrtp_1 1,100 um from the arbiter, then missed setup into
 ``u_merge/g_lane[0].u_lane/bursts_full[1]`` by 0.068 ns, where revision A
 had 4.1 ns. A multiplexer per lane on "no lane urgent" saves a level, and
 the spares are now chosen to shorten the nets' half-perimeter (7,234 to
-6,397 um), which gives that path +0.93 ns. A hold miss of 0.18 ns at
+6,397 um), which gives that path +0.89 ns. A hold miss of 0.18 ns at
 ``u_csr/u_channel/rdata[6]`` in a session with both corners loaded came
 from that session, in which clk_cfg takes the slow corner's latency (2.0
 against 0.9 ns). With the fast corner alone the path has +0.73 ns, so no
@@ -86,7 +98,7 @@ Setup WNS at ss_100C_1v60 (ns)              -0.252       -0.252
 Setup TNS at ss_100C_1v60 (ns)              -0.934       -0.934
 Hold WNS at ff_n40C_1v95 (ns)               -0.072       -0.072
 Hold TNS at ff_n40C_1v95 (ns)               -0.857       -0.858
-Setup through the new requests, ss (ns)     --           +0.927
+Setup through the new requests, ss (ns)     --           +0.892
 Setup from the new flop, ss (ns)            --           +9.378
 Hold at rdata[6], ff (ns)                   +1.141       +0.726
 Hold into the new flop, ff (ns)             --           +0.265
@@ -100,15 +112,16 @@ these lines.
 
 ::
 
-  PASS  equiv        6 of 6 items passed, 102 s
+  PASS  equiv        6 of 6 items passed, 111 s
           pass registers: 13420 of 13420 registers' next states proved equal to the synthesised netlist
-  PASS  frozen       9 of 9 items passed, 222 s
+  PASS  frozen       9 of 9 items passed, 230 s
           pass placement: 0 changes
           pass base_layers: 0 changes
           pass clock_tree: 0 changes
-  PASS  rtl          7 of 7 items passed, 561 s
+  PASS  rtl          7 of 7 items passed, 547 s
           pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=47
+  SIGNOFF PARTIAL rsm_revb (not signed off): 3 passed; not run: lock, design, bench, ...
 
 A [frozen] exception for the spare cells failed the check as a name that
 matches no change, since only their connections change, so the table has
@@ -118,7 +131,6 @@ Not checked
 ===========
 
 No other sign-off check has run on revision B, among them the bench and
-gate simulation (the bench is still revision A's),
-routing, DRC, LVS, antennas and slack. check_antennas finds ANTENNA_NETS
-antenna nets on run b1's database, as on revision A (238), none of them a
-changed net.
+gate simulation (the bench is still revision A's), routing, DRC, LVS,
+antennas and slack. check_antennas finds the same 238 antenna nets on run
+b1's database as on revision A's, none of them a changed net.
