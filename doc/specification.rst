@@ -589,21 +589,23 @@ coordinates. The floorplan script finds each SRAM by its instance name.
 =========  ========  ========  ===========  =====================================
 Instance   x (um)    y (um)    Orientation  Position
 =========  ========  ========  ===========  =====================================
-u_stg0     70.38     1,260.96  FS           North of the corridor, west
-u_stg1     813.74    1,260.96  FS           North of the corridor, east of u_stg0
-u_stg2     70.38     232.86    N            South of the corridor, west
-u_stg3     813.74    232.86    N            South of the corridor, east of u_stg2
-u_sack     1,763.64  1,259.30  FS           North, west column of the east block
-u_desc0    2,303.68  1,260.96  FS           North, east column of the east block
-u_ctx      1,763.64  251.90    N            South, west column of the east block
-u_desc1    2,303.68  232.86    N            South, east column of the east block
+u_stg0     70.38     1,260.76  FS           North of the corridor, west
+u_stg1     813.74    1,260.76  FS           North of the corridor, east of u_stg0
+u_stg2     70.38     232.66    N            South of the corridor, west
+u_stg3     813.74    232.66    N            South of the corridor, east of u_stg2
+u_sack     1,763.64  1,259.10  FS           North, west column of the east block
+u_desc0    2,303.68  1,260.76  FS           North, east column of the east block
+u_ctx      1,763.64  251.70    N            South, west column of the east block
+u_desc1    2,303.68  232.66    N            South, east column of the east block
 =========  ========  ========  ===========  =====================================
 
-The script puts each SRAM's top edge 0.8 um above a multiple of 6.9 um, the
-offset at which the met4 pins on the top face fall on routing tracks. North of
-the corridor the SRAMs start at the first such step above a nominal 600 um,
-south of it at the first step below, so the corridor is 609.9 um (649.40 to
-1,259.30 um). Global routes set the nominal height: at 360 um the corridor
+Each SRAM's top edge lies 0.6 um above a multiple of 6.9 um, the global
+router's gcell height. At 0.8 um above, the macro's met2 and met4 obstruction
+reached 0.18 um into the gcell row on the top face, the router then left that
+row only its pin tracks, and every top face overflowed (run record Global
+route: overflow at the SRAM faces). North of the corridor the SRAMs start at
+the first such step above a nominal 600 um, south of it at the first step
+below, so the corridor is 609.9 um (649.20 to 1,259.10 um). Global routes set the nominal height: at 360 um the corridor
 overflowed where it meets the central gap, and at 500 um the tracker south-west
 of ``u_sack`` still left 909 units of overflow. The 1 KiB SRAMs stand within one step of the corridor face of
 the 2 KiB ones.

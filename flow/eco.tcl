@@ -84,7 +84,7 @@ puts "eco: $decaps decap cells taken out for the repair"
 set antenna_before [check_antennas -report_file $reports/5_eco_antennas_before.rpt]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin} message]} {
+if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin -allow_congestion} message]} {
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { odb::dbInst_destroy $inst }
   }
@@ -102,9 +102,9 @@ puts $summary "diodes $diodes"
 global_route -start_incremental
 set_placement_padding -masters $tie_master -left $place_pad_tie -right $place_pad_tie
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 
 # Cells that kept their master stay where they are while the new and
 # resized ones are legalised. The legaliser takes a resized cell that still
@@ -177,10 +177,10 @@ dict for {name net} $nets {
 }
 puts "eco: $changed_cells cells new, resized or moved, $removed removed, [dict size $nets] nets to route again"
 
-# The router rips up the whole block at every call anyway, and on the wires
-# kept from the first route it stopped on a reset pin that had lost its
-# access point beside a new diode (DRT-1231, run s1). Every signal wire
-# therefore goes, and the block is routed again from its guides.
+# On the wires kept from the first route, the router stopped on a reset pin
+# that had lost its access point beside a new diode (DRT-1231, run s1).
+# Every signal wire therefore goes, and the block is routed again from its
+# guides.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
@@ -197,7 +197,7 @@ suppress_message ODB 383
 global_connect
 unsuppress_message ODB 383
 
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set violations [route_and_count 5_eco $eco_route_iterations]
 set antennas [repair_antenna_rounds $antenna_reroutes $antenna_route_iterations 5_eco]
 if {[dict get $antennas violations] >= 0} {

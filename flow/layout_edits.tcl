@@ -136,7 +136,7 @@ proc repair_antenna_rounds {rounds iterations tag} {
     # so that the routed block stays legal, and the antenna nets left are
     # counted below.
     set before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
-    if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin} message]} {
+    if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin -allow_congestion} message]} {
       set known [dict create]
       foreach name $before { dict set known $name 1 }
       set removed 0

@@ -20,6 +20,21 @@ foreach {layer adjustment} $route_adjustments {
 }
 pin_access
 
+# The SRAM pins lose their access points again before the global route. On
+# u_sack's top face the points lay in the last 0.26 um of each pin, inside
+# the macro's top gcell row, whose vertical edges the router blocks, so each
+# write-port net there overflowed by one. The router then takes the gcell on
+# the face, and the detailed router finds its own access points.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      $mpin clearPinAccess [$inst getPinAccessIdx]
+    }
+  }
+}
+
 # Each route starts afresh. The incremental router took over 20 minutes on a
 # single thread for the nets that the slew repair had changed, against about
 # four for a whole route on four threads.
@@ -50,11 +65,29 @@ if {$route_repair} {
 }
 
 # ---------------------------------------------------------------- antennas
-# Diodes go in after detailed routing (flow/droute.tcl). Here the repair's
-# reroute of some 4,000 nets, the diodes' neighbours among them, ran on one
-# thread for 35 minutes and then stopped on congestion (GRT-0232). The report
-# gives the count on the global routes.
-check_antennas -report_file $reports/4_groute_antennas.rpt
+# Diodes go in on the global routes after the last repair, with the ratio
+# margin of the ECO, so that the detailed route starts with most long
+# low-metal runs already protected; the ECO repairs again on the routed
+# wires (run s1: 922 nets on the routed wires with no repair here, 238 left
+# after the ECO's route). A repair that stops, as one did on congestion
+# (GRT-0232) when the route still overflowed by several hundred units, takes
+# its diodes out again, and the count after it is reported either way.
+set antenna_gr_before [check_antennas -report_file $reports/4_groute_antennas_before.rpt]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+if {[catch {repair_antennas $antenna_diode -iterations $antenna_gr_iterations -ratio_margin $antenna_margin \
+    -allow_congestion} message]} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  puts "groute: WARNING the antenna repair stopped ($message), its diodes taken out"
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { incr diodes }
+}
+set antenna_gr_after [check_antennas -report_file $reports/4_groute_antennas.rpt]
+puts "groute: $antenna_gr_before antenna nets on the global routes, $diodes diodes, $antenna_gr_after left"
 
 # ---------------------------------------------------------------- decap
 # Decap cells go into the free sites now, with a slot beside each logic

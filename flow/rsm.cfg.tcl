@@ -101,14 +101,14 @@ set die_height        1909.44
 # at 500 um the tracker left 909 units of global-route overflow south-west of
 # u_sack (run r2), and at 600 um 157 (run q2).
 set sram_places {
-  u_stg0    70.38  1260.96  MX
-  u_stg1   813.74  1260.96  MX
-  u_stg2    70.38   232.86  R0
-  u_stg3   813.74   232.86  R0
-  u_sack  1763.64  1259.30  MX
-  u_desc0 2303.68  1260.96  MX
-  u_ctx   1763.64   251.90  R0
-  u_desc1 2303.68   232.86  R0
+  u_stg0    70.38  1260.76  MX
+  u_stg1   813.74  1260.76  MX
+  u_stg2    70.38   232.66  R0
+  u_stg3   813.74   232.66  R0
+  u_sack  1763.64  1259.10  MX
+  u_desc0 2303.68  1260.76  MX
+  u_ctx   1763.64   251.70  R0
+  u_desc1 2303.68   232.66  R0
 }
 
 set macro_halo        10.0
@@ -118,10 +118,14 @@ set channel_overhang  20.0
 # global-route reductions, for the 46 routes to u_sack's west and north faces.
 set gap_face_strip    30.0
 
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um. That offset is known
-# to route on sky130, and offsets of 2.5 and 3.6 um overflowed.
+# SRAM top edges sit 0.6 um above a multiple of 6.9 um, the global router's
+# gcell height. At 0.8 um the macro's met2 and met4 obstruction reached
+# 0.18 um into the gcell row on the face, the router blocked every vertical
+# track of that row but the pin tracks, and the top faces overflowed; 0.2 um
+# lower, a screening route on r3's tree left none there (run record Global
+# route: overflow at the SRAM faces). Offsets of 2.5 and 3.6 um overflowed.
 set sram_y_pitch      6.9
-set sram_top_offset   0.8
+set sram_top_offset   0.6
 
 # ---------------------------------------------------------------- ports
 set port_sides {
@@ -196,12 +200,16 @@ set spare_min_pct     2.0
 
 # ---------------------------------------------------------------- global route
 # Reductions are set in the global route step only, since the placer reads
-# them as cell inflation.
+# them as cell inflation. Met3 and met4 take none. With 0.10 on both, run r3
+# overflowed met3 in the strap columns south-west of u_sack, where the via
+# stacks of each met4 strap already hold about a fifth of the met3 tracks,
+# and met4 at the SRAM top faces, where the router counts only the pin
+# tracks of the gcell row on the face and 0.10 rounds a lone track to none.
 set route_adjustments {
   met1  0.45
   met2  0.35
-  met3  0.10
-  met4  0.10
+  met3  0.00
+  met4  0.00
 }
 # More passes leave less overflow but detour nets that the repair had just
 # closed: the last route of run q1 with 30 passes left 321 units against 885
@@ -310,22 +318,28 @@ set antenna_diode       sky130_fd_sc_hd__diode_2
 # while the decap goes in.
 set diode_keepout       sky130_fd_sc_hd__fill_2
 set antenna_margin      30
-# Antenna diodes need a route of their nets after the detailed route, and
-# the router starts every call with a rip-up of the whole block: in a trial
-# on run f5's routed block its first pass after a small change found 17,190
-# violations at 70%, as the first route of that block had. A repair round
-# therefore costs a whole detailed route, so the diodes go in with the ECO's
-# timing repair and share its route, and the detailed route stage only counts
-# the antenna nets (0 rounds).
+# Repair rounds on the global routes (flow/route.tcl).
+set antenna_gr_iterations 3
+# The router keeps the wires it finds (a route of run s5's routed block
+# with no change ended its first pass in 3.3 minutes with no violation),
+# but a route of the nets that had gained diodes, with every other wire
+# kept, stopped in its fifth pass on a tracker reset pin beside a new diode
+# (DRT-1231), as the first ECO of run s1 had. The diodes therefore go in
+# with the ECO's timing repair and share its whole route, and the detailed
+# route stage only counts the antenna nets (0 rounds).
 set antenna_reroutes    0
 set antenna_route_iterations 16
 
 # ---------------------------------------------------------------- ECO
 # Antenna diodes and timing repair on the extracted routed block, a stage
 # of make signoff. Its route is a whole detailed route and takes the same
-# bound. The hold margin covers the spread between the ECO's extraction and
-# sign-off's.
-set eco_hold_margin      0.02
+# bound. The margins cover the change between the ECO's extraction, made on
+# the wires before its route, and sign-off's on the wires after it: in run
+# s1, with 0 ns of setup and 0.02 ns of hold margin, the ECO's extraction
+# after its route read -0.252 ns of setup and +0.024 ns of hold, and
+# sign-off's -0.254 and -0.035 ns.
+set eco_setup_margin     0.10
+set eco_hold_margin      0.08
 set eco_route_iterations 15
 if {[info exists ::env(RSM_ECO_ROUTE_ITERATIONS)]} { set eco_route_iterations $::env(RSM_ECO_ROUTE_ITERATIONS) }
 set decap_cells {
