@@ -148,9 +148,8 @@ $(PNR)/5_route.odb: $(STAMPS)/5_route.sig
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Antenna diodes and timing repair on the extracted routed block, and a
-# route of the nets they changed. The router starts every call with a
-# rip-up of the whole block, so this costs a second whole detailed route
-# (about 45 minutes), and finishing reads its database.
+# whole detailed route from the guides (about 50 minutes, flow/eco.tcl says
+# why), whose database finishing reads.
 eco: $(PNR)/5_eco.odb
 
 $(PNR)/5_eco.odb: $(STAMPS)/5_eco.sig
@@ -191,6 +190,8 @@ $(VIEWS_OUT)/rsm.lef: $(STAMPS)/views.sig
 OWN_CHECKS ?=
 -include flow/checks.mk
 include flow/handoff.mk
+include eco/revb.mk
+include eco/revb_bench.mk
 
 # -k: every check runs even when an earlier one fails; any failure fails
 # the target (run r2's make signoff stopped at the clock report and left
@@ -199,14 +200,28 @@ own-checks:
 	@test -n "$(strip $(OWN_CHECKS))" || { echo "own-checks: OWN_CHECKS names no check"; exit 1; }
 	$(MAKE) -k $(OWN_CHECKS)
 
-# Every stage to GDS and the views, then sign-off and the own checks. Both
-# run even when the first fails, and either failure fails the target.
+# Every stage to GDS and the views, then for each revision its sign-off, its
+# own checks and its hand-off views. Revision B is built from revision A's
+# final database. Every step runs even when an earlier one fails, and any
+# failure fails the target.
+REVB_CHECKS := FINAL_DB=build/revb/pnr/6_final.odb FINAL_V=build/revb/pnr/6_final.v \
+               RESET_V=build/revb/synth/rsm.v CLOCK_SPEF=build/signoff/rsm_revb/parasitics \
+               CHECKS=build/checks/revb
+
 signoff: $(PNR)/6_final.gds views-handoff
 	status=0; \
 	signoff run signoff/rsm.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff REV=a || status=1; \
+	if $(MAKE) revb-tb revb-synth revb; then \
+	  signoff run signoff/rsm_revb.toml || status=1; \
+	  $(MAKE) own-checks layer-xor $(REVB_CHECKS) || status=1; \
+	  $(MAKE) handoff REV=b || status=1; \
+	else \
+	  echo "signoff: revision B was not built"; status=1; \
+	fi; \
 	exit $$status
 
 # ---------------------------------------------------------------- clean
 clean:
-	rm -rf $(PNR) $(SYNTH_DIR) $(VIEWS_DIR)
+	rm -rf $(PNR) $(SYNTH_DIR) $(VIEWS_DIR) build/revb build/handoff build/checks

@@ -52,14 +52,14 @@
   "bench": {
     "top": "rsm_tb",
     "files": [
-      "tb/rsm_tb_pkg.sv",
-      "tb/rsm_tb_lane.sv",
-      "tb/rsm_tb_pbmem.sv",
-      "tb/rsm_tb_msdu_rx.sv",
-      "tb/rsm_tb_sack_rx.sv",
-      "tb/rsm_tb_cfg_master.sv",
-      "tb/rsm_tb_scoreboard.sv",
-      "tb/rsm_tb.sv"
+      "build/revb/tb/rsm_tb_pkg.sv",
+      "build/revb/tb/rsm_tb_lane.sv",
+      "build/revb/tb/rsm_tb_pbmem.sv",
+      "build/revb/tb/rsm_tb_msdu_rx.sv",
+      "build/revb/tb/rsm_tb_sack_rx.sv",
+      "build/revb/tb/rsm_tb_cfg_master.sv",
+      "build/revb/tb/rsm_tb_scoreboard.sv",
+      "build/revb/tb/rsm_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/rsm_model.py",
+  "model": "build/revb/model/rsm_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8"
