@@ -56,24 +56,24 @@ including eight SRAM clock pins, within 3.5 ns of that pin at the slow corner,
 with at most 0.6 ns of skew. The chip's other trees are built to the same
 insertion target.
 
-The insertion delay of run s1 is listed below, from the project's clock
-report. The figures are late arrivals with the SDC's 5% derate, from the pin
-to every register and SRAM clock pin.
+The insertion delay of run s5 is listed below, from the project's clock
+report on sign-off's parasitics. The figures are late arrivals with the
+SDC's 5% derate, from the pin to every register and SRAM clock pin.
 
 =============  ===================  ========  ===========  ===================  ========
 Corner         clk_core sinks       Skew      SRAM pins,   clk_cfg sinks        Skew
                                               latest
 =============  ===================  ========  ===========  ===================  ========
-ss_100C_1v60   2.821 to 3.551 ns    0.731 ns  3.468 ns     2.852 to 3.284 ns    0.432 ns
-tt_025C_1v80   1.572 to 1.997 ns    0.425 ns  1.939 ns     1.566 to 1.780 ns    0.214 ns
-ff_n40C_1v95   1.037 to 1.320 ns    0.283 ns  1.270 ns     1.029 to 1.163 ns    0.134 ns
+ss_100C_1v60   2.791 to 3.625 ns    0.834 ns  3.378 ns     2.816 to 3.317 ns    0.500 ns
+tt_025C_1v80   1.544 to 2.054 ns    0.510 ns  1.883 ns     1.542 to 1.805 ns    0.262 ns
+ff_n40C_1v95   1.017 to 1.351 ns    0.334 ns  1.235 ns     1.013 to 1.186 ns    0.173 ns
 =============  ===================  ========  ===========  ===================  ========
 
-Run s1 misses both limits at the slow corner: 23 sinks arrive after 3.5 ns
-(the latest a spare flop at 3.551 ns), and the skew is 0.731 ns. The port
+Run s5 misses both limits at the slow corner: the latest sink arrives at
+3.625 ns and the skew is 0.834 ns (run s1: 3.551 and 0.731 ns). The port
 budgets of section 5 are taken against the mean arrival at the block's
-registers, which is 3.094 ns for clk_core and 3.040 ns for clk_cfg at the slow
-corner in run s1. The registers of the chip that face the block's ports must be
+registers, which is 3.124 ns for clk_core and 3.058 ns for clk_cfg at the
+slow corner in run s5. The registers of the chip that face the block's ports must be
 clocked at that latency, so that the budgets hold on both sides. The timing
 model carries the block's insertion as its minimum and maximum clock tree
 path.
@@ -262,58 +262,59 @@ Constants such as ``pb_awlen`` and ``pb_wstrb`` have no arc in the model.
 
 Revision B uses spare cells for its two changes and leaves the rest for later
 metal-only changes. The figures below come from the spare report of the
-hand-off. A logic spare counts as used once one of its inputs other than the
-clock and scan pins leaves its group's tie nets, and a tie cell once its nets
-reach a cell outside the spares or a port. The revision A column is run s1,
-and the fields marked "revision B run" are filled from the report of the
-revision B database.
+hand-off (scripts/spare_report.py) on the final databases of run s5
+(revision A) and run b2 (revision B, built from it). A logic spare counts as
+used once one of its inputs other than the clock and scan pins leaves its
+group's tie nets, and a tie cell once its nets reach a cell outside the
+spares or a port.
 
 The spare cells by type are listed below.
 
-=========  ================  =========================  =========================
-Type       Revision A,       Used by revision B         Left after revision B
-           run s1
-=========  ================  =========================  =========================
-nand2_2    1,652             revision B run             revision B run
-nor2_2     1,652             revision B run             revision B run
-inv_2      1,652             revision B run             revision B run
-mux2_2     826               revision B run             revision B run
-sdfrtp_1   826               revision B run             revision B run
-conb_1     826               revision B run             revision B run
-All        7,434             revision B run             revision B run
-=========  ================  =========================  =========================
+=========  ==============  ==================  ====================
+Type       Revision A      Used by revision B  Left after revision B
+=========  ==============  ==================  ====================
+nand2_2    1,652           10                  1,642
+nor2_2     1,652           1                   1,651
+inv_2      1,652           6                   1,646
+mux2_2     826             5                   821
+sdfrtp_1   826             1                   825
+conb_1     826             0                   826
+All        7,434           23                  7,411
+=========  ==============  ==================  ====================
 
 The groups are listed below by region, the die cut in thirds each way. The
-SRAM rows lie in the north and south thirds and the corridor in the middle one.
-A group is complete when none of its cells is used.
+SRAM rows lie in the north and south thirds and the corridor in the middle
+one. A group is complete when none of its cells is used.
 
-==============  ================  =====================================
-Region          Groups, run s1    Complete after revision B
-==============  ================  =====================================
-North west      69                revision B run
-North centre    85                revision B run
-North east      74                revision B run
-Middle west     120               revision B run
-Middle centre   125               revision B run
-Middle east     130               revision B run
-South west      73                revision B run
-South centre    78                revision B run
-South east      72                revision B run
-All             826               revision B run
-==============  ================  =====================================
+==============  ==========  ===========================
+Region          Groups      Complete after revision B
+==============  ==========  ===========================
+North west      69          69
+North centre    85          83
+North east      74          74
+Middle west     121         116
+Middle centre   124         124
+Middle east     130         130
+South west      73          73
+South centre    78          78
+South east      72          72
+All             826         819
+==============  ==========  ===========================
 
-The cells that revision B used are listed below with their places.
+Revision B took its cells from seven groups. The arbiter's mask uses groups
+spare_g134, spare_g344, spare_g354, spare_g355 and spare_g366, at x 862 to
+1,008 um and y 1,097 to 1,247 um, beside the merge unit at the north face
+of the corridor. The status bit uses spare_g520 and spare_g521 at x 1,759
+to 1,780 um and y 1,769 to 1,851 um, north of ``u_sack``, among them the
+flop spare_g520_sdfrtp_1_0, which stays on its clk_core leaf and in its
+scan chain.
 
-==================  ==========  ====================  ==============================
-Cell                Type        Place (um)            Change
-==================  ==========  ====================  ==============================
-revision B run                  revision B run        revision B run
-==================  ==========  ====================  ==============================
+In revision A no row site is farther than 54.3 um from a group, against the
+60 um of the specification. After revision B the farthest site from a
+complete group is 98.7 um, at the seven groups revision B used. Measured to
+a free cell of each type instead, the farthest site is 54.7 um (nor2_2),
+57.0 um (inv_2), 63.6 um (sdfrtp_1), 64.1 um (conb_1, which stands at the end
+of each group), 83.9 um (nand2_2) and 90.4 um (mux2_2). A later change in
+that part of the corridor therefore takes its NAND and MUX cells from the
+next groups, about 75 um away.
 
-In run s1 no row site is farther than 53.8 um from a group, against the 60 um
-of the specification. After revision B the figure counts only the complete
-groups, and reads "revision B run". The report also gives, for each type, the
-largest distance from a row site to a free cell of that type. It is measured
-to the cells themselves rather than to the group's centre, so it reads longer:
-from 55.1 um (nor2_2) to 64.1 um (conb_1, which stands at the end of each
-group) in run s1.

@@ -81,3 +81,29 @@ delay-cell errors but has not been routed, and clk_cfg's band needs its
 level-2 stage back. Not done: a pre-route of the clock nets that stays fixed
 through the signal route, since no command was found that keeps such routes
 while the rest is routed.
+
+Run s6: the tree by structure on run s5's placement
+===================================================
+
+The tree of attempt 2 was built once more on run s5's placement, with the
+SRAMs 0.2 um lower and the route changes of run s5, and taken through the
+global route with its repair and antenna diodes:
+
+===============  ============================  ============================
+Stage            Tree of the flow (run s5)     Tree by structure (run s6)
+===============  ============================  ============================
+Tree stage       2.95 to 3.46 ns, 0.51 ns      2.76 to 3.29 ns, 0.53 ns
+Global route     2.98 to 3.51 ns, 0.54 ns      2.73 to 3.56 ns, 0.83 ns
+clk_cfg, tree    0.61 ns                       0.75 ns
+===============  ============================  ============================
+
+The figures are clk_core at ss_100C_1v60 on the flow's estimates. The
+structural tree is no better at its own stage and worse once routed
+globally, and clk_cfg's long band wire without a level-2 stage makes it worse
+there too, so it was stopped before the detailed route. Run s5's tree of the
+flow reached 2.79 to 3.63 ns and 0.83 ns on sign-off's parasitics, against
+run s1's 0.73 ns, which stays the best routed figure. The three attempts
+above have each missed the 0.6 ns and 3.5 ns limits at ss_100C_1v60, and the
+target stays open with its cause: the long branch and band wires come out of
+the route 16 to 62% longer or up to 0.37 ns earlier than estimated, and the
+delay cells chosen on the estimate turn that into skew.

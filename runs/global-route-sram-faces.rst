@@ -78,3 +78,28 @@ Neither change is in the flow yet, since neither has been through a detailed
 route. Not done: detailed routing with met3 and met4 at
 no reduction, which earlier notes credit with an easier detailed route, and
 the power-grid and corridor checks that a move of the SRAMs would need.
+
+Runs s4 and s5: the changes through a detailed route
+====================================================
+
+Both route changes are now in the flow, and so is the SRAM move: every
+SRAM stands 0.2 um lower, so that its top edge lies 0.6 um above a gcell
+line, and the fixed places in flow/rsm.cfg.tcl and the specification
+(Floorplan) carry the new numbers. The corridor keeps its 609.9 um. A gcell
+grid origin 0.2 um up, which would have left the SRAMs where they were, gave
+exactly the same route (144 units, the same demand), so the router does not
+apply it.
+
+===========================================  ===============  ===============  =================
+Run                                          Overflow, three  Detailed route   SRAM faces in the
+                                             routes (units)                    last route
+===========================================  ===============  ===============  =================
+s1 (r3's settings, s1's placement)           643, 609, 623    29 violations    yes
+s4 (route changes, s1's placement)           144, 109, 120    none, 15 passes  40 units, top
+s5 (route changes, SRAMs 0.2 um lower)       60, 77, 63       none, 12 passes  none
+===========================================  ===============  ===============  =================
+
+What is left of run s5's overflow is horizontal, 41 units on 39 gcells in
+the corridor's east and 3 in its centre (runs/s5/congestion.txt), and the
+detailed router resolved it. The single short of the final layout was left
+by the ECO's second whole route, not by this one.

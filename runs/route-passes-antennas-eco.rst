@@ -132,3 +132,46 @@ place in the flow today that fits one run: at global route its reroute
 does not end, and after detailed routing it costs a second whole route.
 Either needs the routing to converge first, so that a second route is
 short; the stage counts the antenna nets meanwhile.
+
+Runs s4 and s5: diodes at global route, and a round on the routed wires
+=========================================================================
+
+With met3 and met4 unreduced and the SRAM access points cleared, the global
+route of run s4 (run s1's placement and tree) ended with 120 units of
+overflow, and that of run s5 (SRAMs 0.2 um lower, placed again) with 48.
+The repair at global route now takes ``-allow_congestion``, without which
+the router's incremental step refuses a route that still overflows
+(GRT-0232), and three iterations with a ratio margin of 30:
+
+::
+
+   s4  groute: 1036 antenna nets on the global routes, 9770 diodes, 12 left
+   s5  groute: 1064 antenna nets on the global routes, 10218 diodes, 19 left
+
+Setup on the route estimate fell from -0.83 to -1.01 ns in s4 and from -0.86
+to -1.24 ns in s5 with the diodes' load. The detailed routes of both ended
+with no violation (s4 after 15 passes, s5 after 12), and left 158 and 138
+antenna nets on the routed wires, against 922 in run s1 without the repair
+at global route.
+
+The router keeps the wires that it finds: a detailed route of s5's routed
+block with no change ended its first pass in 3.3 minutes (four threads)
+with no violation. A round on the routed wires was then tried on that
+block in the same way as the ECO would run it (scratch folder, four
+threads): the decap taken out, repair_antennas with the margin of 30 put
+1,235 diodes on 376 nets, the decap went back, only those nets lost their
+wires, and the router ran with every other wire kept. Its passes found
+6,151, 939, 787 and 261 violations, and the fifth stopped on a tracker
+reset pin beside a new diode:
+
+::
+
+   [ERROR DRT-1231] Pin u_tracker/landed_bits\[913\]$_DFF_PN0_/RESET_B does not have access point
+
+This is the error that stopped the first ECO of run s1 on its kept wires.
+The ECO therefore still takes out every signal wire and routes the block
+from its guides, and a round after the ECO's route stays out of the flow.
+The spare-cell ECO of revision B routes its nets in a scratch session where
+every other net is a special net (run record Revision B: spare-cell ECO);
+that method has not been tried for antenna diodes, which touch some 400
+nets instead of 45.
