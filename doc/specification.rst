@@ -970,6 +970,12 @@ clear term. Bit 6 of ``IRQ_ENABLE`` stays reserved and the bit raises no
 interrupt of its own, so no second flop is needed: the same discard sets
 ``IRQ_STATUS.DISCARD``, whose enable already exists.
 
+The ECO (eco/revb_eco.tcl) builds the mask from 15 gates and the status bit
+from 7, 22 gates in all (10 nand2_2, 1 nor2_2, 6 inv_2, 5 mux2_2), and takes
+the spare flop nearest the status logic whose clock comes from a clk_core
+leaf without a clock gate. Only that flop's D and reset pins are rewired, so
+it keeps its leaf and its place in its scan chain.
+
 The change is an ECO script on the frozen revision-A database that reconnects
 spare cells on mcon and above, with the RTL change as a patch. It uses at most
 30 gates, all from spare cells, the new flop joins an existing leaf and chain,

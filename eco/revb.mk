@@ -34,14 +34,17 @@ $(REVB)/synth/rsm.v: $(REVB)/rtl/patched eco/revb/design.json flow/synth/rsm_syn
 
 # ---------------------------------------------------------------- spare-cell ECO
 # Revision A's final database, rewired on spare cells and routed on the
-# changed nets only. The GDS is streamed as for revision A, and every layer
-# below mcon must then equal revision A's.
+# changed nets only. Revision A's floorplan goes beside it, since the layout
+# check compares a final database with the floorplan it was built on. The
+# GDS is streamed as for revision A, and every layer below mcon must then
+# equal revision A's.
 revb: $(REVB_PNR)/base_layers_xor.rpt
 
 $(REVB_PNR)/6_final.odb $(REVB_PNR)/6_final.def $(REVB_PNR)/6_final.v &: $(REVB_START) \
     eco/revb_eco.tcl eco/revb_wires.py flow/rsm.cfg.tcl flow/setup.tcl
 	mkdir -p $(REVB_PNR)/logs
 	RSM_REVA_DB=$(REVB_START) RSM_REVB_DIR=$(REVB_PNR) $(OPENROAD) eco/revb_eco.tcl 2>&1 | tee $(REVB_PNR)/logs/eco.log
+	cp $(dir $(REVB_START))1_floorplan.odb $(REVB_PNR)/1_floorplan.odb
 
 $(REVB_PNR)/6_final.gds: $(REVB_PNR)/6_final.def
 	klayout -zz -r scripts/def2gds.py -rd tech=$(PLATFORM)/sky130hd.lyt \

@@ -107,3 +107,8 @@ above have each missed the 0.6 ns and 3.5 ns limits at ss_100C_1v60, and the
 target stays open with its cause: the long branch and band wires come out of
 the route 16 to 62% longer or up to 0.37 ns earlier than estimated, and the
 delay cells chosen on the estimate turn that into skew.
+
+The antenna repair does not keep off the clock nets: in run s5 the project's
+clock report finds 343 antenna diodes on clk_core's tree, from the repair at
+global route and the ECO's. Their load enters the routed arrivals above, and
+it was not separated from the wire spread.

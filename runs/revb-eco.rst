@@ -134,3 +134,30 @@ No other sign-off check has run on revision B, among them the bench and
 gate simulation (the bench is still revision A's), routing, DRC, LVS,
 antennas and slack. check_antennas finds the same 238 antenna nets on run
 b1's database as on revision A's, none of them a changed net.
+
+Run b2: revision B on run s5's final layout
+===========================================
+
+The same scripts built revision B from run s5's final database, with the
+patched bench and model, and the whole sign-off run of
+signoff/rsm_revb.toml followed (runs/b2/signoff.log). The ECO took the same
+22 gates and flop from the same seven groups; the spare flop's clock runs
+through clk_leaf_125 to the root. The route of the 45 changed nets took
+546 s and left 4 violations, which the router's passes among held metal
+could not resolve:
+
+::
+
+   eco: WARNING the route left 4 violations (see build/revb/pnr/revb_route_drc.rpt)
+   FAIL  routing      4 of 6 items passed
+           fail shorts: 3 shorts: revb_not_urgent3 to u_merge/_0250_ on met1 at 936.337 1174.190 um,
+                VPWR to u_tracker/_01324_ on met1 at 1731.900 1156.000 um,
+                core_rst_n_tree1_0_106 to net585_tree1_0_440 on met1 at 1809.870 1826.310 um
+
+The VPWR short is revision A's. The other two lie on a new net of the
+arbiter's mask and on the reset net that the spare flop now shares with
+IRQ_STATUS bit 5, each against a net held as metal. The XOR below mcon is
+empty, frozen passes 9 of 9, equiv 6 of 6 and rtl 7 of 7, the bench passes
+all twelve runs, DRC is clean, and slack, electrical, antenna and the goal
+miss are revision A's. Not done: a reroute of the two shorted changed nets
+with their neighbours free, which the held-metal route cannot do.

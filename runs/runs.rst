@@ -65,6 +65,18 @@ t4     r3, tree by stages   cts        +0.04     --        +0.29     --        -
 t3     r3, tree by stages   groute     -1.08     -195.7    +0.05     240       --     --          Clock tree: skew
 s3     s1, t4 tree, fix     groute     -0.16     -0.87     +0.02     149       249    --          this table
 b1     s1 final, rev. B     eco        -0.25     -0.93     -0.072    --        --     --          Revision B: spare-cell ECO
+s4     s1 tree, route fix   groute     -1.01     -311.0    +0.05     120       --     --          this table
+s4     s4 global route      route      --        --        --        --        0      --          this table
+s5     SRAMs 0.2 um lower   placement  +0.02     0         --        --        --     2,846,733   this table
+s5     s5 placement         cts        +0.13     0         +0.05     --        --     --          this table
+s5     s5 tree              groute     -1.24     -52.1     +0.05     48        --     --          this table
+s5     s5 global route      route      --        --        --        --        0      --          this table
+s5     s5 routed block      eco        -2.97     -104.4    +0.06     --        1      --          this table
+s6     s5, t4 tree          cts        +0.14     0         +0.05     --        --     --          Clock tree: skew
+s6     s5, t4 tree          groute     -2.49     -49.3     +0.04     --        --     --          Clock tree: skew
+s5     s5, ECO (cc89907)    signoff    -2.98     -104.6    +0.060    63        1      851,629     this table
+e3     s5 ECO, 2nd round    eco        +0.11     --        +0.080    --        76     --          ECO: second round
+b2     s5 final, rev. B     signoff    -2.98     -104.7    +0.060    --        5      851,629     Revision B: spare-cell ECO
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -388,3 +400,32 @@ route's extraction, and the ECO to -0.25 ns on 15; slew pins fell from
 2,059 to 2. The tracker's cluster then packed tighter below ``u_sack``'s
 south-west corner: global-route overflow rose from 129 to 623 units, and
 the routing, DRC and LVS errors of s1 lie there.
+
+Runs s4 to s6 and b2
+====================
+
+Runs s4 and s5 took the global-route changes of run s2 (met3 and met4 without
+reduction, the SRAM pin access points cleared), antenna diodes at global
+route and the ECO's wider margins. Run s4 kept run s1's placement and tree,
+and run s5 moved every SRAM 0.2 um down and was placed again. A gcell grid
+origin 0.2 um up, tried first in s4 in place of moving the SRAMs, gave the
+same first route to the unit (144 units, demand 672,354), so the router
+ignores it and it was dropped. Both detailed routes ended with no
+violation; s4 took 15 passes and 2 h 10 min of CPU in its first pass against
+50 minutes for s1 and s5, and was stopped in its ECO, since s5 had the
+cleaner global route (63 units against 120, none at an SRAM face). Run s6
+built the tree by structure on s5's placement and was stopped after its
+global route (record Clock tree: skew after routing).
+
+Run s5's ECO repaired setup to +0.079 ns on its own extraction, and its
+whole route then left -2.975 ns, 1 short and 78 antenna nets (record ECO:
+setup lost in the ECO's route). A second round (e3) repaired the block to
++0.111 ns on the new wires, but its 384 nets did not route clean with the
+other wires kept, and s5 was finished on the ECO's own route. Its sign-off
+run gave SIGNOFF FAIL with 21 checks passed (runs/s5/signoff.log): drc is
+clean and failed only on its stale pending row, hold is met at every
+corner, and routing, antenna, lvs, slack, electrical, goals and record are
+open. Every own check passes except the clock report (clk_core 0.83 ns of skew
+and 3.63 ns of insertion at ss). Run b2 is revision B built from s5's final
+layout.
+
