@@ -48,7 +48,7 @@ their typical-only views and is an estimate. The figures of run s1 (commit
 | static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.88% at 143 mW (estimate) | sign-off ir |
 | scan | 8 chains within 5% | 8 chains of 1,780 to 1,781 flops (0.06%), 3 lockup latches, none after a synchroniser's first stage; shift simulation flushes every chain of the final netlist with 0 wrong bits | own checks |
 | clock gating | throughout | 92.8% of flops behind 415 inferred gates | `make synth` |
-| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601, 5,837,464 um2), 46.01% with taps at the floorplan; corridor 609.9 um | sign-off placement |
+| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601, 5,837,464 um2), 46.01% with taps at the floorplan and 52.3% on the final layout with the tree, repair buffers and diodes; corridor 609.9 um | floorplan log, sign-off placement |
 | spare cells | >= 2% of instances, <= 60 um | 826 groups, 7,434 cells, 12.01% of instances, farthest site 54.3 um | own layout check |
 | SACK latency without contention | <= 6 cycles | 6 | bench, test=sack_latency |
 | SACK latency, four last words on one edge | 12 cycles (specified bound) | 12 | bench, test=sack_latency |
