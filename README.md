@@ -110,7 +110,9 @@ Closed:
 - RTL of every unit at full size, STATIONS = 48; the rtl and equiv checks
   pass on the final netlist of run s5.
 - Self-checking top-level bench of twelve runs, all passing, with coverage
-  and mutants in CI. Control-logic mutants: 19 of 20 caught.
+  and mutants in CI. Control-logic mutants: 19 of 20 caught; the 20th,
+  mutant 109, is proved equivalent by k-induction
+  (tests/equiv/mutant109/run.sh, 3 minutes).
 - The release backlog at four full lanes over 48 stations is bounded
   (`make backlog`).
 - The flow, all scripted stages of `make signoff`: synthesis, the fixed
@@ -149,7 +151,6 @@ Open (figures of run s5 unless named), each with its row in signoff/pending:
 - Record: runs/signoff.csv now holds run s5's figures, written by a sign-off
   run with --record on its layout (runs/s5/record.log); the record check of
   the whole run s5 had compared them with run r3's.
-- Control-logic mutant 109 is argued equivalent, not proved.
 - The block is about 26% above the planned 36,000 cells.
 
 The design is not signed off. signoff/pending lists every open sign-off item
@@ -183,8 +184,12 @@ build/handoff/. `make revb-rtl` applies the RTL patch to a copy, and
 `make layer-xor-bad` shows the layer XOR failing on a copy with one cell
 moved. `make backlog` runs four full lanes over 48 stations for about
 630,000 cycles and fails when the release backlog grows.
-tests/equiv/mutant109/run.sh is the equivalence setup for control-logic
-mutant 109; it exits 0 only on a finished proof. `make model` needs the
+tests/equiv/mutant109/run.sh proves control-logic mutant 109 equivalent in
+two k-induction runs: with every input of the release unit free, the two
+stalled marks of a station differ only in a cycle in which release reports
+that station busy, and the tracker, given exactly that, takes the same
+discard decision from both. It exits 0 only when both proofs end in PASS,
+and fails on mutant 110 (`run.sh 110`). `make model` needs the
 Debian package rumur. `build/` holds every result and may be a link to a
 cache folder. Each stage of the layout keeps a stamp of its inputs'
 contents and is redone only when one of them changes. For bring-up,
