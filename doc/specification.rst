@@ -876,6 +876,25 @@ routing (run record Clock tree: skew after routing). The clock pin slew is at
 most 150 ps at tt_025C_1v80, where the tree of run s1 reaches 0.136 ns. At
 ss_100C_1v60 it reaches 0.228 ns, and 3,068 clock pins are above 150 ps.
 
+8.2 Branch trim after routing
+-----------------------------
+
+The delay cells above the level-2 buffers are chosen on the placement
+estimate, and routing moves the branch stage by -0.37 to +0.27 ns (run
+record Clock tree: skew after routing). The second round of the ECO
+therefore measures every clk_core sink's late arrival at ss_100C_1v60 on
+the extraction of the routed block and moves a level-2 branch when that
+brings its earliest and latest sinks closer to a window that ends 0.03 ns
+below the insertion limit and is 0.54 ns wide. A branch may lose the delay
+cell next to its level-2 buffer, have that cell swapped for a shorter one,
+or gain one more in front of the buffer. Each move is reckoned with the
+slow-corner delays of the tree stage's list (0.20 ns for a clkbuf_2, 0.37,
+0.54 and 0.92 ns for clkdlybuf4s18_2, s25_2 and s50_2). A first cell on a
+long branch wire measures up to 0.25 ns more than that, from its slow
+input, but the cell or buffer that takes its place then sees the same input.
+The ECO's timing repair runs after the trim, so hold and setup are repaired
+on the new arrivals.
+
 9 Power grid
 ============
 

@@ -4,17 +4,135 @@
 
 # The routed block is extracted at each corner, as sign-off does, and setup,
 # hold and the electrical limits are repaired on those parasitics. Only new
-# and resized cells move, only the nets whose pins changed lose their wires,
-# and the router then connects those nets again. A round that changes
-# nothing leaves the routed database as it was.
+# and resized cells move.
 
 source flow/rsm.cfg.tcl
-set input_db $build_dir/5_eco_input.odb
+set eco_round [expr {[info exists ::env(RSM_ECO_ROUND)] ? $::env(RSM_ECO_ROUND) : 1}]
+set eco_tag   5_eco_$eco_round
+set input_db  $build_dir/${eco_tag}_input.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/clocks.tcl
 source flow/layout_edits.tcl
 set_thread_count $route_thread_count
+
+# ---------------------------------------------------------------- rounds
+# The first round repairs on the extraction of the first route, the second
+# on that of the first round's route, after it has set the clock branches
+# (flow/clock_trim.tcl). Each round routes the whole block again from its
+# guides. A route that keeps every other wire settled with over 300
+# violations in the crowded tracker beside u_sack, and the nets it added
+# there came out long (run record ECO: a second round, routes kept, and the
+# clock branches set after routing). For bring-up, RSM_ECO_KEEP_WIRES=1
+# keeps them, with rounds of routing again the nets that the router's report
+# names and antenna rounds on the routed wires.
+set eco_output [expr {$eco_round == 1 ? "5_eco_1.odb" : "5_eco.odb"}]
+set eco_keep_wires [expr {[info exists ::env(RSM_ECO_KEEP_WIRES)] && $::env(RSM_ECO_KEEP_WIRES)}]
+set eco_ripup_rounds   [expr {$eco_keep_wires ? 3 : 0}]
+set eco_antenna_rounds [expr {$eco_keep_wires ? 2 : 0}]
+
+# A repair buffer drives a net that is routed only after the repair, on
+# the estimate's length. The slew repair of run s5 left a clkbuf_1 in front
+# of tracker loads whose net the ECO's route lengthened, and it then drove
+# them at 5 ns of slew (run record ECO: setup lost in the ECO's route), so
+# the ECO's repair takes no buffer of the smallest drive.
+set eco_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+foreach master $eco_dont_use {
+  set_dont_use [get_lib_cells */$master]
+}
+
+# The router stops when a pin has no access point left beside the wires
+# it keeps (DRT-1231, on tracker reset pins in runs s1, e3 and e4). The wires
+# of that pin's net then go as well and the route starts again; a pin
+# named a second time, or one whose net has no wire, frees every net of
+# its cell. The log of each attempt is kept in the reports.
+set eco_access_retries 12
+rename route_and_count route_and_count_once
+proc route_with_retries {pass iterations} {
+  upvar #0 reports reports eco_access_retries retries
+  set block [ord::get_db_block]
+  set named [dict create]
+  for {set attempt 0} {1} {incr attempt} {
+    set log $reports/${pass}_attempt_$attempt.log
+    if {![catch {tee -file $log [list route_and_count_once $pass $iterations]} result]} {
+      return $result
+    }
+    if {$result ne "DRT-1231" || $attempt >= $retries} {
+      error "route $pass: $result (see $log)"
+    }
+    set source [open $log]
+    set text [read $source]
+    close $source
+    set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$pins eq ""} {
+      error "route $pass: DRT-1231 without a pin name in $log"
+    }
+    foreach {line pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst NULL
+      foreach candidate [list $inst_name [string map {\\ {}} $inst_name]] {
+        if {[set inst [$block findInst $candidate]] ne "NULL"} break
+      }
+      if {$inst eq "NULL"} {
+        error "route $pass: no cell $inst_name for the pin of DRT-1231"
+      }
+      dict incr named $pin
+      set mterm [string range $pin [expr {[string last / $pin] + 1}] end]
+      set freed {}
+      foreach scope {pin cell} {
+        if {$scope eq "pin" && [dict get $named $pin] > 1} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          if {$scope eq "pin" && [[$iterm getMTerm] getName] ne $mterm} continue
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend freed [$net getName]
+          }
+        }
+        if {[llength $freed] > 0} break
+      }
+      if {[llength $freed] == 0} {
+        error "route $pass: $pin has no access point with every wire of its cell taken out (see $log)"
+      }
+      puts "eco: route $pass attempt $attempt: $pin has no access point, wires of [llength $freed] nets taken out: $freed"
+    }
+  }
+}
+
+# Around the wires it keeps, the router settles with violations left in the
+# crowded tracker and east corridor (937 after 16 passes in run e4, where
+# the first route of the block had ended clean). The nets that its report
+# names can then lose their wires and be routed again.
+set eco_ripup_iterations 10
+proc route_and_count {pass iterations} {
+  upvar #0 reports reports eco_ripup_rounds rounds eco_ripup_iterations ripup_iterations
+  set block [ord::get_db_block]
+  set count [route_with_retries $pass $iterations]
+  set report $reports/${pass}_drc.rpt
+  for {set round 1} {$count > 0 && $round <= $rounds} {incr round} {
+    set source [open $report]
+    set text [read $source]
+    close $source
+    set freed [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net NULL
+      foreach candidate [list $name [string map {\\ {}} $name]] {
+        if {[set net [$block findNet $candidate]] ne "NULL"} break
+      }
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set freed [$net getName] 1
+      }
+    }
+    puts "eco: route $pass: $count violations, wires of [dict size $freed] nets named in them taken out (round $round)"
+    if {[dict size $freed] == 0} break
+    set count [route_with_retries ${pass}_ripup_$round $ripup_iterations]
+    set report $reports/${pass}_ripup_${round}_drc.rpt
+  }
+  return $count
+}
 
 set block   [ord::get_db_block]
 set reports $build_dir/reports
@@ -26,11 +144,11 @@ proc extract_corners {tag} {
   upvar #0 corners corners extraction_rules rules build_dir build_dir
   foreach scene [dict keys $corners] {
     extract_parasitics -ext_model_file [dict get $rules $scene]
-    write_spef $build_dir/5_eco_${tag}_$scene.spef
+    write_spef $build_dir/${tag}_$scene.spef
   }
   foreach scene [dict keys $corners] {
-    read_spef -corner $scene $build_dir/5_eco_${tag}_$scene.spef
-    file delete $build_dir/5_eco_${tag}_$scene.spef
+    read_spef -corner $scene $build_dir/${tag}_$scene.spef
+    file delete $build_dir/${tag}_$scene.spef
   }
 }
 
@@ -42,9 +160,9 @@ proc slack_line {tag} {
 
 # ---------------------------------------------------------------- before
 foreach scene [dict keys $corners] {
-  read_spef -corner $scene $build_dir/5_eco_input_$scene.spef
+  read_spef -corner $scene $build_dir/${eco_tag}_input_$scene.spef
 }
-set summary [open $reports/5_eco_summary.rpt w]
+set summary [open $reports/${eco_tag}_summary.rpt w]
 puts $summary [slack_line before]
 puts [slack_line before]
 
@@ -81,7 +199,7 @@ puts "eco: $decaps decap cells taken out for the repair"
 # one route below serves both. The ratio margin covers nets that the route
 # then takes another way. A repair that stops takes its cells out again and
 # leaves the antenna nets to the count after the route.
-set antenna_before [check_antennas -report_file $reports/5_eco_antennas_before.rpt]
+set antenna_before [check_antennas -report_file $reports/${eco_tag}_antennas_before.rpt]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin -allow_congestion} message]} {
@@ -100,6 +218,17 @@ puts $summary "antenna_nets_before $antenna_before"
 puts $summary "diodes $diodes"
 
 global_route -start_incremental
+
+# ---------------------------------------------------------------- clock branches
+# Insertion at most 3.5 ns and skew at most 0.6 ns on clk_core with the
+# late derate (specification, Clock tree), each kept 0.03 ns inside.
+source flow/clock_trim.tcl
+if {$eco_round > 1} {
+  set trimmed [trim_clock_branches 3.5 0.6 0.03 $reports/${eco_tag}_clock_trim.rpt]
+  puts $summary "clock_branches_moved $trimmed"
+}
+
+# ---------------------------------------------------------------- timing
 set_placement_padding -masters $tie_master -left $place_pad_tie -right $place_pad_tie
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -177,14 +306,12 @@ dict for {name net} $nets {
 }
 puts "eco: $changed_cells cells new, resized or moved, $removed removed, [dict size $nets] nets to route again"
 
-# On the wires kept from the first route, the router stopped on a reset pin
-# that had lost its access point beside a new diode (DRT-1231, run s1).
-# Every signal wire therefore goes, and the block is routed again from its
-# guides.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {!$eco_keep_wires} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 puts $summary "cells_changed $changed_cells"
@@ -198,8 +325,11 @@ global_connect
 unsuppress_message ODB 383
 
 global_route -end_incremental -allow_congestion
-set violations [route_and_count 5_eco $eco_route_iterations]
-set antennas [repair_antenna_rounds $antenna_reroutes $antenna_route_iterations 5_eco]
+set violations [route_and_count $eco_tag $eco_route_iterations]
+# The nets that the route took a new way can break the rule again, so the
+# diodes of the first repair are followed by up to two more rounds on the
+# routed wires, each with its own route.
+set antennas [repair_antenna_rounds $eco_antenna_rounds $antenna_route_iterations $eco_tag]
 if {[dict get $antennas violations] >= 0} {
   set violations [dict get $antennas violations]
 }
@@ -211,15 +341,18 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 if {$unrouted > 0} {
-  write_db $build_dir/5_eco_failed.odb
+  write_db $build_dir/${eco_tag}_failed.odb
   error "the ECO left $unrouted unrouted nets (see $reports)"
 }
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$eco_output
 
 # ---------------------------------------------------------------- after
-extract_corners after
+extract_corners ${eco_tag}_after
 puts $summary [slack_line after]
 puts [slack_line after]
+puts $summary "slew_pins [sta::max_slew_violation_count]"
+puts $summary "capacitance_pins [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -violators > $reports/${eco_tag}_drv.rpt
 puts $summary "violations $violations"
 puts $summary "antenna_nets [dict get $antennas antenna_nets]"
 if {[dict exists $antennas stopped]} { puts $summary "antenna_repair_stopped [dict get $antennas stopped]" }
