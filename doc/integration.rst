@@ -56,24 +56,24 @@ including eight SRAM clock pins, within 3.5 ns of that pin at the slow corner,
 with at most 0.6 ns of skew. The chip's other trees are built to the same
 insertion target.
 
-The insertion delay of run s5 is listed below, from the project's clock
+The insertion delay of run s7 is listed below, from the project's clock
 report on sign-off's parasitics. The figures are late arrivals with the
-SDC's 5% derate, from the pin to every register and SRAM clock pin.
+SDC's 5% derate, from the pin to every register and SRAM clock pin, and are
+the same in both modes.
 
 =============  ===================  ========  ===========  ===================  ========
 Corner         clk_core sinks       Skew      SRAM pins,   clk_cfg sinks        Skew
                                               latest
 =============  ===================  ========  ===========  ===================  ========
-ss_100C_1v60   2.791 to 3.625 ns    0.834 ns  3.378 ns     2.816 to 3.317 ns    0.500 ns
-tt_025C_1v80   1.544 to 2.054 ns    0.510 ns  1.883 ns     1.542 to 1.805 ns    0.262 ns
-ff_n40C_1v95   1.017 to 1.351 ns    0.334 ns  1.235 ns     1.013 to 1.186 ns    0.173 ns
+ss_100C_1v60   2.943 to 3.477 ns    0.535 ns  3.369 ns     2.810 to 3.307 ns    0.497 ns
+tt_025C_1v80   1.623 to 1.972 ns    0.349 ns  1.878 ns     1.541 to 1.800 ns    0.259 ns
+ff_n40C_1v95   1.070 to 1.300 ns    0.230 ns  1.233 ns     1.013 to 1.184 ns    0.171 ns
 =============  ===================  ========  ===========  ===================  ========
 
-Run s5 misses both limits at the slow corner: the latest sink arrives at
-3.625 ns and the skew is 0.834 ns (run s1: 3.551 and 0.731 ns). The port
-budgets of section 5 are taken against the mean arrival at the block's
-registers, which is 3.124 ns for clk_core and 3.058 ns for clk_cfg at the
-slow corner in run s5. The registers of the chip that face the block's ports must be
+Run s7 meets both limits at every corner (run s5: 3.625 ns and 0.834 ns at
+the slow corner). The port budgets of section 5 are taken against the mean
+arrival at the block's registers, which is 3.105 ns for clk_core and
+3.054 ns for clk_cfg at the slow corner in run s7. The registers of the chip that face the block's ports must be
 clocked at that latency, so that the budgets hold on both sides. The timing
 model carries the block's insertion as its minimum and maximum clock tree
 path.
@@ -263,7 +263,9 @@ Constants such as ``pb_awlen`` and ``pb_wstrb`` have no arc in the model.
 Revision B uses spare cells for its two changes and leaves the rest for later
 metal-only changes. The figures below come from the spare report of the
 hand-off (scripts/spare_report.py) on the final databases of run s5
-(revision A) and run b2 (revision B, built from it). A logic spare counts as
+(revision A) and run b2 (revision B, built from it). Runs s7 and b3 keep
+that placement, revision B's ECO took the same cells in b3 as in b2, and
+the spare report of run b3 gives the same figures. A logic spare counts as
 used once one of its inputs other than the clock and scan pins leaves its
 group's tie nets, and a tie cell once its nets reach a cell outside the
 spares or a port.

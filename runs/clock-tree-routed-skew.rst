@@ -112,3 +112,17 @@ The antenna repair does not keep off the clock nets: in run s5 the project's
 clock report finds 343 antenna diodes on clk_core's tree, from the repair at
 global route and the ECO's. Their load enters the routed arrivals above, and
 it was not separated from the wire spread.
+
+Run s7: the branches set on the routed arrivals
+===============================================
+
+A fourth way meets both limits. The ECO's second round measures every
+clk_core sink on the extraction of run s5's routed block and moves 13 of
+the 100 level-2 branches by one delay cell (specification section 8.2),
+before its repair and its whole route. On sign-off's parasitics of run s7
+the project's clock report passes at every corner and in both modes:
+clk_core 2.943 to 3.477 ns at ss_100C_1v60 with 0.535 ns of skew (SRAM pins
+up to 3.369 ns), clk_cfg 0.497 ns (run record ECO: a second round, routes
+kept, and the clock branches set after routing). The branch wires were
+routed once more after the trim, and the margins left are 0.023 ns of
+insertion and 0.065 ns of skew.

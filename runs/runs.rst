@@ -77,6 +77,14 @@ s6     s5, t4 tree          groute     -2.49     -49.3     +0.04     --        -
 s5     s5, ECO (cc89907)    signoff    -2.98     -104.6    +0.060    63        1      851,629     this table
 e3     s5 ECO, 2nd round    eco        +0.11     --        +0.080    --        76     --          ECO: second round
 b2     s5 final, rev. B     signoff    -2.98     -104.7    +0.060    --        5      851,629     Revision B: spare-cell ECO
+e4     s5 route, kept       eco        --        --        --        --        937    --          ECO: a second round
+e5     e4, branches set     eco        -7.17     -49.0     +0.028    --        376    --          ECO: a second round
+e7     s5 ECO, 2nd, kept    eco        --        --        --        --        326    --          ECO: a second round
+e9     e7 without diodes    eco        --        --        --        --        99     --          ECO: a second round
+e8     s5 ECO, 2nd round    eco        -1.93     -71.2     +0.061    --        0      --          ECO: a second round
+s7     s5 and e8            signoff    -1.93     -71.5     +0.059    63        0      854,027     ECO: a second round
+e10    e8 ECO, 3rd round    eco        --        --        --        --        --     --          ECO: a second round
+b3     s7 final, rev. B     signoff    -1.93     -71.8     +0.059    --        0      854,027     Revision B: spare-cell ECO
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -428,4 +436,31 @@ corner, and routing, antenna, lvs, slack, electrical, goals and record are
 open. Every own check passes except the clock report (clk_core 0.83 ns of skew
 and 3.63 ns of insertion at ss). Run b2 is revision B built from s5's final
 layout.
+
+Runs s7 and b3, and the ECO rounds
+==================================
+
+Runs e4 to e10 tried the ECO on run s5's routed block and on its ECO
+database (record ECO: a second round, routes kept, and the clock branches
+set after routing). A route that keeps every other wire needed a retry for
+each of four tracker reset pins without an access point and then settled
+with 99 to 937 violations in the tracker beside u_sack (e4, e5, e7, e9), and
+the nets it added there came out long (e5: -7.17 ns). Runs e6 (e5 with rounds
+of routing the named nets again), e9 and e10
+were stopped: e6 once e5 had shown the plateau, e9 when its rounds of
+routing the named nets again gave 99 violations each time, and e10, a third
+round on e8's database, was killed for memory during its route beside both
+sign-off runs.
+
+Run s7 is run s5 to its first ECO round, then the second round of run e8
+(clock branches set, a whole route again), finishing and sign-off. It is the
+first layout whose routing, DRC, LVS, hold and clock tree all pass: setup is
+-1.933 ns on 141 endpoints (run s5: -2.977 ns on 120), the electrical misses
+are 30 slew and 3 capacitance pins (97 and 11), the antenna nets 57 (78),
+and the project's clock report passes at every corner with clk_core at most
+3.477 ns and 0.535 ns of skew (3.625 and 0.834). Its sign-off run gave
+SIGNOFF FAIL with 22 checks passed (runs/s7/signoff.log); routing and lvs
+failed only on their stale pending rows. Every own check passes
+(runs/s7/own_checks.txt). Run b3 is revision B built from s7's final layout;
+its spare-cell route came out clean.
 

@@ -7,19 +7,19 @@ rsm,bench_stations_drain_bound_cycles,1882
 rsm,bench_stations_drain_cycles,2635
 rsm,bench_stations_drain_excess_cycles,685
 rsm,bench_stations_release_bytes_per_cycle,13.44
-rsm,cell_area_um2,851629
+rsm,cell_area_um2,854027
 rsm,core_area_um2,5.73273e+06
 rsm,die_area_um2,5.83746e+06
-rsm,excepted_endpoints,6808
+rsm,excepted_endpoints,6814
 rsm,exceptions,6
-rsm,hold_slack_ns,0.060068
+rsm,hold_slack_ns,0.059211
 rsm,max_delays_ns,38.033
 rsm,period_ns,13.333
-rsm,power_mw,143.458
-rsm,setup_slack_ns,-2.97679
+rsm,power_mw,143.499
+rsm,setup_slack_ns,-1.93333
 rsm,synth_cells,45252
-rsm,timed_endpoints,70185
-rsm,wire_length_um,4.78438e+06
+rsm,timed_endpoints,70188
+rsm,wire_length_um,4.78613e+06
 rsm_revb,bench_lane_stall_cycles,0
 rsm_revb,bench_release_bytes_per_cycle,15.56
 rsm_revb,bench_sack_contended_latency_cycles,12
@@ -28,16 +28,16 @@ rsm_revb,bench_stations_drain_bound_cycles,1882
 rsm_revb,bench_stations_drain_cycles,2635
 rsm_revb,bench_stations_drain_excess_cycles,685
 rsm_revb,bench_stations_release_bytes_per_cycle,13.44
-rsm_revb,cell_area_um2,851629
+rsm_revb,cell_area_um2,854027
 rsm_revb,core_area_um2,5.73273e+06
 rsm_revb,die_area_um2,5.83746e+06
-rsm_revb,excepted_endpoints,6810
+rsm_revb,excepted_endpoints,6816
 rsm_revb,exceptions,6
-rsm_revb,hold_slack_ns,0.060068
+rsm_revb,hold_slack_ns,0.059211
 rsm_revb,max_delays_ns,38.033
 rsm_revb,period_ns,13.333
-rsm_revb,power_mw,143.461
-rsm_revb,setup_slack_ns,-2.97947
+rsm_revb,power_mw,143.502
+rsm_revb,setup_slack_ns,-1.93333
 rsm_revb,synth_cells,45262
-rsm_revb,timed_endpoints,70189
-rsm_revb,wire_length_um,4.78815e+06
+rsm_revb,timed_endpoints,70192
+rsm_revb,wire_length_um,4.78994e+06
