@@ -63,9 +63,11 @@ A second round
 
 The ECO therefore stays a whole route from the guides, and gains a second
 round on the extraction of the first round's route (``RSM_ECO_ROUND``, run by
-``make eco``). Its first round is run s5's ECO; the only change there, no
-buf_1 or clkbuf_1 in the repair, changed nothing on run s5's block (run e4
-made the same 1,235 diodes and changed the same 1,696 cells). The second
+``make eco``). Its first round is run s5's ECO. The only change there, no
+buf_1 or clkbuf_1 in the repair, left the counts of run s5's ECO as they
+were (run e4 made the same 1,235 diodes and changed the same 1,696 cells),
+so run s5's ECO database stands in for the first round; the two databases
+were not compared. The second
 round inserts antenna diodes on the routed wires, sets the clock branches,
 repairs slew, capacitance, setup and hold, and routes the whole block again.
 

@@ -26,9 +26,10 @@ route, which run s7 keeps, left before detailed routing.
 Run s7 is run s5 (the flow of commit cc89907 on the netlist of commit
 71d4d63, run with make stage by stage in a cache build folder) up to and
 including the first ECO round, whose flow is unchanged since but for the
-round's file names and a dont_use of buf_1 and clkbuf_1 that changed nothing
-there (run record ECO: a second round, routes kept, and the clock branches
-set after routing). The second ECO round, finishing, the sign-off run with
+round's file names and a dont_use of buf_1 and clkbuf_1; with it, run e4's
+first round made the same 1,235 diodes and changed the same 1,696 cells on
+run s5's block, so run s5's ECO database stands in for it (run record ECO: a
+second round, routes kept, and the clock branches set after routing). The second ECO round, finishing, the sign-off run with
 --record and the own checks were then run with the flow of commit a864fd8.
 It is not a clean-clone run. Every figure that rests on the SRAMs' timing
 rests on their typical-only views and is an estimate. Figures of run s5 are
