@@ -14,7 +14,7 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   --top-module tb_release -Mdir "$build/obj" \
   "$models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
   "$models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-  "$sram/rsm_sram_256x32.sv" "$sram/rsm_sram_512x32.sv" \
+  "$root/rtl/rsm_pkg.sv" "$sram/rsm_sram_256x32.sv" "$sram/rsm_sram_512x32.sv" \
   "$root/rtl/rsm_release_sched.sv" "$root/rtl/rsm_release_fetch.sv" \
   "$root/rtl/rsm_release_parse.sv" "$root/rtl/rsm_realign.sv" \
   "$root/rtl/rsm_icv_crc.sv" "$root/rtl/rsm_release_out.sv" \
