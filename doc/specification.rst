@@ -139,10 +139,15 @@ read only follows a probe and two probes are never adjacent. The release unit
 gets its row one cycle after the request, from the bitmaps as they stood in
 the request cycle, which is the timing of its former own row select. The
 8-cycle settling after an advance, the claim checks and the summary updates
-of the scanner therefore keep their margins. ``row_station`` is the one
-release output that is not a flop: it chooses between two flops, the probed
-station and the scanner's station, because a probe must reach the port in the
-cycle in which the fetch section raises it.
+of the scanner therefore keep their margins. ``row_station`` is a flop of
+its own in the scanner, loaded one edge ahead with the next cycle's choice:
+the fetch section's station when it probes in the next cycle, else the
+scanner's next station. A probe starts only outside the fetch section's idle
+state, where its station is loaded, so the probed station holds from the
+edge before the probe; a probe still reaches the port in the cycle in which
+the fetch section raises it. The scanner's own station register drives the
+scanner's row and summary selects, so the port's path into the tracker
+starts at a flop with no other load.
 
 Verdicts, advances and aging requests enter one read-merge-write pipeline, in
 that priority, with the lanes round-robin among the verdicts. Each request
@@ -213,6 +218,13 @@ the turn and reads its PBs, each with one descriptor read and one AXI4 burst of
 up to 32 beats. The parser follows the R beats, finds the frame headers and
 hands frames to the realigner and the 128-bit ICV CRC. Up to four turns of
 different stations can be in flight.
+
+The realigner's four-entry beat queue writes the offered beat into its free
+entry at the write pointer in every cycle with room, and only a push advances
+the pointer. The entries' clock gates therefore open on the queue's own count
+and not on the parser's header decision, which settles late in the cycle. A
+free entry's bytes reach the MSDU stream only in byte lanes that ``tkeep``
+clears, whose value the interface leaves open.
 
 The tracker cannot starve the scanner. It takes the row port only for aging
 requests, and these are at least four cycles apart, so it holds the port for

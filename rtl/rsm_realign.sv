@@ -58,8 +58,13 @@ module rsm_realign (
     end
   end
 
+  // The free entry at the write pointer takes the offered beat in every cycle
+  // with room, pushed or not; only a push advances the pointer. The entry's
+  // clock gate then opens on the local room count and not on the parser's
+  // header decision, which arrives late in the cycle. The bytes of a free
+  // entry reach the output only in byte lanes that the beat's mask clears.
   always_ff @(posedge clk) begin
-    if (beat_push) begin
+    if (beat_room) begin
       bq_data[bq_wptr]  <= beat_data;
       bq_error[bq_wptr] <= beat_error;
     end

@@ -130,6 +130,7 @@ module rsm_release #(
   logic                turn_done;
 
   logic                probe_valid;
+  logic                probe_next;
   logic [5:0]          probe_station;
   logic [31:0]         probe_row;
   logic                stop_valid;
@@ -419,6 +420,7 @@ module rsm_release #(
     .kill_station    (ev_station),
     .claimed         (claimed),
     .probe_valid     (probe_valid),
+    .probe_next      (probe_next),
     .probe_station   (probe_station),
     .probe_row       (probe_row),
     .ctx_ren         (ctx_ren),
@@ -465,6 +467,7 @@ module rsm_release #(
     .turn_offset     (turn_offset),
     .turn_limit      (turn_limit),
     .probe_valid     (probe_valid),
+    .probe_next      (probe_next),
     .probe_station   (probe_station),
     .probe_row       (probe_row),
     .adv_taken       (adv_valid && adv_ready),

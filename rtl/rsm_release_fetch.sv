@@ -33,6 +33,7 @@ module rsm_release_fetch #(
   output logic [15:0]       turn_limit,
 
   output logic              probe_valid,
+  output logic              probe_next,
   output logic [5:0]        probe_station,
   input  logic [31:0]       probe_row,
   input  logic              adv_taken,
@@ -374,6 +375,9 @@ module rsm_release_fetch #(
   end
 
   assign probe_station = station;
+  // A probe starts only outside F_IDLE, where the station is loaded, so the
+  // station of the next cycle's probe is the present one.
+  assign probe_next    = can_probe;
 
   // ---------------------------------------------------------------- control
   always_ff @(posedge clk or negedge rst_n) begin

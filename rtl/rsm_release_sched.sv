@@ -26,6 +26,7 @@ module rsm_release_sched #(
   output logic [STATIONS-1:0]    claimed,
 
   input  logic                   probe_valid,
+  input  logic                   probe_next,
   input  logic [5:0]             probe_station,
   output logic [31:0]            probe_row,
 
@@ -72,20 +73,43 @@ module rsm_release_sched #(
   // holds its station while the tracker has the row port, so that the aging
   // visits, which keep a fixed spacing, never hide one station for good.
   logic [5:0] scan;
+  logic [5:0] scan_next;
   logic       queue_empty;
+
+  always_comb begin
+    if (run && unclaim_valid && queue_empty) begin
+      scan_next = unclaim_station;
+    end else if (run && !probe_valid && !row_busy) begin
+      scan_next = (scan == 6'(STATIONS - 1)) ? '0 : scan + 6'd1;
+    end else begin
+      scan_next = scan;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       scan <= '0;
-    else if (run && unclaim_valid && queue_empty)
-      scan <= unclaim_station;
-    else if (run && !probe_valid && !row_busy)
-      scan <= (scan == 6'(STATIONS - 1)) ? '0 : scan + 6'd1;
+    else
+      scan <= scan_next;
   end
 
   // A probe of the sliding turn's station borrows the row port for a cycle.
-  assign row_probe   = probe_valid;
-  assign row_station = probe_valid ? probe_station : scan;
+  // The station asked for is a flop of its own, loaded with the next cycle's
+  // choice: the probed station when the fetch section probes in the next
+  // cycle (its station holds while it probes), else the scanner's next
+  // station. The scanner's flops drive its own selects, so the port's path
+  // into the tracker starts at a flop with no other load.
+  assign row_probe = probe_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      row_station <= '0;
+    else
+      row_station <= probe_next ? probe_station : scan_next;
+  end
+
+  row_station_exact: assert property (@(posedge clk) disable iff (!rst_n)
+                     row_station == (probe_valid ? probe_station : scan));
 
   // ---------------------------------------------------------------- stage 1: row read
   logic        s1_valid;
