@@ -165,8 +165,13 @@ set feed_length       8.0
 # At 0.60 the tracker and scheduler packed the corridor beside the central
 # gap to the target and overflowed it. With the row port and the slew limit
 # of the constraints at 1.5 ns, 0.40 left half the global-route overflow of
-# 0.50 (342 against 693 units) for 0.3 ns of placed slack.
-set place_density     0.40
+# 0.50 (342 against 693 units) for 0.3 ns of placed slack. At 0.40 the
+# tracker's landed bits still packed the corridor below u_sack and their
+# nets detoured round it; at 0.32 the same netlist left 17 units of
+# overflow after the last global route against 103, and -0.11 ns of setup
+# at ss_100C_1v60 against -1.53 ns (runs d6 and d3, run record Row port:
+# the scanner's station flop and the placement density).
+set place_density     0.32
 
 # Electrical repair at placement, after the tree, at global route and in the
 # ECO keeps a margin (percent) under the slew and capacitance limits, and

@@ -85,6 +85,14 @@ e8     s5 ECO, 2nd round    eco        -1.93     -71.2     +0.061    --        0
 s7     s5 and e8            signoff    -1.93     -71.5     +0.059    63        0      854,027     ECO: a second round
 e10    e8 ECO, 3rd round    eco        --        --        --        --        --     --          ECO: a second round
 b3     s7 final, rev. B     signoff    -1.93     -71.8     +0.059    --        0      854,027     Revision B: spare-cell ECO
+d0     71d4d63, 0.40        groute     -0.93     -65.4     +0.02     71        --     2,846,733   Row port: station flop, density
+d1     one-hot read, 0.40   groute     -0.57     -29.2     +0.05     2,073     --     2,844,222   Row port: station flop, density
+d2     one-hot read, 0.32   groute     -1.59     -1,519    -0.09     174       --     2,852,226   Row port: station flop, density
+d3     station flop, 0.40   groute     -1.53     -17.8     +0.04     103       --     2,845,881   Row port: station flop, density
+d5     one-hot, flop, 0.32  groute     -0.52     -6.5      +0.03     126       --     2,852,445   Row port: station flop, density
+d6     station flop, 0.32   groute     -0.11     -0.40     +0.04     17        --     2,853,979   Row port: station flop, density
+d7     400f08d, 0.40        groute     -1.02     -79.1     +0.04     56        --     2,846,652   Row port: station flop, density
+d8     400f08d, 0.32        groute     -0.10     -0.16     +0.06     0         --     2,853,436   Row port: station flop, density
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -464,3 +472,16 @@ failed only on their stale pending rows. Every own check passes
 (runs/s7/own_checks.txt). Run b3 is revision B built from s7's final layout;
 its spare-cell route came out clean.
 
+
+Runs d0 to d8
+=============
+
+Runs d0 to d8 went from synthesis to global route on four threads, each with
+one change to run s5's netlist or to the placement density (record Row
+port: the scanner's station flop and the placement density; there is no run
+d4). Run d0 repeats run s5's placement exactly. The one-hot read of the
+landed rows (d1, d2, d5) was dropped for its overflow; the scanner's
+station flop and the realigner's free-entry write went into commit 400f08d,
+and the density of 0.32 into the flow. Run d8, that netlist at that
+density, ended its global route with no overflow and -0.10 ns of setup at
+ss_100C_1v60 (TNS -0.16 ns), against run d0's 71 units and -0.93 ns.
