@@ -49,18 +49,18 @@ Overflow is the router's total after each of the three routes of the stage
 last repair and route, then after the antenna diodes, and TNS after the
 diodes; the worst endpoint is the one after the diodes.
 
-====  =========================  =======  ===============  ==============  ========  ====================================
-run   netlist                    density  overflow         WNS (ns)        TNS (ns)  worst endpoint
-====  =========================  =======  ===============  ==============  ========  ====================================
-d0    run s5's (71d4d63)         0.40     57, 64, 71       -0.68, -0.93    -65.4     u_release/u_parse/hbeat[4]
-d1    one-hot read               0.40     2045, 1965, 2073 -0.60, -0.57    -29.2     u_tracker/clock_gate_31_copy16
-d2    one-hot read               0.32     160, 187, 174    -0.87, -1.59    -1,519    u_tracker/landed_bits[210]
-d3    station flop               0.40     76, 99, 103      -1.36, -1.53    -17.8     u_sack/read_pending
-d5    one-hot read, flop         0.32     109, 113, 126    -0.43, -0.52    -6.5      u_tracker/landed_bits[1321]
-d6    station flop               0.32     17, 16, 17       -0.11, -0.11    -0.40     u_tracker/u_event_queue/out_data[4]
-d7    flop, free entry           0.40     56, 66, 56       -1.02, -1.02    -79.1     u_release/u_parse/hbeat[4]
-d8    flop, free entry (400f08d) 0.32     0, 0, 0          -0.27, -0.10    -0.16     u_tracker/p3_landed[11]
-====  =========================  =======  ===============  ==============  ========  ====================================
+===  ==========================  =======  ================  ============  ========  ===================================
+run  netlist                     density  overflow          WNS (ns)      TNS (ns)  worst endpoint
+===  ==========================  =======  ================  ============  ========  ===================================
+d0   run s5's (71d4d63)          0.40     57, 64, 71        -0.68, -0.93  -65.4     u_release/u_parse/hbeat[4]
+d1   one-hot read                0.40     2045, 1965, 2073  -0.60, -0.57  -29.2     u_tracker/clock_gate_31_copy16
+d2   one-hot read                0.32     160, 187, 174     -0.87, -1.59  -1,519    u_tracker/landed_bits[210]
+d3   station flop                0.40     76, 99, 103       -1.36, -1.53  -17.8     u_sack/read_pending
+d5   one-hot read, flop          0.32     109, 113, 126     -0.43, -0.52  -6.5      u_tracker/landed_bits[1321]
+d6   station flop                0.32     17, 16, 17        -0.11, -0.11  -0.40     u_tracker/u_event_queue/out_data[4]
+d7   flop, free entry            0.40     56, 66, 56        -1.02, -1.02  -79.1     u_release/u_parse/hbeat[4]
+d8   flop, free entry (400f08d)  0.32     0, 0, 0           -0.27, -0.10  -0.16     u_tracker/p3_landed[11]
+===  ==========================  =======  ================  ============  ========  ===================================
 
 The same netlist at the same density can move by half a nanosecond between
 placements that differ only in a few cells (d0 and d3 differ only by the

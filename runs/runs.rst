@@ -32,7 +32,7 @@ g8     p10 placement        groute     -3.35     -484.1    --        2,020     -
 c1     p9 placement         cts        --        --        --        --        --     --          this table
 g9     c1 tree              groute     -1.79     --        -0.43     5,186     --     --          this table
 p11    u_sack turned (R0)   placement  -0.07     -0.07     --        --        --     2,866,466   Placement: the slew limit
-p12    u_sack, u_ctx turned placement  -0.07     -0.24     --        --        --     2,866,154   Placement: the slew limit
+p12    u_sack, u_ctx, R0    placement  -0.07     -0.24     --        --        --     2,866,154   Placement: the slew limit
 p13    p11, slew 1.5 ns     placement  -0.24     -5.94     --        --        --     2,819,150   Placement: the slew limit
 p14    p13, density 0.40    placement  -0.13     -1.81     --        --        --     2,823,656   Placement: the slew limit
 p15    slew 1.5 ns          placement  +0.04     0         --        --        --     2,819,932   Placement: the slew limit
@@ -93,6 +93,7 @@ d5     one-hot, flop, 0.32  groute     -0.52     -6.5      +0.03     126       -
 d6     station flop, 0.32   groute     -0.11     -0.40     +0.04     17        --     2,853,979   Row port: station flop, density
 d7     400f08d, 0.40        groute     -1.02     -79.1     +0.04     56        --     2,846,652   Row port: station flop, density
 d8     400f08d, 0.32        groute     -0.10     -0.16     +0.06     0         --     2,853,436   Row port: station flop, density
+k8     s8 route, kept       eco        --        --        --        --        11076  --          this table
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit

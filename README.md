@@ -106,10 +106,16 @@ run for both revisions on the layouts of runs s7 and b3.
 
 ## Status
 
-RTL freeze is declared at commit fa221b9. The one RTL change since then,
-commit 71d4d63, makes the release unit's limit registers hold bits 15:4 with
-the constant low nibble written as a constant, for the rtl check, which
-passes on the design.
+RTL freeze is declared at commit fa221b9. Two RTL changes came after it,
+each with the same cycle behaviour at every port. Commit 71d4d63 makes the
+release unit's limit registers hold bits 15:4 with the constant low nibble
+written as a constant, for the rtl check. Commit 400f08d, for timing, makes
+the scanner's row_station a flop loaded one edge ahead and lets the
+realigner's free queue entry take every offered beat, so that the row port's
+path starts at a flop and the queue's clock gates open on its own count; the
+bench, coverage and mutants give the same figures on it (specification
+sections 2.3 and 2.5, run record Row port: the scanner's station flop and
+the placement density).
 
 Closed:
 - Specification, interface manual (revision B in section 12), integration
@@ -210,8 +216,9 @@ inserts antenna diodes on the routed wires and repairs slew, capacitance,
 setup and hold on that extraction, then routes the whole block again from
 its guides, about 50 minutes; the second first sets the clock branches on
 the extracted arrivals (flow/clock_trim.tcl). RSM_ECO_KEEP_WIRES=1 keeps
-every wire but those of the changed nets, for bring-up only: on this
-placement it leaves over 300 routing violations in the tracker. The ECO is
+every wire but those of the changed nets, for bring-up only: on run s5's
+placement it left over 300 routing violations in the tracker, and on run
+s8's routed block 11,076 after 16 passes (run k8). The ECO is
 a stage of `make signoff`, and finishing reads its second round's database.
 
 Tools: the `signoff` sign-off command, OpenROAD, Yosys with read_slang,
