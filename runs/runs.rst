@@ -93,7 +93,11 @@ d5     one-hot, flop, 0.32  groute     -0.52     -6.5      +0.03     126       -
 d6     station flop, 0.32   groute     -0.11     -0.40     +0.04     17        --     2,853,979   Row port: station flop, density
 d7     400f08d, 0.40        groute     -1.02     -79.1     +0.04     56        --     2,846,652   Row port: station flop, density
 d8     400f08d, 0.32        groute     -0.10     -0.16     +0.06     0         --     2,853,436   Row port: station flop, density
+s8     d8 global route      route      --        --        --        --        0      --          this table
+s8     s8 routed block      eco        -0.40     -1.74     +0.007    --        0      --          this table
+s8     d8, ECO (cded910)    signoff    +0.04     0         -0.066    0         0      860,025     this table
 k8     s8 route, kept       eco        --        --        --        --        11076  --          this table
+e11    s8 ECO, 3rd round    eco        +0.04     0         -0.199    --        0      --          this table
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -486,3 +490,37 @@ station flop and the realigner's free-entry write went into commit 400f08d,
 and the density of 0.32 into the flow. Run d8, that netlist at that
 density, ended its global route with no overflow and -0.10 ns of setup at
 ss_100C_1v60 (TNS -0.16 ns), against run d0's 71 units and -0.93 ns.
+
+Run s8
+======
+
+Run s8 is run d8 (the netlist of commit 400f08d, placement density 0.32)
+through detailed routing, both ECO rounds, finishing, the views, sign-off
+with --record and the own checks, stage by stage with make in a cache
+build folder, eight threads for the routes. Its files are those of commit
+66f4274 but for the comment above the density in flow/rsm.cfg.tcl. It is
+not a clean-clone run.
+
+- Detailed route: no violation after 13 passes, 137 antenna nets. The
+  ECO's extraction of the routed block read -0.398 ns of setup (TNS -1.74)
+  and +0.007 ns of hold (run s5: -1.664 ns, TNS -42.4).
+- First ECO round: 1,049 diodes, 1,433 cells changed, whole route clean;
+  setup +0.197 ns, hold +0.019 ns on its extraction.
+- Second ECO round: 492 diodes for 79 antenna nets, 30 of 99 clock branches
+  moved, 646 cells changed, whole route clean; setup +0.046 ns, hold -0.041
+  ns, no slew or capacitance pin, 57 antenna nets.
+- Sign-off: SIGNOFF FAIL with 24 checks passed. Setup is met at every corner
+  and in both modes (+0.043 ns at ss_100C_1v60), and electrical, routing,
+  DRC and LVS pass; electrical failed only on its pending row, now removed.
+  Open: hold (-0.066 ns at tt on 6 endpoints, lane inputs), 57 antenna nets
+  and the drain goal. The own clock report fails at ss_100C_1v60 (3.578 ns,
+  0.666 ns of skew); scan, both reset simulations and the layout check pass.
+
+The hold misses and the late sinks are on one branch: lane 2's flops hang
+below clk_level2_84, behind a clkbuf_2 that the second round's trim put in
+on the first round's extraction, and the second round's whole route made
+the branch later than the trim had predicted. Run e11, a third round on run
+s8's ECO database (a copy), moved 3 more branches and left 45 antenna nets,
+but read -0.199 ns of hold after its route, so a further whole route does
+not settle the branches. Run k8, the first round with every other wire
+kept, stopped at 11,076 routing violations.

@@ -11,62 +11,60 @@ sky130 (sky130_fd_sc_hd, eight sky130_sram_macros) at 75 MHz.
 
 ![Routed rsm block](runs/figures/rsm_routed.png)
 
-The picture shows the routed block of run s7: the four staging SRAMs in the
+The picture shows the routed block of run s8: the four staging SRAMs in the
 west half around the 610 um corridor, the station-record, descriptor and
 context SRAMs in the east half, and the logic in the corridor and the bands
 north and south of the SRAMs. Excerpts of its reports (worst path of each
 mode, corner and check, the worst setup path, the IR drop, the project's own
-checks and the sign-off run's own lines) are in runs/s7/, those of earlier
-runs in runs/s5/, runs/s1/, runs/r2/ and runs/r3/, and
-runs/figures/rsm_groute_congestion.png maps the overflow that run s5's global
-route, which run s7 keeps, left before detailed routing.
+checks and the sign-off run's own lines) are in runs/s8/, those of earlier
+runs in runs/s7/, runs/s5/, runs/s1/, runs/r2/ and runs/r3/. Run s8's
+global route left no overflow; runs/figures/rsm_groute_congestion.png maps
+the overflow that run s5's global route left, for the record.
 
 ## Targets and results, revision A
 
-Run s7 is run s5 (the flow of commit cc89907 on the netlist of commit
-71d4d63, run with make stage by stage in a cache build folder) up to and
-including the first ECO round, whose flow is unchanged since but for the
-round's file names and a dont_use of buf_1 and clkbuf_1; with it, run e4's
-first round made the same 1,235 diodes and changed the same 1,696 cells on
-run s5's block, so run s5's ECO database stands in for it (run record ECO: a
-second round, routes kept, and the clock branches set after routing). The second ECO round, finishing, the sign-off run with
---record and the own checks were then run with the flow of commit a864fd8.
-It is not a clean-clone run. Every figure that rests on the SRAMs' timing
-rests on their typical-only views and is an estimate. Figures of run s5 are
-given where they differ.
+Run s8 is the netlist of commit 400f08d placed at a density of 0.32 (run
+d8) and taken through detailed routing, both ECO rounds, finishing, the
+views, the sign-off run with --record and the own checks, with make stage
+by stage in a cache build folder. Its files are those of commit 66f4274 but
+for one comment in flow/rsm.cfg.tcl. It is not a clean-clone run. Every
+figure that rests on the SRAMs' timing rests on their typical-only views and
+is an estimate. Figures of run s7 (the netlist of commit 71d4d63 at a
+density of 0.40) are given where they differ.
 
-| Target | Requirement | Measured (run s7) | Source |
+| Target | Requirement | Measured (run s8) | Source |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 | -1.933 ns at ss_100C_1v60 in func (141 of 31,245 endpoints, 71.5 ns in all), on the tracker's verdict group (u_release/u_sched/scan[2] to u_tracker/p3_landed[21]); +3.188 ns at tt, +4.329 ns at ff; shift met (run s5: -2.977 ns on 120) | sign-off slack |
-| hold, every mode and corner | slack >= 0 | met: +0.059 ns at ff_n40C_1v95, +0.152 ns at tt, +0.369 ns at ss | sign-off slack |
-| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.94 to 3.48 ns at ss_100C_1v60 (SRAM pins up to 3.37 ns), 1.62 to 1.97 ns at tt, 1.07 to 1.30 ns at ff; clk_cfg 2.81 to 3.31 ns at ss; both modes alike (run s5: up to 3.63 ns at ss, missed) | own clock report |
-| clock skew | <= 0.6 ns | clk_core 0.535 ns at ss, 0.349 ns at tt, 0.230 ns at ff; clk_cfg 0.497, 0.259 and 0.171 ns (run s5: 0.83 ns at ss, missed) | own clock report |
-| clock pin slew | <= 150 ps at tt_025C_1v80 | 139 ps (run s5: 146 ps) | sign-off clocks |
-| routing | met1 to met4, no violation | none, after 14 passes of the second ECO round's route (run s5: 1 short) | sign-off routing |
-| global-route overflow before detailed routing | none | 63 units after the last of three routes, in the corridor's east, none at an SRAM face (run s5's global route) | flow log |
-| antennas | none | 57 nets, after 10,218 diodes at global route, 1,235 in the first ECO round and 527 in the second (run s5: 78) | sign-off antenna |
+| setup, every mode and corner | slack >= 0 | met: +0.043 ns at ss_100C_1v60 in func (u_release/u_fetch/probe_valid to u_tracker/p3_landed[11]), +3.319 ns at tt, +4.411 ns at ff; shift met (run s7: -1.933 ns on 141 endpoints) | sign-off slack |
+| hold, every mode and corner | slack >= 0 | -0.066 ns at tt_025C_1v80 on 6 endpoints (0.21 ns in all), -0.051 ns at ff, -0.029 ns at ss, from rx2_tdata and rx3_tdata to lane flops on one late clock branch (run s7: met, +0.059 ns) | sign-off slack |
+| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.91 to 3.58 ns at ss_100C_1v60 (58 sinks over 3.5 ns, SRAM pins up to 3.53 ns), 1.60 to 2.05 ns at tt, 1.06 to 1.33 ns at ff; clk_cfg 2.69 to 3.15 ns at ss; both modes alike (run s7: up to 3.48 ns, met) | own clock report |
+| clock skew | <= 0.6 ns | clk_core 0.666 ns at ss (missed), 0.451 ns at tt, 0.278 ns at ff; clk_cfg 0.452, 0.230 and 0.153 ns (run s7: 0.535 ns at ss) | own clock report |
+| clock pin slew | <= 150 ps at tt_025C_1v80 | 136 ps (run s7: 139 ps) | sign-off clocks |
+| routing | met1 to met4, no violation | none, after 13 passes of the second ECO round's route | sign-off routing |
+| global-route overflow before detailed routing | none | none after each of the three routes (run d8; run s7 kept run s5's, 63 units) | flow log |
+| antennas | none | 57 nets, after 8,429 diodes at global route, 1,049 in the first ECO round and 492 in the second (run s7: 57) | sign-off antenna |
 | DRC | clean | clean (the kit's deck, density not checked) | sign-off drc |
-| LVS | clean | clean (SRAMs as black boxes; run s5: one short) | sign-off lvs |
-| electrical | within the Liberty and SDC limits | 30 pins over the 1.5 ns slew limit at ss (worst 4.04 ns at u_tracker/_16359_/A) and 22 at tt, 3 over their capacitance limit, all on tracker nets of the setup row (run s5: 97 and 11) | sign-off electrical |
-| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.88% at 143 mW (estimate) | sign-off ir |
-| scan | 8 chains within 5% | 8 chains of 1,780 to 1,781 flops (0.06%), 3 lockup latches, none after a synchroniser's first stage; shift simulation flushes every chain of the final netlist with 0 wrong bits | own checks |
-| clock gating | throughout | 92.8% of flops behind 415 inferred gates | `make synth` |
-| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601, 5,837,464 um2), 46.01% with taps at the floorplan; corridor 609.9 um | floorplan log, sign-off placement |
-| spare cells | >= 2% of instances, <= 60 um | 826 groups, 7,434 cells, 12.00% of instances, farthest site 54.3 um | own layout check |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs |
+| electrical | within the Liberty and SDC limits | met at every corner (run s7: 30 slew pins at ss and 3 capacitance pins) | sign-off electrical |
+| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.89% at 145 mW (estimate) | sign-off ir |
+| scan | 8 chains within 5% | 8 chains of 1,781 to 1,782 flops (0.06%); shift simulation flushes every chain of the final netlist with 0 wrong bits | own checks |
+| clock gating | throughout | 92.7% of flops (12,443 of 13,425) behind 414 inferred gates | `make synth` |
+| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601, 5,837,464 um2), 45.97% in the layout check | floorplan log, own layout check |
+| spare cells | >= 2% of instances, <= 60 um | 826 groups, 11.85% of instances, farthest site 53.8 um | own layout check |
 | SACK latency without contention | <= 6 cycles | 6 | bench, test=sack_latency |
 | SACK latency, four last words on one edge | 12 cycles (specified bound) | 12 | bench, test=sack_latency |
 | lane throughput | no stall at one word per cycle | 0 stall cycles | bench, test=workload |
 | release throughput | >= 15.5 MSDU bytes per cycle | 15.56 | bench, test=workload |
 | release over all stations | drain within an ideal release + 68 cycles | 2,635 against 1,950 (missed by 685); the backlog at four full lanes over 48 stations is bounded (tests/backlog) | bench, test=stations and test=backlog |
 | mutants | 85% of all, 70% of control | 100% of all (30), 95% of control (19 of 20; the 20th is proved equivalent) | sign-off mutants, tests/equiv/mutant109 |
-| coverage | 90% of lines and branches | 99.07% of lines, 98.62% of branches | sign-off coverage |
-| size | about 36,000 cells | 45,252 cells at STATIONS = 48 (26% over; the specification's estimate is about 45,000, and sign-off's ceiling of 72,000 is a bound) | `make synth` |
+| coverage | 90% of lines and branches | 99.08% of lines, 98.63% of branches | sign-off coverage |
+| size | about 36,000 cells | 45,275 cells at STATIONS = 48 (26% over; the specification's estimate is about 45,000, and sign-off's ceiling of 72,000 is a bound) | sign-off size |
 
-Run s7's sign-off run gave SIGNOFF FAIL with 22 checks passed. routing and
-lvs failed only on their pending rows, which nothing fails under any more
-and which are removed; antenna, slack, electrical and goals are open, each
-with its row in signoff/pending, and the record check wrote run s7's
-figures to runs/signoff.csv.
+Run s8's sign-off run gave SIGNOFF FAIL with 24 checks passed. electrical
+failed only on its pending row, which nothing fails under any more and
+which is removed; antenna, slack (hold) and goals are open, each with its
+row in signoff/pending, and the own clock report fails (row
+clock_insertion). The record check wrote run s8's figures to
+runs/signoff.csv.
 
 ## Revision B
 
@@ -78,9 +76,11 @@ the revision-A flow stay as they are. eco/revb_eco.tcl maps the change onto
 spare cells of revision A's final database and routes only the changed
 nets, in a scratch session where every other net is held as metal.
 
-Run b3 built revision B from run s7's final layout with the committed
-scripts and signed it off with `signoff run signoff/rsm_revb.toml --record`
-(runs/b3/signoff.log). Its figures below are that run's.
+Run b3 built revision B from run s7's final layout with the scripts of
+commit a864fd8 and signed it off with `signoff run signoff/rsm_revb.toml
+--record` (runs/b3/signoff.log). Its figures below are that run's. Run s7's
+netlist is that of commit 71d4d63; revision B has not been built on run
+s8's layout yet, so these figures are of the previous revision-A layout.
 
 | Target | Requirement | Measured (run b3) | Source |
 |---|---|---|---|
@@ -123,7 +123,7 @@ Closed:
 - Python reference model with 44 tests, and Murphi models of the window
   protocol and the tracker pipeline (`make model`, outside CI; both pass).
 - RTL of every unit at full size, STATIONS = 48; the rtl and equiv checks
-  pass on the final netlist of run s7.
+  pass on the final netlist of run s8.
 - Self-checking top-level bench of twelve runs, all passing, with coverage
   and mutants in CI. Control-logic mutants: 19 of 20 caught; the 20th,
   mutant 109, is proved equivalent by k-induction
@@ -137,31 +137,33 @@ Closed:
   timing repair on the extracted routed block (the second sets the clock
   branches on the routed arrivals first), finishing, GDS, views, sign-off of
   both revisions, the own checks of both, and `make handoff` for both.
-- Routing, DRC and LVS are clean on run s7's final layout, and on run b3's.
-- Hold is met at every corner in both modes (run s7).
-- Clock tree: clk_core 2.94 to 3.48 ns at ss_100C_1v60 with 0.535 ns of
-  skew, clk_cfg 0.497 ns, on sign-off's parasitics in both modes; the own
-  clock report passes at every corner (run s7, run record ECO: a second
-  round, routes kept, and the clock branches set after routing).
+- Setup is met at every corner in both modes (run s8, +0.043 ns at
+  ss_100C_1v60), after the scanner's station flop and the placement density
+  of 0.32 (run record Row port: the scanner's station flop and the placement
+  density); run s7 missed it by 1.933 ns.
+- Routing, DRC, LVS and the electrical limits are met on run s8's final
+  layout; routing, DRC and LVS also on runs s7 and b3.
+- Global route ends with no overflow (run d8, which run s8 continues).
 - The own checks (flow/checks.mk, flow/handoff.mk): scan shift simulation,
   four-state reset simulation, clock report, spare and chain check, and the
   layer XOR below mcon; each fails on a damaged input (`make checks-bad`,
-  `make layer-xor-bad`). All pass on run s7.
+  `make layer-xor-bad`). On run s8 all but the clock report pass; on run s7
+  all passed.
 
-Open (figures of run s7), each with its row in signoff/pending:
-- Setup: -1.933 ns at ss_100C_1v60 on 141 endpoints, on the tracker's verdict
-  group (20 cells from u_release/u_sched/scan[2] to u_tracker/p3_landed[21],
-  2.1 ns in one clkbuf_4 on a long net) in the gcells beside u_sack that
-  overflow at global route. Three ways were tried: the ECO's repair with a
-  margin (run s5, -2.977 ns), a second ECO round (run s7) and routes kept
-  around the repair (runs e4 to e9, over 300 routing violations); each whole
-  route of the ECO takes some of the group's nets another way. What is left
-  is the group itself: its depth in RTL, or room for it in the placement.
-- Electrical: 30 slew pins at ss and 22 at tt, 3 capacitance pins, on the
-  same tracker nets.
-- Antennas: 57 nets, left by the ECO's second whole route.
-- Routability: run s5's global route, which s7 keeps, leaves 63 units in the
-  corridor's east; the detailed routes end with none.
+Open (figures of run s8), each with its row in signoff/pending:
+- Hold: -0.066 ns at tt_025C_1v80 on 6 endpoints, from rx2_tdata and
+  rx3_tdata to lane flops. Lane 2's flops hang below one level-2 clock
+  branch that the second ECO round's trim slowed with a clkbuf_2 on the
+  first round's extraction; that round's whole route then made the branch
+  later still, 0.42 ns after the mean arrival that the input budgets refer
+  to. A third round (run e11) read -0.199 ns.
+- Clock tree: the same branch takes clk_core to 3.578 ns at ss_100C_1v60
+  (58 sinks over 3.5 ns) and the skew to 0.666 ns against 0.6 ns; tt and ff
+  meet both. Run s7 met both (3.477 ns, 0.535 ns). The next step sets the
+  branches where the last whole route cannot move them, or leaves margin
+  for that move.
+- Antennas: 57 nets, left by the ECO's second whole route (run e11's third
+  round: 45).
 - Release over many stations: the drain goal misses by 685 cycles with the
   packet-buffer read port 99% busy; the backlog is bounded.
 - The block is about 26% above the planned 36,000 cells.
