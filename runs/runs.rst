@@ -524,3 +524,17 @@ s8's ECO database (a copy), moved 3 more branches and left 45 antenna nets,
 but read -0.199 ns of hold after its route, so a further whole route does
 not settle the branches. Run k8, the first round with every other wire
 kept, stopped at 11,076 routing violations.
+
+The trim reports of the second and third rounds show the cause. Branches
+clk_level2_83 and clk_level2_84 read 2.825 to 3.037 and 2.870 to 3.064 ns
+before the second round's trim, which listed +0.200 ns for the clkbuf_2 it
+put ahead of each, and 3.336 to 3.548 and 3.385 to 3.576 ns after that
+round's route: +0.51 ns. Both level-2 buffers stand in the south-west
+corner of the core (x 134 to 173 um, y 139 to 218 um), at the end of a
+branch wire of about 2.2 mm from clk_south_west_0 at (1,591, 944) um, so
+the clkbuf_2 takes that wire's slow edge. The other 28 moved branches came
+within 0.074 ns of their listed shift, and the 69 branches left alone moved
+by at most 0.03 ns between the two extractions, so the whole route itself
+moves the tree little. The trim's listed delays do not hold at the end of a
+long branch wire; the trim has to time each move, or not slow such a branch
+with a small cell.

@@ -159,9 +159,10 @@ Open (figures of run s8), each with its row in signoff/pending:
   to. A third round (run e11) read -0.199 ns.
 - Clock tree: the same branch takes clk_core to 3.578 ns at ss_100C_1v60
   (58 sinks over 3.5 ns) and the skew to 0.666 ns against 0.6 ns; tt and ff
-  meet both. Run s7 met both (3.477 ns, 0.535 ns). The next step sets the
-  branches where the last whole route cannot move them, or leaves margin
-  for that move.
+  meet both. Run s7 met both (3.477 ns, 0.535 ns). The trim listed
+  +0.20 ns for that clkbuf_2, and it came out +0.51 ns at the end of a 2.2
+  mm branch wire (run table, run s8); the next step times each trim move
+  instead of taking the listed delay.
 - Antennas: 57 nets, left by the ECO's second whole route (run e11's third
   round: 45).
 - Release over many stations: the drain goal misses by 685 cycles with the
