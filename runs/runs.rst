@@ -538,3 +538,13 @@ by at most 0.03 ns between the two extractions, so the whole route itself
 moves the tree little. The trim's listed delays do not hold at the end of a
 long branch wire; the trim has to time each move, or not slow such a branch
 with a small cell.
+
+Run e11's third round took both clkbuf_2 out again, and its route left lane
+1's input flops short of hold instead (g_lane[1].u_ingress/in_data[24],
+-0.07 ns at ff_n40C_1v95 in a timing session on its database with the
+flow's extraction; the round's own figure is -0.199 ns). The lanes' input
+flops meet hold only while their branch is no later than about 0.3 ns after
+the mean arrival that the input budgets refer to, and each round repairs
+hold on the tree before its trim has been routed, so the trim's error
+reaches hold at the lane inputs first. A repair of these inputs with more
+margin, or a last round that only repairs hold, is the next step.
