@@ -56,7 +56,7 @@ including eight SRAM clock pins, within 3.5 ns of that pin at the slow corner,
 with at most 0.6 ns of skew. The chip's other trees are built to the same
 insertion target.
 
-The insertion delay of run s7 is listed below, from the project's clock
+The insertion delay of run s8 is listed below, from the project's clock
 report on sign-off's parasitics. The figures are late arrivals with the
 SDC's 5% derate, from the pin to every register and SRAM clock pin, and are
 the same in both modes.
@@ -65,15 +65,17 @@ the same in both modes.
 Corner         clk_core sinks       Skew      SRAM pins,   clk_cfg sinks        Skew
                                               latest
 =============  ===================  ========  ===========  ===================  ========
-ss_100C_1v60   2.943 to 3.477 ns    0.535 ns  3.369 ns     2.810 to 3.307 ns    0.497 ns
-tt_025C_1v80   1.623 to 1.972 ns    0.349 ns  1.878 ns     1.541 to 1.800 ns    0.259 ns
-ff_n40C_1v95   1.070 to 1.300 ns    0.230 ns  1.233 ns     1.013 to 1.184 ns    0.171 ns
+ss_100C_1v60   2.912 to 3.578 ns    0.666 ns  3.525 ns     2.694 to 3.147 ns    0.452 ns
+tt_025C_1v80   1.600 to 2.050 ns    0.451 ns  2.028 ns     1.468 to 1.698 ns    0.230 ns
+ff_n40C_1v95   1.056 to 1.334 ns    0.278 ns  1.319 ns     0.963 to 1.117 ns    0.153 ns
 =============  ===================  ========  ===========  ===================  ========
 
-Run s7 meets both limits at every corner (run s5: 3.625 ns and 0.834 ns at
-the slow corner). The port budgets of section 5 are taken against the mean
-arrival at the block's registers, which is 3.105 ns for clk_core and
-3.054 ns for clk_cfg at the slow corner in run s7. The registers of the chip that face the block's ports must be
+Run s8 misses both limits at the slow corner: 58 sinks of two south-west
+branches arrive after 3.5 ns and the skew is 0.666 ns (run s7: 3.477 ns and
+0.535 ns). The typical and fast corners meet both. The port budgets of
+section 5 are taken against the mean arrival at the block's registers, which
+is 2.984 ns for clk_core and 2.901 ns for clk_cfg at the slow corner in run
+s8 (sign-off's figures). The registers of the chip that face the block's ports must be
 clocked at that latency, so that the budgets hold on both sides. The timing
 model carries the block's insertion as its minimum and maximum clock tree
 path.

@@ -157,12 +157,12 @@ Open (figures of run s8), each with its row in signoff/pending:
   first round's extraction; that round's whole route then made the branch
   later still, 0.42 ns after the mean arrival that the input budgets refer
   to. A third round (run e11) read -0.199 ns.
-- Clock tree: the same branch takes clk_core to 3.578 ns at ss_100C_1v60
-  (58 sinks over 3.5 ns) and the skew to 0.666 ns against 0.6 ns; tt and ff
-  meet both. Run s7 met both (3.477 ns, 0.535 ns). The trim listed
-  +0.20 ns for that clkbuf_2, and it came out +0.51 ns at the end of a 2.2
-  mm branch wire (run table, run s8); the next step times each trim move
-  instead of taking the listed delay.
+- Clock tree: that branch and its neighbour on the same 2.2 mm branch wire
+  take clk_core to 3.578 ns at ss_100C_1v60 (58 sinks over 3.5 ns) and the
+  skew to 0.666 ns against 0.6 ns; tt and ff meet both. Run s7 met both
+  (3.477 ns, 0.535 ns). The trim listed +0.20 ns for the clkbuf_2 ahead of
+  each, and each came out +0.51 ns (run table, run s8); the next step times
+  each trim move instead of taking the listed delay.
 - Antennas: 57 nets, left by the ECO's second whole route (run e11's third
   round: 45).
 - Release over many stations: the drain goal misses by 685 cycles with the
