@@ -264,10 +264,8 @@ Constants such as ``pb_awlen`` and ``pb_wstrb`` have no arc in the model.
 
 Revision B uses spare cells for its two changes and leaves the rest for later
 metal-only changes. The figures below come from the spare report of the
-hand-off (scripts/spare_report.py) on the final databases of run s5
-(revision A) and run b2 (revision B, built from it). Runs s7 and b3 keep
-that placement, revision B's ECO took the same cells in b3 as in b2, and
-the spare report of run b3 gives the same figures. A logic spare counts as
+hand-off (scripts/spare_report.py) on the final databases of run s8
+(revision A) and run b4 (revision B, built from it). A logic spare counts as
 used once one of its inputs other than the clock and scan pins leaves its
 group's tie nets, and a tie cell once its nets reach a cell outside the
 spares or a port.
@@ -294,10 +292,10 @@ one. A group is complete when none of its cells is used.
 Region          Groups      Complete after revision B
 ==============  ==========  ===========================
 North west      69          69
-North centre    85          83
+North centre    85          82
 North east      74          74
-Middle west     121         116
-Middle centre   124         124
+Middle west     119         115
+Middle centre   126         126
 Middle east     130         130
 South west      73          73
 South centre    78          78
@@ -306,19 +304,19 @@ All             826         819
 ==============  ==========  ===========================
 
 Revision B took its cells from seven groups. The arbiter's mask uses groups
-spare_g134, spare_g344, spare_g354, spare_g355 and spare_g366, at x 862 to
-1,008 um and y 1,097 to 1,247 um, beside the merge unit at the north face
-of the corridor. The status bit uses spare_g520 and spare_g521 at x 1,759
-to 1,780 um and y 1,769 to 1,851 um, north of ``u_sack``, among them the
-flop spare_g520_sdfrtp_1_0, which stays on its clk_core leaf and in its
-scan chain.
+spare_g316, spare_g317, spare_g332 and spare_g333, at x 708 to 795 um and
+y 1,100 to 1,174 um, beside the merge unit in the corridor. The status bit
+uses spare_g520, spare_g532 and spare_g772 at x 1,759 to 1,841 um and
+y 1,728 to 1,775 um, north of ``u_sack``, among them the flop
+spare_g520_sdfrtp_1_0, which stays on its clk_core leaf and in its scan
+chain.
 
-In revision A no row site is farther than 54.3 um from a group, against the
+In revision A no row site is farther than 53.8 um from a group, against the
 60 um of the specification. After revision B the farthest site from a
-complete group is 98.7 um, at the seven groups revision B used. Measured to
-a free cell of each type instead, the farthest site is 54.7 um (nor2_2),
-57.0 um (inv_2), 63.6 um (sdfrtp_1), 64.1 um (conb_1, which stands at the end
-of each group), 83.9 um (nand2_2) and 90.4 um (mux2_2). A later change in
+complete group is 114.6 um, at the seven groups revision B used. Measured to
+a free cell of each type instead, the farthest site is 54.5 um (nor2_2),
+54.7 um (inv_2), 63.7 um (sdfrtp_1), 64.1 um (conb_1, which stands at the end
+of each group), 88.1 um (nand2_2) and 111.9 um (mux2_2). A later change in
 that part of the corridor therefore takes its NAND and MUX cells from the
 next groups, about 75 um away.
 

@@ -98,6 +98,7 @@ s8     s8 routed block      eco        -0.40     -1.74     +0.007    --        0
 s8     d8, ECO (cded910)    signoff    +0.04     0         -0.066    0         0      860,025     this table
 k8     s8 route, kept       eco        --        --        --        --        11076  --          this table
 e11    s8 ECO, 3rd round    eco        +0.04     0         -0.199    --        0      --          this table
+b4     s8 final, rev. B     signoff    +0.04     0         -0.066    --        0      860,025     this table
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -548,3 +549,11 @@ the mean arrival that the input budgets refer to, and each round repairs
 hold on the tree before its trim has been routed, so the trim's error
 reaches hold at the lane inputs first. A repair of these inputs with more
 margin, or a last round that only repairs hold, is the next step.
+
+Run b4 is revision B built from run s8's final layout with the committed
+scripts: 22 gates and 1 flop from 7 spare groups, 45 nets routed again with
+no violation and every held net's wires unchanged, every XOR below mcon
+empty. Its sign-off run gave SIGNOFF FAIL with 25 checks passed, open on
+revision A's antenna nets, hold miss and drain goal; its own checks pass but
+for revision A's clock report, and the layer XOR finds no difference in 28
+layers (runs/b4/).

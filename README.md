@@ -76,33 +76,31 @@ the revision-A flow stay as they are. eco/revb_eco.tcl maps the change onto
 spare cells of revision A's final database and routes only the changed
 nets, in a scratch session where every other net is held as metal.
 
-Run b3 built revision B from run s7's final layout with the scripts of
-commit a864fd8 and signed it off with `signoff run signoff/rsm_revb.toml
---record` (runs/b3/signoff.log). Its figures below are that run's. Run s7's
-netlist is that of commit 71d4d63; revision B has not been built on run
-s8's layout yet, so these figures are of the previous revision-A layout.
+Run b4 built revision B from run s8's final layout with the committed
+scripts (`make revb-tb revb-synth revb` in run s8's cache folder) and
+signed it off with `signoff run signoff/rsm_revb.toml --record`
+(runs/b4/signoff.log). Its figures below are that run's; run b3 built it on
+run s7's layout.
 
-| Target | Requirement | Measured (run b3) | Source |
+| Target | Requirement | Measured (run b4) | Source |
 |---|---|---|---|
-| gates | at most 30, all spare cells | 22 gates (10 nand2_2, 1 nor2_2, 6 inv_2, 5 mux2_2) and 1 spare sdfrtp_1 from 7 spare groups, the same cells as on run s5's layout (run b2); no cell added, removed, resized or moved | ECO summary, sign-off goals |
+| gates | at most 30, all spare cells | 22 gates (10 nand2_2, 1 nor2_2, 6 inv_2, 5 mux2_2) and 1 spare sdfrtp_1 from 7 spare groups, as in runs b2 and b3; no cell added, removed, resized or moved | ECO summary, sign-off goals |
 | layers through li1 and licon | unchanged | every XOR below mcon empty (eco/base_layers_xor.py in make revb, 21 layers) | make revb |
-| clock tree | frozen, the new flop on an existing leaf and chain | the flop spare_g520_sdfrtp_1_0 stays on clk_leaf_125 and in its chain; frozen check 9 of 9 (placement, base layers, clock tree, pins, pin order, outline) | sign-off frozen |
-| equivalence to the revised RTL | proved | equiv 6 of 6 (13,420 registers), rtl 7 of 7 | sign-off equiv, rtl |
-| bench | every case passes; the new cases fail on revision A | 12 of 12 runs pass on revision B; test=aging and test=registers fail on revision A's RTL on the new checks only; revision A's bench on revision B's RTL passes 11 runs and fails test=aging on bit 6 alone (run b2's bench comparison) | sign-off bench |
-| mutants and coverage | as revision A | 100% of all, 90% of control; 99.08% of lines, 98.63% of branches | sign-off mutants, coverage |
-| routing | no violation | none; 47 nets routed again, with every other net held as metal (run b2: 5 violations) | sign-off routing |
-| LVS | clean | clean (run b2: 3 shorts) | sign-off lvs |
-| setup, hold | as revision A | -1.933 ns at ss on 143 endpoints (revision A's path); hold +0.059 ns | sign-off slack |
-| electrical, antennas | as revision A | 34 slew pins at ss and 26 at tt, 4 capacitance pins: revision A's and 4 slew pins on rewired nets; 58 antenna nets: revision A's 57 and the changed net discard_data_event on met1 (ratio 501 against 400) | sign-off electrical, antenna |
-| DRC | clean | clean | sign-off drc |
-| own checks | as revision A | scan shift with 0 wrong bits in 8 chains, both reset simulations, the clock report (clk_core at most 3.477 ns, 0.536 ns of skew at ss), the layout check and the layer XOR (28 layers, 0 differ) pass | own checks, runs/b3/own_checks.txt |
-| spare cells left | a note for later changes | 7,411 of 7,434 cells, 819 of 826 groups complete; the farthest site from a complete group is 98.7 um near the seven groups used (spare report of run b3; the layout check, which counts every group, reads 54.3 um) | spare report, doc/integration.rst |
+| clock tree | frozen, the new flop on an existing leaf and chain | the flop spare_g520_sdfrtp_1_0 stays on clk_leaf_131 and in its chain; frozen check 9 of 9 | sign-off frozen |
+| equivalence to the revised RTL | proved | equiv 6 of 6, rtl 7 of 7 | sign-off equiv, rtl |
+| bench | every case passes; the new cases fail on revision A | 12 of 12 runs pass on revision B (bench 15 of 15 items); the comparison with revision A's RTL is run b2's | sign-off bench |
+| mutants and coverage | as revision A | pass (mutants 2 of 2, coverage 3 of 3) | sign-off mutants, coverage |
+| routing | no violation | none; 45 nets routed again in 121 s, with every other net held as metal, and the held nets' wires compared unchanged | sign-off routing, ECO summary |
+| LVS, DRC | clean | clean | sign-off lvs, drc |
+| setup, hold | as revision A | setup met at every corner; hold -0.066 ns at tt on revision A's 6 lane-input endpoints | sign-off slack |
+| electrical, antennas | as revision A | electrical met; 57 antenna nets, revision A's nets with the same ratios (run b3: 58) | sign-off electrical, antenna |
+| own checks | as revision A | scan shift with 0 wrong bits in 8 chains, both reset simulations, the layout check and the layer XOR (28 layers, 0 differ) pass; the clock report fails as revision A's (3.578 ns, 0.666 ns of skew at ss) | own checks, runs/b4/own_checks.txt |
+| spare cells left | a note for later changes | 7,411 of 7,434 cells, 819 of 826 groups complete; the farthest site from a complete group is 114.6 um near the seven groups used (spare report of run b4; the layout check, which counts every group, reads 53.8 um) | spare report, doc/integration.rst |
 
-Run b3 gave SIGNOFF FAIL with 23 checks passed. routing and lvs failed only
-on their pending rows, which are removed; antenna, slack, electrical and
-goals are open, each with a pending row under rsm_revb.
-Revision B's own checks are in runs/b3/own_checks.txt. `make handoff` was
-run for both revisions on the layouts of runs s7 and b3.
+Run b4 gave SIGNOFF FAIL with 25 checks passed. electrical failed only on
+its pending row, which is removed; antenna, slack and goals are open, each
+with its row under rsm_revb. `make handoff` was run for revision A on run
+s8's layout and for revision B on run b4's.
 
 ## Status
 
