@@ -139,8 +139,8 @@ Closed:
   ss_100C_1v60), after the scanner's station flop and the placement density
   of 0.32 (run record Row port: the scanner's station flop and the placement
   density); run s7 missed it by 1.933 ns.
-- Routing, DRC, LVS and the electrical limits are met on run s8's final
-  layout; routing, DRC and LVS also on runs s7 and b3.
+- Routing, DRC, LVS and the electrical limits are met on run s8's and run b4's final
+  layouts; routing, DRC and LVS also on runs s7 and b3.
 - Global route ends with no overflow (run d8, which run s8 continues).
 - The own checks (flow/checks.mk, flow/handoff.mk): scan shift simulation,
   four-state reset simulation, clock report, spare and chain check, and the
