@@ -122,7 +122,7 @@ $(STAMPS)/3_cts.sig:     $(SETUP) $(PNR)/2_place.odb flow/cts.tcl flow/netlist.t
 $(STAMPS)/4_groute.sig:  $(SETUP) $(PNR)/3_cts.odb flow/route.tcl flow/layout_edits.tcl $(CLOCKS)
 $(STAMPS)/5_route.sig:   $(SETUP) $(PNR)/4_groute.odb flow/droute.tcl flow/layout_edits.tcl
 $(STAMPS)/5_eco.sig:     $(SETUP) $(PNR)/5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/clock_trim.tcl \
-                         flow/layout_edits.tcl $(CLOCKS)
+                         flow/layout_edits.tcl flow/held_route.tcl flow/held_wires.py $(CLOCKS)
 $(STAMPS)/6_final.sig:   $(SETUP) $(PNR)/5_eco.odb flow/finish.tcl flow/layout_edits.tcl $(CLOCKS) scripts/def2gds.py
 $(STAMPS)/views.sig:     $(SETUP) $(PNR)/6_final.odb flow/views.tcl
 
@@ -148,19 +148,23 @@ $(PNR)/5_route.odb: $(STAMPS)/5_route.sig
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# Two rounds of repair on the extracted routed block. The first adds antenna
-# diodes and routes the whole block again from its guides (about 50
-# minutes); the second sets the clock branches, repairs on that route's
-# extraction and routes only the nets it changed. Finishing reads the
-# second round's database.
+# Five rounds of repair on the extracted routed block (eco_rounds in
+# flow/rsm.cfg.tcl). The first adds antenna diodes, repairs and routes the
+# whole block again from its guides (about 50 minutes); the second also
+# sets the clock branches; the last three set the branches again, repair
+# timing and antennas, each routing only the nets it changed with every
+# other wire held. Finishing reads the last round's database.
+ECO_ROUNDS := 1 2 3 4 5
+
 eco: $(PNR)/5_eco.odb
 
 $(PNR)/5_eco.odb: $(STAMPS)/5_eco.sig
 	mkdir -p $(LOGS)
-	for round in 1 2; do \
+	for round in $(ECO_ROUNDS); do \
 	  RSM_ECO_ROUND=$$round $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_eco_$${round}_extract.log; \
 	  RSM_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco_$$round.log; \
 	done
+	cp $(PNR)/5_eco_$(lastword $(ECO_ROUNDS)).odb $@
 
 # The GDS takes the kit's cell layouts and the SRAM layouts, with every LEF
 # named by an absolute path.

@@ -41,7 +41,7 @@ $(REVB)/synth/rsm.v: $(REVB)/rtl/patched eco/revb/design.json flow/synth/rsm_syn
 revb: $(REVB_PNR)/base_layers_xor.rpt
 
 $(REVB_PNR)/6_final.odb $(REVB_PNR)/6_final.def $(REVB_PNR)/6_final.v &: $(REVB_START) \
-    eco/revb_eco.tcl eco/revb_wires.py flow/rsm.cfg.tcl flow/setup.tcl
+    eco/revb_eco.tcl flow/held_wires.py flow/held_route.tcl flow/rsm.cfg.tcl flow/setup.tcl
 	mkdir -p $(REVB_PNR)/logs
 	RSM_REVA_DB=$(REVB_START) RSM_REVB_DIR=$(REVB_PNR) $(OPENROAD) eco/revb_eco.tcl 2>&1 | tee $(REVB_PNR)/logs/eco.log
 	cp $(dir $(REVB_START))1_floorplan.odb $(REVB_PNR)/1_floorplan.odb

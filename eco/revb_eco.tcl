@@ -7,6 +7,7 @@ set input_db build/pnr/6_final.odb
 if {[info exists ::env(RSM_REVA_DB)]} { set input_db $::env(RSM_REVA_DB) }
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/held_route.tcl
 
 set revb_dir build/revb/pnr
 if {[info exists ::env(RSM_REVB_DIR)]} { set revb_dir $::env(RSM_REVB_DIR) }
@@ -554,7 +555,7 @@ foreach {file names} [list eco_nets.txt $route_nets eco_changed.txt [concat [dic
 
 # ---------------------------------------------------------------- route
 # The router runs in a scratch session on the patched DEF, where every other
-# net is held as fixed metal (eco/revb_wires.py). Only the wires of the
+# net is held as fixed metal (flow/held_wires.py). Only the wires of the
 # changed nets come back.
 write_def $revb_dir/eco_patched.def
 set lefs [list $tech_lef $cell_lef]
@@ -562,9 +563,9 @@ foreach master $sram_masters {
   lappend lefs $views_dir/$master.lef
 }
 set start [clock seconds]
-exec openroad -python -exit eco/revb_wires.py route $revb_dir/eco_patched.def $revb_dir/eco_nets.txt \
-  $revb_dir/eco_routed.odb $eco_threads $revb_dir $min_routing_layer-$max_routing_layer $antenna_margin \
-  {*}$lefs >@ stdout 2>@ stderr
+exec openroad -python -exit flow/held_wires.py route $revb_dir/eco_patched.def $revb_dir/eco_nets.txt \
+  $revb_dir/eco_routed.odb $eco_threads $revb_dir revb $min_routing_layer-$max_routing_layer \
+  $min_clock_layer-$max_routing_layer $antenna_margin li1 - {*}$lefs >@ stdout 2>@ stderr
 puts $summary "route_seconds [expr {[clock seconds] - $start}]"
 
 set drc $revb_dir/revb_route_drc.rpt
@@ -595,44 +596,6 @@ if {$antenna_nets > 0} {
 }
 
 # ---------------------------------------------------------------- wires back
-# Each changed net takes its wire opcode by opcode from the scratch
-# database. Layers and vias are found by name in this technology.
-proc copy_wire {source net} {
-  set tech    [ord::get_db_tech]
-  set block   [ord::get_db_block]
-  set decoder [odb::new_dbWireDecoder]
-  set encoder [odb::new_dbWireEncoder]
-  $decoder begin $source
-  $encoder begin [odb::dbWire_create $net]
-  while {1} {
-    set code [$decoder next]
-    if {$code == $odb::dbWireDecoder_END_DECODE} break
-    if {$code == $odb::dbWireDecoder_PATH} {
-      $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
-    } elseif {$code == $odb::dbWireDecoder_POINT} {
-      $encoder addPoint {*}[$decoder getPoint]
-    } elseif {$code == $odb::dbWireDecoder_POINT_EXT} {
-      $encoder addPoint {*}[$decoder getPoint_ext]
-    } elseif {$code == $odb::dbWireDecoder_TECH_VIA} {
-      $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
-    } elseif {$code == $odb::dbWireDecoder_VIA} {
-      set via [$block findVia [[$decoder getVia] getName]]
-      if {$via eq "NULL"} { error "via [[$decoder getVia] getName] of net [$net getName] is not in the block" }
-      $encoder addVia $via
-    } elseif {$code == $odb::dbWireDecoder_RECT} {
-      set index [$decoder getJunctionId]
-      $encoder addRect {*}[lmap k {0 1 2 3} { $source getData [expr {$index + $k}] }]
-    } elseif {$code in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM]} {
-      continue
-    } else {
-      error "wire opcode $code of net [$net getName] is not copied"
-    }
-  }
-  $encoder end
-  odb::delete_dbWireEncoder $encoder
-  odb::delete_dbWireDecoder $decoder
-}
-
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $revb_dir/eco_routed.odb
 set routed_block [[$routed getChip] getBlock]
@@ -698,6 +661,6 @@ write_sdc -no_timestamp $revb_dir/6_final.sdc
 
 # Every net outside the change must keep its wire opcode by opcode, and
 # every special net its shapes.
-exec openroad -python -exit eco/revb_wires.py compare $input_db $revb_dir/6_final.odb \
+exec openroad -python -exit flow/held_wires.py compare $input_db $revb_dir/6_final.odb \
   $revb_dir/eco_changed.txt $revb_dir/eco_wires.rpt >@ stdout 2>@ stderr
 close $summary

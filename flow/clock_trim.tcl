@@ -81,6 +81,8 @@ proc trim_clock_branches {insertion_limit skew_limit margin report_file} {
   puts $report [format "%-16s %6s %8s %8s  %-44s %8s" branch sinks min max move shift]
 
   set branches [trim_branches before]
+  set ::trim_before $branches
+  set ::trim_listed [dict create]
   set moves 0
   set added 0
   dict for {name range} $branches {
@@ -147,9 +149,45 @@ proc trim_clock_branches {insertion_limit skew_limit margin report_file} {
       }
     }
     puts $report [format "%-16s %6d %8.3f %8.3f  %-44s %+8.3f" $name $count $low $high $text $shift]
+    dict set ::trim_listed $name [list $text $shift]
   }
   puts $report "$moves branches moved"
   close $report
   puts "clock trim: $moves branches moved, $added delay cells added"
   return $moves
+}
+
+# ---------------------------------------------------------------- measured
+# After the round's route and extraction, each branch's shift is measured
+# on its latest sink and set beside the shift its move was listed with, so
+# that a move whose cell sits at the end of a long wire shows its real
+# delay. Returns the branches whose sinks end outside the window.
+proc trim_measured {insertion_limit skew_limit margin report_file} {
+  set high_end [expr {$insertion_limit - $margin}]
+  set low_end  [expr {$high_end - ($skew_limit - 2 * $margin)}]
+  set after [trim_branches after]
+  set report [open $report_file w]
+  puts $report [format "window %.3f to %.3f ns at the slow corner (late arrivals), measured after the route" $low_end $high_end]
+  puts $report [format "%-16s %8s %8s  %-44s %8s %8s" branch min max move listed measured]
+  set outside 0
+  set far 0
+  dict for {name range} $after {
+    lassign $range low high count
+    lassign [dict get $::trim_listed $name] text listed
+    set measured [expr {$high - [lindex [dict get $::trim_before $name] 1]}]
+    set flag ""
+    if {$low < $low_end || $high > $high_end} {
+      set flag " outside"
+      incr outside
+    }
+    if {$text ne "none" && abs($measured - $listed) > 0.1} {
+      append flag " off"
+      incr far
+    }
+    puts $report [format "%-16s %8.3f %8.3f  %-44s %+8.3f %+8.3f%s" $name $low $high $text $listed $measured $flag]
+  }
+  puts $report "$outside branches outside the window, $far moves more than 0.1 ns off their listed shift"
+  close $report
+  puts "clock trim: $outside branches outside the window after the route, $far moves more than 0.1 ns off"
+  return $outside
 }

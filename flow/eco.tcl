@@ -17,16 +17,34 @@ source flow/layout_edits.tcl
 set_thread_count $route_thread_count
 
 # ---------------------------------------------------------------- rounds
-# The first round repairs on the extraction of the first route, the second
-# on that of the first round's route, after it has set the clock branches
-# (flow/clock_trim.tcl). Each round routes the whole block again from its
-# guides. A route that keeps every other wire settled with over 300
-# violations in the crowded tracker beside u_sack, and the nets it added
-# there came out long (run record ECO: a second round, routes kept, and the
-# clock branches set after routing). For bring-up, RSM_ECO_KEEP_WIRES=1
-# keeps them, with rounds of routing again the nets that the router's report
-# names and antenna rounds on the routed wires.
-set eco_output [expr {$eco_round == 1 ? "5_eco_1.odb" : "5_eco.odb"}]
+# What each round does is set in flow/rsm.cfg.tcl (eco_rounds). A round
+# whose route is whole routes the whole block again from its guides; one
+# whose route is held routes only the nets it changed, with every other
+# wire held as it is (flow/held_route.tcl). Round n writes 5_eco_n.odb.
+set eco_plan     [dict get $eco_rounds $eco_round]
+set eco_trim     [dict get $eco_plan trim]
+set eco_repair   [dict get $eco_plan repair]
+set eco_antennas [dict get $eco_plan antennas]
+set eco_held     [expr {[dict get $eco_plan route] eq "held"}]
+if {[dict get $eco_plan route] ni {whole held}} {
+  error "ECO round $eco_round: unknown route [dict get $eco_plan route]"
+}
+if {$eco_antennas ni {none repair reroute diodes} || ($eco_antennas eq "repair") == $eco_held} {
+  error "ECO round $eco_round: antennas $eco_antennas does not go with a [dict get $eco_plan route] route"
+}
+set eco_output 5_eco_$eco_round.odb
+if {$eco_held} {
+  set eco_setup_margin $eco_held_setup_margin
+  set eco_hold_margin  $eco_held_hold_margin
+  source flow/held_route.tcl
+}
+# A route that keeps every other wire as a start, instead of holding it,
+# settled with over 300 violations in the crowded tracker beside u_sack, and
+# the nets it added there came out long (run record ECO: a second round,
+# routes kept, and the clock branches set after routing). For bring-up,
+# RSM_ECO_KEEP_WIRES=1 does so in a whole round, with rounds of routing
+# again the nets that the router's report names and antenna rounds on the
+# routed wires.
 set eco_keep_wires [expr {[info exists ::env(RSM_ECO_KEEP_WIRES)] && $::env(RSM_ECO_KEEP_WIRES)}]
 set eco_ripup_rounds   [expr {$eco_keep_wires ? 3 : 0}]
 set eco_antenna_rounds [expr {$eco_keep_wires ? 2 : 0}]
@@ -200,40 +218,96 @@ puts "eco: $decaps decap cells taken out for the repair"
 # then takes another way. A repair that stops takes its cells out again and
 # leaves the antenna nets to the count after the route.
 set antenna_before [check_antennas -report_file $reports/${eco_tag}_antennas_before.rpt]
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin -allow_congestion} message]} {
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} { odb::dbInst_destroy $inst }
-  }
-  puts "eco: WARNING the antenna repair stopped ($message)"
-  puts $summary "antenna_repair_stopped $message"
-}
 set diodes 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { incr diodes }
+# A held round routes only the nets it changed, and each diode is a new
+# cell among the routed wires whose held wires over it must be routed
+# again: run t9's fourth round put 334 diodes of repair_antennas beside the
+# gates of 57 nets, which freed 484 more nets, and the route of those 839
+# nets among the held metal did not settle (over 1,000 violations after 15
+# passes). With antennas reroute, the signal nets that break the rule are
+# routed again, and the scratch route changes layer near their gates
+# (repair_antennas -jumper_only, flow/held_wires.py); a clock net cannot
+# change layer that way in a route of its own (run t9's third round left
+# clk_south_west_0_net at a met3 side-area ratio of 1,371 against 400 at
+# clk_level2_83/A), so each of its gates that breaks the rule gets one
+# diode beside it. With antennas diodes, every gate that breaks the rule
+# gets one. A diode starts at its pin and is legalised with the other new
+# cells.
+set antenna_route {}
+if {$eco_antennas in {reroute diodes}} {
+  set handle [open $reports/${eco_tag}_antennas_before.rpt]
+  set text [split [read $handle] \n]
+  close $handle
+  set net NULL
+  set pin ""
+  set guarded [dict create]
+  foreach line $text {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} { error "the antenna report names $name, which the block does not have" }
+      if {$eco_antennas eq "reroute" && [$net getSigType] ne "CLOCK"} { lappend antenna_route [$net getName] }
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $net ne "NULL"
+              && ($eco_antennas eq "diodes" || [$net getSigType] eq "CLOCK")} {
+      dict set guarded $pin $net
+    }
+  }
+  dict for {pin net} $guarded {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "the antenna report names pin $pin, whose cell the block does not have" }
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    if {$iterm eq "NULL"} { error "the antenna report names pin $pin, which its cell does not have" }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] eco${eco_round}_antenna_$diodes]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    puts "eco: diode [$diode getName] on net [$net getName] beside $pin"
+    incr diodes
+  }
+  puts $summary "antenna_nets_routed_again [llength $antenna_route]"
+} elseif {$eco_antennas eq "repair"} {
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin -allow_congestion} message]} {
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} { odb::dbInst_destroy $inst }
+    }
+    puts "eco: WARNING the antenna repair stopped ($message)"
+    puts $summary "antenna_repair_stopped $message"
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { incr diodes }
+  }
 }
 puts "eco: $antenna_before antenna nets on the routed wires, $diodes diodes"
 puts $summary "antenna_nets_before $antenna_before"
 puts $summary "diodes $diodes"
 
-global_route -start_incremental
+if {!$eco_held} {
+  global_route -start_incremental
+}
 
 # ---------------------------------------------------------------- clock branches
 # Insertion at most 3.5 ns and skew at most 0.6 ns on clk_core with the
 # late derate (specification, Clock tree), each kept 0.03 ns inside.
 source flow/clock_trim.tcl
-if {$eco_round > 1} {
+if {$eco_trim} {
   set trimmed [trim_clock_branches 3.5 0.6 0.03 $reports/${eco_tag}_clock_trim.rpt]
   puts $summary "clock_branches_moved $trimmed"
 }
 
 # ---------------------------------------------------------------- timing
 set_placement_padding -masters $tie_master -left $place_pad_tie -right $place_pad_tie
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+if {$eco_repair} {
+  repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 
 # Cells that kept their master stay where they are while the new and
 # resized ones are legalised. The legaliser takes a resized cell that still
@@ -269,6 +343,7 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- nets to route again
 set changed_cells 0
+set moved_cells {}
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -277,6 +352,11 @@ foreach inst [$block getInsts] {
     lassign [dict get $snapshot $name] master location orient pins
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] \
         && $orient eq [$inst getOrient] && $pins eq [pin_nets $inst]} continue
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      lappend moved_cells $name
+    }
+  } else {
+    lappend moved_cells $name
   }
   incr changed_cells
   foreach iterm [$inst getITerms] {
@@ -299,39 +379,65 @@ dict for {name entry} $snapshot {
     }
   }
 }
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $changed_cells cells new, resized or moved, $removed removed, [dict size $nets] nets to route again"
+puts "eco: $changed_cells cells new, resized or moved ([llength $moved_cells] placed anew), $removed removed, [dict size $nets] nets to route again"
+puts $summary "cells_changed $changed_cells"
+puts $summary "cells_placed [llength $moved_cells]"
+puts $summary "cells_removed $removed"
+puts $summary "nets_rerouted [dict size $nets]"
 
-if {!$eco_keep_wires} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+if {$eco_held} {
+  # The changed nets are routed with every other wire held; held nets with
+  # low metal over a cell placed anew are routed again with them, since
+  # that metal would block the cell's pins.
+  insert_decap
+  check_placement -verbose
+  suppress_message ODB 383
+  global_connect
+  unsuppress_message ODB 383
+  set route_nets {}
+  dict for {name net} $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend route_nets $name }
+  }
+  foreach name $antenna_route {
+    if {$name ni $route_nets} { lappend route_nets $name }
+  }
+  set held [route_held_nets $eco_tag $reports $route_nets $moved_cells $route_thread_count]
+  puts "eco: held route of [dict get $held nets] nets in [dict get $held seconds] s, [dict get $held violations] violations"
+  puts $summary "held_route_nets [dict get $held nets]"
+  puts $summary "held_route_seconds [dict get $held seconds]"
+  puts $summary "held_route_antenna_nets [dict get $held antenna_nets]"
+  set violations [dict get $held violations]
+  set antennas [dict create antenna_nets [check_antennas -report_file $reports/${eco_tag}_antennas.rpt]]
+} else {
+  dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-}
-puts $summary "cells_changed $changed_cells"
-puts $summary "cells_removed $removed"
-puts $summary "nets_rerouted [dict size $nets]"
+  if {!$eco_keep_wires} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
 
-insert_decap
-check_placement -verbose
-suppress_message ODB 383
-global_connect
-unsuppress_message ODB 383
+  insert_decap
+  check_placement -verbose
+  suppress_message ODB 383
+  global_connect
+  unsuppress_message ODB 383
 
-global_route -end_incremental -allow_congestion
-set violations [route_and_count $eco_tag $eco_route_iterations]
-# The nets that the route took a new way can break the rule again, so the
-# diodes of the first repair are followed by up to two more rounds on the
-# routed wires, each with its own route.
-set antennas [repair_antenna_rounds $eco_antenna_rounds $antenna_route_iterations $eco_tag]
-if {[dict get $antennas violations] >= 0} {
-  set violations [dict get $antennas violations]
+  global_route -end_incremental -allow_congestion
+  set violations [route_and_count $eco_tag $eco_route_iterations]
+  # The nets that the route took a new way can break the rule again, so the
+  # diodes of the first repair are followed by up to two more rounds on the
+  # routed wires, each with its own route.
+  set antennas [repair_antenna_rounds $eco_antenna_rounds $antenna_route_iterations $eco_tag]
+  if {[dict get $antennas violations] >= 0} {
+    set violations [dict get $antennas violations]
+  }
 }
 
 set unrouted 0
@@ -350,6 +456,9 @@ write_db $build_dir/$eco_output
 extract_corners ${eco_tag}_after
 puts $summary [slack_line after]
 puts [slack_line after]
+if {$eco_trim} {
+  puts $summary "clock_branches_outside [trim_measured 3.5 0.6 0.03 $reports/${eco_tag}_clock_trim_measured.rpt]"
+}
 puts $summary "slew_pins [sta::max_slew_violation_count]"
 puts $summary "capacitance_pins [sta::max_capacitance_violation_count]"
 report_check_types -max_slew -max_capacitance -violators > $reports/${eco_tag}_drv.rpt

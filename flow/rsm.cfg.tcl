@@ -345,6 +345,40 @@ set antenna_route_iterations 16
 # sign-off's -0.254 and -0.035 ns.
 set eco_setup_margin     0.10
 set eco_hold_margin      0.08
+# Five rounds (flow/eco.tcl). The first two repair and route the whole
+# block again; the second also sets the clock branches. That whole route
+# moves every branch again, and in run s8 two branches whose trim cell
+# stood at the end of a 2.2 mm wire came out 0.31 ns later than listed,
+# which put 58 sinks over the insertion limit and left hold misses on the
+# lane inputs below them (Runs of the rsm flow, section Run s8). The last
+# three rounds route only the nets they change, with every other wire
+# held: the third sets the branches again on the second round's
+# extraction; the fourth repairs timing on the third's and routes the
+# antenna nets again with layer changes; the fifth repairs timing again and
+# puts a diode beside each gate that still breaks an antenna rule.
+set eco_rounds {
+  1 {trim 0 repair 1 antennas repair  route whole}
+  2 {trim 1 repair 1 antennas repair  route whole}
+  3 {trim 1 repair 0 antennas none    route held}
+  4 {trim 0 repair 1 antennas reroute route held}
+  5 {trim 0 repair 1 antennas diodes  route held}
+}
+# With every other wire held, only the rerouted nets' parasitics change, so
+# the held rounds repair with smaller margins; the hold margin still covers
+# the typical corner, which the ECO does not load (run s8: -0.041 ns at the
+# ECO's extraction, -0.066 ns at tt_025C_1v80 in sign-off).
+set eco_held_setup_margin 0.03
+set eco_held_hold_margin  0.08
+# Clock nets of a held round are globally routed from met2 up, one layer
+# below the tree's: from met3 up, the detailed router shorted the vias onto
+# the sinks' pins with held metal at 22 places on the six nets of run t9's
+# third round; from met2 up it routed them clean with 21 um on met1, 148 um
+# on met2 and the rest on met3 and met4 (from met1 up: 1,658 um on met1).
+set held_clock_layer      met2
+# A held route that leaves violations is followed by up to two more, of the
+# nets its report names and the held nets whose metal touches them (run
+# t9's fourth round: three shorts of one net with a held wire on met1).
+set held_route_rounds     3
 set eco_route_iterations 15
 if {[info exists ::env(RSM_ECO_ROUTE_ITERATIONS)]} { set eco_route_iterations $::env(RSM_ECO_ROUTE_ITERATIONS) }
 set decap_cells {

@@ -1,11 +1,24 @@
 # ============================================================================
-# revb_wires.py  Route of the changed nets and wire comparison
+# held_wires.py  Route of the changed nets with every other net held, and
+# wire comparison
 # ============================================================================
 #
 # Run by openroad -python -exit, in one of two modes:
-#   route   DEF NETS OUT_ODB THREADS REPORTS LAYERS ANTENNA_MARGIN LEF...
+#   route   DEF NETS OUT_ODB THREADS REPORTS TAG LAYERS CLOCK_LAYERS
+#           ANTENNA_MARGIN PIN_VIAS CELLS LEF...
 #   compare START_ODB FINAL_ODB NETS REPORT
+#
+# Revision B's metal-only change (eco/revb_eco.tcl) and the last ECO rounds
+# of revision A (flow/eco.tcl) route only the nets they changed. The route
+# writes TAG_route_nets.txt, TAG_route_drc.rpt, TAG_route_antennas.rpt,
+# TAG_route_violating.txt and TAG_route_blockers.txt in REPORTS. Its nets are all clock nets or all signal nets
+# (flow/held_route.tcl routes the clock nets first). PIN_VIAS li1 keeps
+# every new via onto a li1 pin inside the pin, so that li1 stays as it was;
+# any leaves the router free. CELLS names a file of new or moved cells, or
+# is -: a held net with metal on li1, mcon or met1 over such a cell is
+# routed again as well, since its wire would block the cell's pins.
 
+import re
 import sys
 
 import odb
@@ -88,16 +101,64 @@ def wire_boxes(wire):
 # would serve too, but the router extends each special box by half its
 # width along its length, which made a line end 0.07 um longer than drawn
 # and a legal gap a spacing violation.
-def hold_net(block, net):
+def hold_net(block, net, kept=None):
     wire = net.getWire()
     if wire is not None:
         for layer, x0, y0, x1, y1 in wire_boxes(wire):
             odb.dbObstruction_create(block, layer, x0, y0, x1, y1)
+            if kept is not None:
+                kept.setdefault(layer.getName(), []).append((x0, y0, x1, y1, net.getName()))
         odb.dbWire_destroy(wire)
     net.setSpecial()
 
 
-def route(def_file, nets_file, out_odb, threads, reports, layers, antenna_margin, lefs):
+# The routed nets that the router's report names, and the held nets whose
+# metal touches a violation on its layer (a short with an obstruction
+# names no net): both are routed again in the next route (flow/held_route.tcl).
+def violation_nets(report, kept, units):
+    named, blockers = set(), set()
+    try:
+        text = open(report).read()
+    except FileNotFoundError:
+        return named, blockers
+    pattern = re.compile(r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+    for sources, *corners, layer in pattern.findall(text):
+        named.update(re.findall(r"net:(\S+)", sources))
+        x0, y0, x1, y1 = (round(float(value) * units) for value in corners)
+        for bx0, by0, bx1, by1, name in kept.get(layer, []):
+            if bx0 <= x1 and x0 <= bx1 and by0 <= y1 and y0 <= by1:
+                blockers.add(name)
+    return named, blockers
+
+
+# Held nets whose metal on the layers below met2 overlaps one of the cells.
+# Clock nets stay held: their low metal is only at their sinks' pins.
+def nets_over(block, cell_names):
+    boxes = []
+    for name in cell_names:
+        inst = block.findInst(name)
+        if inst is None:
+            raise SystemExit(f"held_wires: no cell {name} in the DEF")
+        box = inst.getBBox()
+        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    if not boxes:
+        return set()
+    found = set()
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None or net.getSigType() == "CLOCK":
+            continue
+        for layer, x0, y0, x1, y1 in wire_boxes(wire):
+            if layer.getName() not in ("li1", "mcon", "met1"):
+                continue
+            if any(x0 < bx1 and bx0 < x1 and y0 < by1 and by0 < y1 for bx0, by0, bx1, by1 in boxes):
+                found.add(net.getName())
+                break
+    return found
+
+
+def route(def_file, nets_file, out_odb, threads, reports, tag, layers, clock_layers,
+          antenna_margin, pin_vias, cells_file, lefs):
     tech = Tech()
     for lef in lefs:
         tech.readLef(lef)
@@ -107,31 +168,60 @@ def route(def_file, nets_file, out_odb, threads, reports, layers, antenna_margin
     block = design.getBlock()
 
     changed = net_names(nets_file)
-    held = 0
-    for net in block.getNets():
-        if net.isSpecial() or net.getName() in changed:
-            continue
-        hold_net(block, net)
-        held += 1
     missing = [name for name in changed if block.findNet(name) is None]
     if missing:
-        raise SystemExit(f"revb_wires: nets missing from the DEF: {' '.join(missing)}")
-    print(f"revb_wires: {held} nets held as obstructions, {len(changed)} to route")
+        raise SystemExit(f"held_wires: nets missing from the DEF: {' '.join(missing)}")
+    over = set()
+    if cells_file != "-":
+        over = nets_over(block, sorted(net_names(cells_file))) - changed
+        for name in over:
+            odb.dbWire_destroy(block.findNet(name).getWire())
+    routed = changed | over
+    held = 0
+    kept = {}
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in routed:
+            continue
+        hold_net(block, net, kept)
+        held += 1
+    with open(f"{reports}/{tag}_route_nets.txt", "w") as handle:
+        handle.write("".join(f"{name}\n" for name in sorted(routed)))
+    print(f"held_wires: {held} nets held as obstructions, {len(changed)} changed nets and "
+          f"{len(over)} over new cells to route")
 
-    design.evalTclString(f"set_routing_layers -signal {layers}")
+    # The scratch session has no timing views, so the global router finds
+    # no clock net and would route a clock net on the signal layers (the
+    # first held trim round put 1.6 mm of clock wire on met1). Clock nets
+    # are therefore routed in a route of their own, with CLOCK_LAYERS as the
+    # global router's layers and the signal layers left to the detailed
+    # router for the pins, and a route that mixes both kinds stops.
+    clocks = {name for name in routed if block.findNet(name).getSigType() == "CLOCK"}
+    if clocks and clocks != routed:
+        raise SystemExit(f"held_wires: {len(clocks)} clock nets and {len(routed) - len(clocks)} "
+                         f"signal nets in one route")
+    if pin_vias not in ("li1", "any"):
+        raise SystemExit(f"held_wires: unknown pin via rule {pin_vias}")
+    design.evalTclString(f"set_routing_layers -signal {clock_layers if clocks else layers}")
     design.evalTclString("global_route -allow_congestion")
-
-    # No diode can be added, so long new nets change layer near the gates
-    # they would otherwise break the antenna rule on: the first route left
-    # two of them, each from a NO_FREE_SLOT flop to its new NAND.
+    # No diode can be added here, so long new nets change layer near the
+    # gates they would otherwise break the antenna rule on: the first route
+    # of revision B left two of them, each from a NO_FREE_SLOT flop to its
+    # new NAND.
     design.evalTclString(f"repair_antennas -jumper_only -ratio_margin {antenna_margin}")
-    # Vias onto the cells' li1 pins must sit inside the pin, so that li1
-    # stays as it was.
+    design.evalTclString(f"set_routing_layers -signal {layers}")
+    # With li1, vias onto the cells' li1 pins must sit inside the pin, so
+    # that li1 stays as it was.
+    pin_options = "-via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 " if pin_vias == "li1" else ""
     design.evalTclString(
-        f"detailed_route -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 "
-        f"-output_drc {reports}/revb_route_drc.rpt -droute_end_iter 20 -verbose 1")
-    design.evalTclString(f"check_antennas -report_file {reports}/revb_route_antennas.rpt")
+        f"detailed_route {pin_options}"
+        f"-output_drc {reports}/{tag}_route_drc.rpt -droute_end_iter 20 -verbose 1")
+    design.evalTclString(f"check_antennas -report_file {reports}/{tag}_route_antennas.rpt")
     design.writeDb(out_odb)
+    named, blockers = violation_nets(f"{reports}/{tag}_route_drc.rpt", kept,
+                                     block.getDbUnitsPerMicron())
+    for suffix, names in (("violating", named), ("blockers", blockers)):
+        with open(f"{reports}/{tag}_route_{suffix}.txt", "w") as handle:
+            handle.write("".join(f"{name}\n" for name in sorted(names)))
 
 
 # ---------------------------------------------------------------- comparison
@@ -207,17 +297,17 @@ def compare(start_odb, final_odb, nets_file, report):
         handle.write(f"differ {len(differ)}\n")
         for line in differ:
             handle.write(f"  {line}\n")
-    print(f"revb_wires: {counts['held']} held nets ({counts['held_shapes']} wire codes) and "
+    print(f"held_wires: {counts['held']} held nets ({counts['held_shapes']} wire codes) and "
           f"{counts['special']} special nets compared, {len(differ)} differ")
     if differ:
-        raise SystemExit(f"revb_wires: wires changed on {len(differ)} nets outside the change (see {report})")
+        raise SystemExit(f"held_wires: wires changed on {len(differ)} nets outside the change (see {report})")
 
 
 if __name__ == "__main__":
     mode = sys.argv[1]
     if mode == "route":
-        route(*sys.argv[2:9], sys.argv[9:])
+        route(*sys.argv[2:13], sys.argv[13:])
     elif mode == "compare":
         compare(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
     else:
-        raise SystemExit(f"revb_wires: unknown mode {mode}")
+        raise SystemExit(f"held_wires: unknown mode {mode}")
