@@ -148,13 +148,13 @@ $(PNR)/5_route.odb: $(STAMPS)/5_route.sig
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# Five rounds of repair on the extracted routed block (eco_rounds in
+# Six rounds of repair on the extracted routed block (eco_rounds in
 # flow/rsm.cfg.tcl). The first adds antenna diodes, repairs and routes the
 # whole block again from its guides (about 50 minutes); the second also
-# sets the clock branches; the last three set the branches again, repair
+# sets the clock branches; the last four set the branches again, repair
 # timing and antennas, each routing only the nets it changed with every
 # other wire held. Finishing reads the last round's database.
-ECO_ROUNDS := 1 2 3 4 5
+ECO_ROUNDS := 1 2 3 4 5 6
 
 eco: $(PNR)/5_eco.odb
 

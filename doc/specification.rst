@@ -907,6 +907,23 @@ input, but the cell or buffer that takes its place then sees the same input.
 The ECO's timing repair runs after the trim, so hold and setup are repaired
 on the new arrivals.
 
+The second round's whole route moves every branch again, and a move whose
+cell stands at the end of a long branch wire does not come out as listed:
+in run s8 the clkbuf_2 that the trim put ahead of ``clk_level2_83`` and
+``clk_level2_84``, listed at +0.20 ns, came out at +0.51 ns, and the lane
+inputs below them missed hold. The third round therefore sets the branches
+again on the second round's extraction and routes only the clock nets it
+changed, with every other wire held; it then measures every branch on the
+extraction of that route and reports the measured shift beside the listed
+one. Its clock nets are globally routed from met2 up, so that the detailed
+router can reach the sinks' pins past the held metal. The fourth to sixth
+rounds repair timing and antennas on that tree and route only the nets
+they change, so that the tree moves again only at the leaves whose cells
+they resize. In run t9 the third round took both clkbuf_2 out again (listed
+-0.20 ns, measured -0.47 and -0.48 ns) and put one in ahead of
+``clk_level2_97`` (listed +0.20 ns, measured +0.16 ns), which left clk_core
+at 2.865 to 3.374 ns at ss_100C_1v60.
+
 9 Power grid
 ============
 

@@ -231,8 +231,8 @@ set diodes 0
 # clk_south_west_0_net at a met3 side-area ratio of 1,371 against 400 at
 # clk_level2_83/A), so each of its gates that breaks the rule gets one
 # diode beside it. With antennas diodes, every gate that breaks the rule
-# gets one. A diode starts at its pin and is legalised with the other new
-# cells.
+# gets one, and every SRAM pin a buffer. A diode or buffer starts at its
+# pin and is legalised with the other new cells.
 set antenna_route {}
 if {$eco_antennas in {reroute diodes}} {
   set handle [open $reports/${eco_tag}_antennas_before.rpt]
@@ -253,6 +253,7 @@ if {$eco_antennas in {reroute diodes}} {
       dict set guarded $pin $net
     }
   }
+  set antenna_buffers 0
   dict for {pin net} $guarded {
     set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $inst_name]
@@ -261,13 +262,36 @@ if {$eco_antennas in {reroute diodes}} {
     set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
     if {$iterm eq "NULL"} { error "the antenna report names pin $pin, which its cell does not have" }
     set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+      # An SRAM input has 0.06 um2 of gate, and the nets to them that
+      # break the rule run 400 to 700 um on met4 from a buffer north or
+      # south of the SRAM, with 20 to 50 diodes on them already (run t9's
+      # fifth round: met4 side-area ratios of 11,000 to 19,000 against
+      # 7,000 to 14,000). A buffer beside the pin takes the long wire on a
+      # gate twelve times larger and drives the pin over a short one.
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_buffer] \
+                    eco${eco_round}_antenna_buffer_$antenna_buffers]
+      set short [odb::dbNet_create $block eco${eco_round}_antenna_net_$antenna_buffers]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $short
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $short
+      puts "eco: buffer [$buffer getName] on net [$net getName] ahead of $pin"
+      incr antenna_buffers
+      continue
+    }
     set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] eco${eco_round}_antenna_$diodes]
-    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm DIODE] connect $net
     puts "eco: diode [$diode getName] on net [$net getName] beside $pin"
     incr diodes
   }
+  puts $summary "antenna_buffers $antenna_buffers"
   puts $summary "antenna_nets_routed_again [llength $antenna_route]"
 } elseif {$eco_antennas eq "repair"} {
   set before [dict create]
@@ -348,21 +372,35 @@ set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match DECAP_* $name]} continue
+  set moved 1
   if {[dict exists $snapshot $name]} {
     lassign [dict get $snapshot $name] master location orient pins
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] \
-        && $orient eq [$inst getOrient] && $pins eq [pin_nets $inst]} continue
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-      lappend moved_cells $name
-    }
-  } else {
-    lappend moved_cells $name
+    set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] \
+                     || $orient ne [$inst getOrient]}]
+    if {!$moved && $pins eq [pin_nets $inst]} continue
   }
   incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
+  if {$moved} {
+    lappend moved_cells $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+    continue
+  }
+  # A cell that stayed where it was but has a pin on another net changes
+  # only that pin's old and new nets: an SRAM pin moved behind an antenna
+  # buffer would otherwise route every net of the SRAM again (run t9's
+  # fifth round: 326 nets, with five new antenna nets on SRAM pins).
+  foreach {pin old_name} $pins {pin new_name} [pin_nets $inst] {
+    if {$old_name eq $new_name} continue
+    foreach net_name [list $old_name $new_name] {
+      set net [$block findNet $net_name]
+      if {$net_name ne "" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $net_name $net
+      }
+    }
   }
 }
 # Nets of removed cells lose a pin too; their remaining pins are on other

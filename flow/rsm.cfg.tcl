@@ -319,6 +319,8 @@ set route_thread_count  8
 set route_end_iteration 15
 if {[info exists ::env(RSM_ROUTE_ITERATIONS)]} { set route_end_iteration $::env(RSM_ROUTE_ITERATIONS) }
 set antenna_diode       sky130_fd_sc_hd__diode_2
+# Ahead of an SRAM pin that breaks an antenna rule (flow/eco.tcl)
+set antenna_buffer      sky130_fd_sc_hd__buf_8
 # A filler of the diode's width holds a slot free beside each logic cell
 # while the decap goes in.
 set diode_keepout       sky130_fd_sc_hd__fill_2
@@ -345,23 +347,26 @@ set antenna_route_iterations 16
 # sign-off's -0.254 and -0.035 ns.
 set eco_setup_margin     0.10
 set eco_hold_margin      0.08
-# Five rounds (flow/eco.tcl). The first two repair and route the whole
+# Six rounds (flow/eco.tcl). The first two repair and route the whole
 # block again; the second also sets the clock branches. That whole route
 # moves every branch again, and in run s8 two branches whose trim cell
 # stood at the end of a 2.2 mm wire came out 0.31 ns later than listed,
 # which put 58 sinks over the insertion limit and left hold misses on the
 # lane inputs below them (Runs of the rsm flow, section Run s8). The last
-# three rounds route only the nets they change, with every other wire
+# four rounds route only the nets they change, with every other wire
 # held: the third sets the branches again on the second round's
 # extraction; the fourth repairs timing on the third's and routes the
-# antenna nets again with layer changes; the fifth repairs timing again and
-# puts a diode beside each gate that still breaks an antenna rule.
+# antenna nets again with layer changes; the fifth and sixth repair timing
+# again and put a diode beside each gate that still breaks an antenna rule
+# and a buffer ahead of each such SRAM pin (run t9's fifth round left six
+# nets, five of them to SRAM pins and one whose route the diode changed).
 set eco_rounds {
   1 {trim 0 repair 1 antennas repair  route whole}
   2 {trim 1 repair 1 antennas repair  route whole}
   3 {trim 1 repair 0 antennas none    route held}
   4 {trim 0 repair 1 antennas reroute route held}
   5 {trim 0 repair 1 antennas diodes  route held}
+  6 {trim 0 repair 1 antennas diodes  route held}
 }
 # With every other wire held, only the rerouted nets' parasitics change, so
 # the held rounds repair with smaller margins; the hold margin still covers
