@@ -56,7 +56,7 @@ including eight SRAM clock pins, within 3.5 ns of that pin at the slow corner,
 with at most 0.6 ns of skew. The chip's other trees are built to the same
 insertion target.
 
-The insertion delay of run s8 is listed below, from the project's clock
+The insertion delay of run s10 is listed below, from the project's clock
 report on sign-off's parasitics. The figures are late arrivals with the
 SDC's 5% derate, from the pin to every register and SRAM clock pin, and are
 the same in both modes.
@@ -65,20 +65,19 @@ the same in both modes.
 Corner         clk_core sinks       Skew      SRAM pins,   clk_cfg sinks        Skew
                                               latest
 =============  ===================  ========  ===========  ===================  ========
-ss_100C_1v60   2.912 to 3.578 ns    0.666 ns  3.525 ns     2.694 to 3.147 ns    0.452 ns
-tt_025C_1v80   1.600 to 2.050 ns    0.451 ns  2.028 ns     1.468 to 1.698 ns    0.230 ns
-ff_n40C_1v95   1.056 to 1.334 ns    0.278 ns  1.319 ns     0.963 to 1.117 ns    0.153 ns
+ss_100C_1v60   2.869 to 3.451 ns    0.582 ns  3.417 ns     2.695 to 3.148 ns    0.453 ns
+tt_025C_1v80   1.600 to 1.978 ns    0.378 ns  1.957 ns     1.469 to 1.699 ns    0.230 ns
+ff_n40C_1v95   1.056 to 1.297 ns    0.241 ns  1.282 ns     0.964 to 1.117 ns    0.153 ns
 =============  ===================  ========  ===========  ===================  ========
 
-Run s8 misses both limits at the slow corner: 58 sinks of two south-west
-branches arrive after 3.5 ns and the skew is 0.666 ns (run s7: 3.477 ns and
-0.535 ns). The typical and fast corners meet both. The port budgets of
-section 5 are taken against the mean arrival at the block's registers, which
-is 2.984 ns for clk_core and 2.901 ns for clk_cfg at the slow corner in run
-s8 (sign-off's figures). The registers of the chip that face the block's ports must be
-clocked at that latency, so that the budgets hold on both sides. The timing
-model carries the block's insertion as its minimum and maximum clock tree
-path.
+Run s10 meets both limits at every corner (run s8 missed them at the slow
+corner, with 58 sinks of two south-west branches after 3.5 ns and 0.666 ns
+of skew). The port budgets of section 5 are taken against the mean arrival
+at the block's port registers, which is 2.982 ns for clk_core and 2.901 ns
+for clk_cfg at the slow corner in run s10 (sign-off's clocks check). The
+registers of the chip that face the block's ports must be clocked at that
+latency, so that the budgets hold on both sides. The timing model carries
+the block's insertion as its minimum and maximum clock tree path.
 
 The AXI4-Lite master runs on the chip's ``clk_cfg`` (37.5 MHz), divided from
 ``clk_core`` at the chip's top. The block does not divide ``clk_core`` itself.

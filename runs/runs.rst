@@ -99,6 +99,9 @@ s8     d8, ECO (cded910)    signoff    +0.04     0         -0.066    0         0
 k8     s8 route, kept       eco        --        --        --        --        11076  --          this table
 e11    s8 ECO, 3rd round    eco        +0.04     0         -0.199    --        0      --          this table
 b4     s8 final, rev. B     signoff    +0.04     0         -0.066    --        0      860,025     this table
+t9     s8 ECO, held rounds  eco        +0.06     0         +0.080    --        0      --          this table
+s9     s8 ECO, rounds 3-5   signoff    +0.05     0         +0.080    0         0      860,550     this table
+s10    s8 ECO, rounds 3-6   signoff    +0.05     0         +0.080    0         0      860,630     this table
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -557,3 +560,109 @@ empty. Its sign-off run gave SIGNOFF FAIL with 25 checks passed, open on
 revision A's antenna nets, hold miss and drain goal; its own checks pass but
 for revision A's clock report, and the layer XOR finds no difference in 28
 layers (runs/b4/).
+
+Runs t9, s9 and s10: the held ECO rounds
+========================================
+
+Runs t9, s9 and s10 start from run s8's second-round database (the whole
+route of the netlist of commit 400f08d at a density of 0.32), copied to a
+cache folder, and run the ECO rounds after it that route only the nets
+they change, with every other net held as fixed metal in a scratch session
+(flow/held_route.tcl, flow/held_wires.py), eight threads for the routes.
+Run t9 is the trials, round by round, with the flow of the working tree of
+each step; run s9 is rounds 3 to 5 as in commit 6cf376b, taken through
+finishing, the views, sign-off with --record and the own checks; run s10
+is rounds 3 to 6 with the flow of commit 14901a7, run in the same way. The
+rest of their source trees is that of run s8 (commit 66f4274), so neither
+is a clean-clone run.
+
+Round 3 sets the clock branches again on round 2's extraction. It took out
+the clkbuf_2 that round 2 had put ahead of ``clk_level2_83`` and
+``clk_level2_84`` and put one in ahead of ``clk_level2_97``, and routed the
+six clock nets that changed:
+
+- The scratch session has no timing views, so its global router found no
+  clock net and routed them on met1 to met4: 1,651 um of met1 on six clock
+  nets, the 2.2 mm branch wire from ``clk_south_west_0`` among them. The
+  clock nets now have a route of their own.
+- With the global router on met3 and met4 only, the detailed router shorted
+  its vias onto the sinks' pins with held metal at 22 places (12 shorts, 10
+  spacing). From met2 up it routed them clean, with 21 um of met1 and 148
+  um of met2.
+- Measured on the extraction after the route, the two removals moved their
+  branches by -0.470 and -0.483 ns (listed -0.200 ns) and the insertion by
+  +0.162 ns (listed +0.200 ns): clk_core 2.865 to 3.374 ns at the slow
+  corner, 0.509 ns of skew, against 2.909 to 3.576 ns before. Hold on the
+  ECO's extraction went from -0.153 ns to +0.003 ns with no repair, since
+  the late branch was the cause. The round gave the same figures in runs t9
+  and s10.
+
+Round 4 repairs timing on round 3's extraction and deals with the antenna
+nets:
+
+- With repair_antennas, 334 diodes went in beside the gates of 57 nets, and
+  the held nets over the new cells (484 of them) had to be routed too. The
+  scratch global route of those 839 nets overflowed by 41 units and the
+  detailed router refused its guides (DRT-0352); with infinite capacity the
+  detailed route stalled at 1,097 to 1,389 violations after 15 passes, most
+  of them shorts with SRAM obstructions and straps. That was dropped.
+- Without diodes, the signal nets that break a rule are routed again with
+  layer changes (repair_antennas -jumper_only in the scratch session) and
+  each clock gate that breaks one gets a diode beside it (two clock nets,
+  three diodes). Repair: 14 resized cells, 46 hold buffers and one buffer,
+  95 cells changed and 309 nets routed in 551 s. The first signal route
+  left three shorts of one net with held metal that belonged to a gated
+  clock net, so a route that leaves violations is followed by routes of
+  the nets its report names and the held nets whose metal touches them;
+  the clock net and the signal net were routed again, clean. 15 antenna
+  nets were left of 58.
+- A second global route in one scratch session, and a session on a
+  database written by another, each ended in a segmentation fault, so each
+  route reads a DEF written from the block.
+
+Round 5 puts a diode beside each gate that still breaks a rule and a buf_8
+ahead of each SRAM input that does: five nets to SRAM inputs (0.06 um2 of
+gate) run 400 to 700 um on met4 from buffers north or south of the SRAM,
+with 20 to 50 diodes on each already, at met4 side-area ratios of 11,000
+to 19,000. As first written, a cell whose pin moved to another net sent
+all of its nets to the route, so the five SRAM buffers routed the 326 nets
+of three SRAMs again, which made five new SRAM-pin antenna nets (11 left).
+Routing only the moved pin's old and new nets, the round routed 84 nets and
+left one antenna net, g_lane[3].u_ingress/net4903, at met1 on
+g_lane[3].u_ingress/_324_/D_N (566 against 400). Round 6, the same repair
+again, gave it a second diode and routed 10 nets: no antenna net is left.
+
+=====  =====  ========  ========  ==========  =======  =====  ==========
+run    round  setup     hold      cells       nets     viol.  antenna
+=====  =====  ========  ========  ==========  =======  =====  ==========
+s10    3      +0.046    +0.003    4           6        0      58
+s10    4      +0.066    +0.032    95          309      0      15
+s10    5      +0.057    +0.080    39          84       0      1
+s10    6      +0.056    +0.080    13          10       0      0
+=====  =====  ========  ========  ==========  =======  =====  ==========
+
+Setup and hold are the worst slack on the ECO's own extraction after each
+round's route at ss_100C_1v60 and ff_n40C_1v95 (ns), cells the cells
+changed and nets the nets routed.
+
+Run s9, rounds 3 to 5 as first written (its fifth round took 23 diodes and
+no SRAM buffer, and routed 94 nets), gave SIGNOFF FAIL with 24 checks
+passed (runs/s9/signoff.log). Setup is met at every corner and in both
+modes (+0.053 ns at ss_100C_1v60, u_release/u_fetch/probe_valid to
+u_tracker/p3_landed[11]), and so is hold (+0.080 ns at ff_n40C_1v95,
++0.171 ns at tt_025C_1v80); slack and electrical failed only on pending
+rows that nothing fails under any more (its tree held run s8's rows).
+Antenna: 6 nets, five of them to SRAM pins. Open: the drain goal. The own
+checks all pass, the clock report among them: insertion at most 3.436 ns
+(SRAM pins 3.405 ns) and 0.567 ns of skew on clk_core, 0.453 ns on clk_cfg.
+
+Run s10, rounds 3 to 6 with the flow of commit 14901a7, gave SIGNOFF OPEN
+with 27 checks passed (runs/s10/signoff.log): every check passes but goals,
+which is open on the drain goal alone. Setup +0.052 ns at ss_100C_1v60
+(the same path as runs s8 and s9), hold +0.080 ns at ff_n40C_1v95 and
++0.169 ns at tt_025C_1v80, no antenna net, routing, DRC, LVS and the
+electrical limits met, IR drop 0.89% (estimate). The own checks all pass:
+clk_core 2.869 to 3.451 ns at the slow corner (SRAM pins up to 3.417 ns),
+0.582 ns of skew; scan shift with 0 wrong bits in 8 chains; both reset
+simulations; the layout check (spares 11.85%, 53.8 um). make handoff ran
+for revision A on this layout.

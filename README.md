@@ -11,41 +11,44 @@ sky130 (sky130_fd_sc_hd, eight sky130_sram_macros) at 75 MHz.
 
 ![Routed rsm block](runs/figures/rsm_routed.png)
 
-The picture shows the routed block of run s8: the four staging SRAMs in the
+The picture shows the routed block of run s10: the four staging SRAMs in the
 west half around the 610 um corridor, the station-record, descriptor and
 context SRAMs in the east half, and the logic in the corridor and the bands
 north and south of the SRAMs. Excerpts of its reports (worst path of each
 mode, corner and check, the worst setup path, the IR drop, the project's own
-checks and the sign-off run's own lines) are in runs/s8/, those of earlier
-runs in runs/s7/, runs/s5/, runs/s1/, runs/r2/ and runs/r3/. Run s8's
-global route left no overflow; runs/figures/rsm_groute_congestion.png maps
-the overflow that run s5's global route left, for the record.
+checks and the sign-off run's own lines) are in runs/s10/, those of earlier
+runs in runs/s9/, runs/s8/, runs/s7/, runs/s5/, runs/s1/, runs/r2/ and
+runs/r3/. Global route left no overflow (run d8);
+runs/figures/rsm_groute_congestion.png maps the overflow that run s5's
+global route left, for the record.
 
 ## Targets and results, revision A
 
-Run s8 is the netlist of commit 400f08d placed at a density of 0.32 (run
-d8) and taken through detailed routing, both ECO rounds, finishing, the
+Run s10 is the netlist of commit 400f08d placed at a density of 0.32 (run
+d8), taken through detailed routing and the two whole ECO rounds of run s8,
+then through the four held ECO rounds of commit 14901a7, finishing, the
 views, the sign-off run with --record and the own checks, with make stage
-by stage in a cache build folder. Its files are those of commit 66f4274 but
-for one comment in flow/rsm.cfg.tcl. It is not a clean-clone run. Every
+by stage in a cache build folder. The rest of its tree is that of commit
+66f4274 (run s8's), with the pending rows of this commit. It is not a
+clean-clone run. Its sign-off run gave SIGNOFF OPEN with 27 checks passed:
+every check passes but goals, which is open on the drain goal alone. Every
 figure that rests on the SRAMs' timing rests on their typical-only views and
-is an estimate. Figures of run s7 (the netlist of commit 71d4d63 at a
-density of 0.40) are given where they differ.
+is an estimate. Figures of run s8 are given where they differ.
 
-| Target | Requirement | Measured (run s8) | Source |
+| Target | Requirement | Measured (run s10) | Source |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 | met: +0.043 ns at ss_100C_1v60 in func (u_release/u_fetch/probe_valid to u_tracker/p3_landed[11]), +3.319 ns at tt, +4.411 ns at ff; shift met (run s7: -1.933 ns on 141 endpoints) | sign-off slack |
-| hold, every mode and corner | slack >= 0 | -0.066 ns at tt_025C_1v80 on 6 endpoints (0.21 ns in all), -0.051 ns at ff, -0.029 ns at ss, from rx2_tdata and rx3_tdata to lane flops on one late clock branch (run s7: met, +0.059 ns) | sign-off slack |
-| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.91 to 3.58 ns at ss_100C_1v60 (58 sinks over 3.5 ns, SRAM pins up to 3.53 ns), 1.60 to 2.05 ns at tt, 1.06 to 1.33 ns at ff; clk_cfg 2.69 to 3.15 ns at ss; both modes alike (run s7: up to 3.48 ns, met) | own clock report |
-| clock skew | <= 0.6 ns | clk_core 0.666 ns at ss (missed), 0.451 ns at tt, 0.278 ns at ff; clk_cfg 0.452, 0.230 and 0.153 ns (run s7: 0.535 ns at ss) | own clock report |
-| clock pin slew | <= 150 ps at tt_025C_1v80 | 136 ps (run s7: 139 ps) | sign-off clocks |
-| routing | met1 to met4, no violation | none, after 13 passes of the second ECO round's route | sign-off routing |
-| global-route overflow before detailed routing | none | none after each of the three routes (run d8; run s7 kept run s5's, 63 units) | flow log |
-| antennas | none | 57 nets, after 8,429 diodes at global route, 1,049 in the first ECO round and 492 in the second (run s7: 57) | sign-off antenna |
+| setup, every mode and corner | slack >= 0 | met: +0.052 ns at ss_100C_1v60 in func (u_release/u_fetch/probe_valid to u_tracker/p3_landed[11]), +3.320 ns at tt, +4.411 ns at ff; shift met (run s8: +0.043 ns) | sign-off slack |
+| hold, every mode and corner | slack >= 0 | met: +0.080 ns at ff_n40C_1v95, +0.169 ns at tt, +0.387 ns at ss (run s8: -0.066 ns at tt on 6 lane-input endpoints) | sign-off slack |
+| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.869 to 3.451 ns at ss_100C_1v60 (SRAM pins up to 3.417 ns), 1.600 to 1.978 ns at tt, 1.056 to 1.297 ns at ff; clk_cfg 2.695 to 3.148 ns at ss; both modes alike (run s8: up to 3.578 ns, 58 sinks over) | own clock report |
+| clock skew | <= 0.6 ns | clk_core 0.582 ns at ss, 0.378 ns at tt, 0.241 ns at ff; clk_cfg 0.453, 0.230 and 0.153 ns (run s8: 0.666 ns at ss) | own clock report |
+| clock pin slew | <= 150 ps at tt_025C_1v80 | 136 ps | sign-off clocks |
+| routing | met1 to met4, no violation | none; each held ECO round ended clean (runs of the rsm flow, section Runs t9, s9 and s10) | sign-off routing |
+| global-route overflow before detailed routing | none | none after each of the three routes (run d8) | flow log |
+| antennas | none | none, after 8,429 diodes at global route, 1,049 and 492 in the two whole ECO rounds, layer changes on the 56 nets left in the fourth round and 22 diodes and 5 SRAM-pin buffers in the fifth and sixth (run s8: 57 nets) | sign-off antenna |
 | DRC | clean | clean (the kit's deck, density not checked) | sign-off drc |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off lvs |
-| electrical | within the Liberty and SDC limits | met at every corner (run s7: 30 slew pins at ss and 3 capacitance pins) | sign-off electrical |
-| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.89% at 145 mW (estimate) | sign-off ir |
+| electrical | within the Liberty and SDC limits | met at every corner | sign-off electrical |
+| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.89% on VPWR and 0.86% on VGND at 145 mW (estimate) | sign-off ir |
 | scan | 8 chains within 5% | 8 chains of 1,781 to 1,782 flops (0.06%); shift simulation flushes every chain of the final netlist with 0 wrong bits | own checks |
 | clock gating | throughout | 92.7% of flops (12,443 of 13,425) behind 414 inferred gates | `make synth` |
 | outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601, 5,837,464 um2), 45.97% in the layout check | floorplan log, own layout check |
@@ -59,12 +62,12 @@ density of 0.40) are given where they differ.
 | coverage | 90% of lines and branches | 99.08% of lines, 98.63% of branches | sign-off coverage |
 | size | about 36,000 cells | 45,275 cells at STATIONS = 48 (26% over; the specification's estimate is about 45,000, and sign-off's ceiling of 72,000 is a bound) | sign-off size |
 
-Run s8's sign-off run gave SIGNOFF FAIL with 24 checks passed. electrical
-failed only on its pending row, which nothing fails under any more and
-which is removed; antenna, slack (hold) and goals are open, each with its
-row in signoff/pending, and the own clock report fails (row
-clock_insertion). The record check wrote run s8's figures to
-runs/signoff.csv.
+Run s10's sign-off run gave SIGNOFF OPEN with 27 checks passed and goals
+open on the drain goal, which has its row in signoff/pending; the own
+checks all pass. The record check wrote run s10's figures to
+runs/signoff.csv. Run s9, the same layout through rounds 3 to 5 as first
+written, met setup, hold and the clock report too, but left 6 antenna nets,
+five of them on SRAM inputs (runs/s9/).
 
 ## Revision B
 
@@ -121,7 +124,7 @@ Closed:
 - Python reference model with 44 tests, and Murphi models of the window
   protocol and the tracker pipeline (`make model`, outside CI; both pass).
 - RTL of every unit at full size, STATIONS = 48; the rtl and equiv checks
-  pass on the final netlist of run s8.
+  pass on the final netlist of run s10.
 - Self-checking top-level bench of twelve runs, all passing, with coverage
   and mutants in CI. Control-logic mutants: 19 of 20 caught; the 20th,
   mutant 109, is proved equivalent by k-induction
@@ -131,41 +134,33 @@ Closed:
 - The flow, all scripted stages of `make signoff`: synthesis, the fixed
   floorplan with the SRAM top edges 0.6 um above a gcell line, power grid,
   scan, spare cells, placement, the clock tree, global route with repair and
-  antenna diodes, decap, detailed routing, two ECO rounds with diodes and
-  timing repair on the extracted routed block (the second sets the clock
-  branches on the routed arrivals first), finishing, GDS, views, sign-off of
-  both revisions, the own checks of both, and `make handoff` for both.
-- Setup is met at every corner in both modes (run s8, +0.043 ns at
-  ss_100C_1v60), after the scanner's station flop and the placement density
-  of 0.32 (run record Row port: the scanner's station flop and the placement
-  density); run s7 missed it by 1.933 ns.
-- Routing, DRC, LVS and the electrical limits are met on run s8's and run b4's final
-  layouts; routing, DRC and LVS also on runs s7 and b3.
-- Global route ends with no overflow (run d8, which run s8 continues).
+  antenna diodes, decap, detailed routing, six ECO rounds on the extracted
+  routed block (two whole routes, then four that route only the nets they
+  change with every other wire held: the clock branches set again, timing
+  repair, antenna layer changes, diodes and SRAM-pin buffers), finishing,
+  GDS, views, sign-off of both revisions, the own checks of both, and
+  `make handoff` for both.
+- Setup and hold are met at every corner in both modes (run s10, +0.052 ns
+  and +0.080 ns), and so are the clock report's insertion and skew limits
+  (3.451 ns, 0.582 ns), after the held ECO rounds (runs of the rsm flow,
+  section Runs t9, s9 and s10); run s8 missed hold by 0.066 ns and the
+  clock limits, from one trimmed branch that the second whole route moved.
+- Antennas: no net breaks a rule in run s10 (run s8: 57).
+- Routing, DRC, LVS and the electrical limits are met on run s10's final
+  layout, and on runs s9, s8 and b4.
+- Global route ends with no overflow (run d8, which runs s8 to s10 continue).
 - The own checks (flow/checks.mk, flow/handoff.mk): scan shift simulation,
   four-state reset simulation, clock report, spare and chain check, and the
   layer XOR below mcon; each fails on a damaged input (`make checks-bad`,
-  `make layer-xor-bad`). On run s8 all but the clock report pass; on run s7
-  all passed.
+  `make layer-xor-bad`). On run s10 all pass.
 
-Open (figures of run s8), each with its row in signoff/pending:
-- Hold: -0.066 ns at tt_025C_1v80 on 6 endpoints, from rx2_tdata and
-  rx3_tdata to lane flops. Lane 2's flops hang below one level-2 clock
-  branch that the second ECO round's trim slowed with a clkbuf_2 on the
-  first round's extraction; that round's whole route then made the branch
-  later still, 0.42 ns after the mean arrival that the input budgets refer
-  to. A third round (run e11) read -0.199 ns.
-- Clock tree: that branch and its neighbour on the same 2.2 mm branch wire
-  take clk_core to 3.578 ns at ss_100C_1v60 (58 sinks over 3.5 ns) and the
-  skew to 0.666 ns against 0.6 ns; tt and ff meet both. Run s7 met both
-  (3.477 ns, 0.535 ns). The trim listed +0.20 ns for the clkbuf_2 ahead of
-  each, and each came out +0.51 ns (run table, run s8); the next step times
-  each trim move instead of taking the listed delay.
-- Antennas: 57 nets, left by the ECO's second whole route (run e11's third
-  round: 45).
-- Release over many stations: the drain goal misses by 685 cycles with the
-  packet-buffer read port 99% busy; the backlog is bounded.
+Open:
+- Release over many stations (its row in signoff/pending): the drain goal misses by 685 cycles with the
+  packet-buffer read port 99% busy; the backlog is bounded. This is the
+  only check that sign-off leaves open on run s10.
 - The block is about 26% above the planned 36,000 cells.
+- No `make signoff` has run on a clean checkout with this flow: run s10 ran
+  stage by stage in a cache folder, from run s8's second-round database.
 
 The design is not signed off. signoff/pending lists every open sign-off item
 with its figure. The block is hardened as one level, so flat timing across a
@@ -211,16 +206,23 @@ RSM_ROUTE_ITERATIONS and RSM_ECO_ROUTE_ITERATIONS bound the detailed
 route's passes (the flow's own bound is 16), and RSM_BUILD, RSM_NETLIST,
 RSM_SDC and RSM_VIEWS point the OpenROAD scripts at other folders.
 
-`make eco` runs two rounds on the extracted routed block
-(flow/eco_extract.tcl, flow/eco.tcl with RSM_ECO_ROUND 1 and 2). Each
-inserts antenna diodes on the routed wires and repairs slew, capacitance,
-setup and hold on that extraction, then routes the whole block again from
-its guides, about 50 minutes; the second first sets the clock branches on
-the extracted arrivals (flow/clock_trim.tcl). RSM_ECO_KEEP_WIRES=1 keeps
-every wire but those of the changed nets, for bring-up only: on run s5's
-placement it left over 300 routing violations in the tracker, and on run
-s8's routed block 11,076 after 16 passes (run k8). The ECO is
-a stage of `make signoff`, and finishing reads its second round's database.
+`make eco` runs six rounds on the extracted routed block
+(flow/eco_extract.tcl, flow/eco.tcl with RSM_ECO_ROUND 1 to 6, each round
+set by eco_rounds in flow/rsm.cfg.tcl). The first two insert antenna diodes
+on the routed wires and repair slew, capacitance, setup and hold on that
+extraction, then route the whole block again from its guides, about 50
+minutes each; the second first sets the clock branches on the extracted
+arrivals (flow/clock_trim.tcl). The last four route only the nets they
+change, in a scratch session where every other net is held as fixed metal
+(flow/held_route.tcl, flow/held_wires.py, which revision B's ECO uses too):
+the third sets the clock branches again and reports each move's measured
+shift, the fourth repairs timing and routes the antenna nets again with
+layer changes, and the fifth and sixth repair timing again and put a diode
+beside each gate, and a buffer ahead of each SRAM input, that still breaks
+an antenna rule. RSM_ECO_KEEP_WIRES=1 makes a whole round keep every wire
+but those of the changed nets as a start, for bring-up only: on run s8's
+routed block it left 11,076 violations after 16 passes (run k8). The ECO is
+a stage of `make signoff`, and finishing reads its last round's database.
 
 Tools: the `signoff` sign-off command, OpenROAD, Yosys with read_slang,
 Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, rumur for the
