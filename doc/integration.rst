@@ -263,8 +263,9 @@ Constants such as ``pb_awlen`` and ``pb_wstrb`` have no arc in the model.
 
 Revision B uses spare cells for its two changes and leaves the rest for later
 metal-only changes. The figures below come from the spare report of the
-hand-off (scripts/spare_report.py) on the final databases of run s8
-(revision A) and run b4 (revision B, built from it). A logic spare counts as
+hand-off (scripts/spare_report.py) on the final databases of run s10
+(revision A) and run b6 (revision B, built from it); runs s8 and b4 gave
+the same reports. A logic spare counts as
 used once one of its inputs other than the clock and scan pins leaves its
 group's tie nets, and a tie cell once its nets reach a cell outside the
 spares or a port.

@@ -102,6 +102,8 @@ b4     s8 final, rev. B     signoff    +0.04     0         -0.066    --        0
 t9     s8 ECO, held rounds  eco        +0.06     0         +0.080    --        0      --          this table
 s9     s8 ECO, rounds 3-5   signoff    +0.05     0         +0.080    0         0      860,550     this table
 s10    s8 ECO, rounds 3-6   signoff    +0.05     0         +0.080    0         0      860,630     this table
+b5     s9 final, rev. B     signoff    +0.05     0         +0.080    --        0      860,550     this table
+b6     s10 final, rev. B    signoff    +0.05     0         +0.080    --        0      860,630     this table
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -666,3 +668,16 @@ clk_core 2.869 to 3.451 ns at the slow corner (SRAM pins up to 3.417 ns),
 0.582 ns of skew; scan shift with 0 wrong bits in 8 chains; both reset
 simulations; the layout check (spares 11.85%, 53.8 um). make handoff ran
 for revision A on this layout.
+
+Run b5 built revision B on run s9's final layout and run b6 on run s10's,
+each with the committed scripts of its run and flow/held_wires.py shared
+with the ECO rounds: 22 gates and 1 spare flop from the same 7 groups as
+runs b2 to b4, 45 nets routed again with no violation and every held net's
+wires unchanged, every XOR below mcon empty. Run b5 gave SIGNOFF FAIL with
+25 checks passed (slack and electrical only on run s8's pending rows, which
+its tree held; antenna open on run s9's 6 nets). Run b6 gave SIGNOFF OPEN
+with 28 checks passed, open only on the drain goal (runs/b6/signoff.log):
+setup +0.052 ns, hold +0.080 ns, no antenna net. Its own checks all pass,
+the layer XOR with 28 layers and 0 differences among them, and make handoff
+ran for it. The spare reports of runs s10 and b6 are the same as those of
+runs s8 and b4.

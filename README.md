@@ -44,7 +44,7 @@ is an estimate. Figures of run s8 are given where they differ.
 | clock pin slew | <= 150 ps at tt_025C_1v80 | 136 ps | sign-off clocks |
 | routing | met1 to met4, no violation | none; each held ECO round ended clean (runs of the rsm flow, section Runs t9, s9 and s10) | sign-off routing |
 | global-route overflow before detailed routing | none | none after each of the three routes (run d8) | flow log |
-| antennas | none | none, after 8,429 diodes at global route, 1,049 and 492 in the two whole ECO rounds, layer changes on the 56 nets left in the fourth round and 22 diodes and 5 SRAM-pin buffers in the fifth and sixth (run s8: 57 nets) | sign-off antenna |
+| antennas | none | none, after 8,429 diodes at global route, 1,049 and 492 in the two whole ECO rounds, layer changes on 56 nets and 3 diodes on clock nets in the fourth held round, 19 diodes and 5 SRAM-pin buffers in the fifth and sixth (run s8: 57 nets) | sign-off antenna |
 | DRC | clean | clean (the kit's deck, density not checked) | sign-off drc |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off lvs |
 | electrical | within the Liberty and SDC limits | met at every corner | sign-off electrical |
@@ -79,31 +79,30 @@ the revision-A flow stay as they are. eco/revb_eco.tcl maps the change onto
 spare cells of revision A's final database and routes only the changed
 nets, in a scratch session where every other net is held as metal.
 
-Run b4 built revision B from run s8's final layout with the committed
-scripts (`make revb-tb revb-synth revb` in run s8's cache folder) and
+Run b6 built revision B from run s10's final layout with the committed
+scripts (`make revb-tb revb-synth revb` in run s10's cache folder) and
 signed it off with `signoff run signoff/rsm_revb.toml --record`
-(runs/b4/signoff.log). Its figures below are that run's; run b3 built it on
-run s7's layout.
+(runs/b6/signoff.log). Its figures below are that run's; run b4 built it on
+run s8's layout with the same gates and groups.
 
-| Target | Requirement | Measured (run b4) | Source |
+| Target | Requirement | Measured (run b6) | Source |
 |---|---|---|---|
-| gates | at most 30, all spare cells | 22 gates (10 nand2_2, 1 nor2_2, 6 inv_2, 5 mux2_2) and 1 spare sdfrtp_1 from 7 spare groups, as in runs b2 and b3; no cell added, removed, resized or moved | ECO summary, sign-off goals |
+| gates | at most 30, all spare cells | 22 gates (10 nand2_2, 1 nor2_2, 6 inv_2, 5 mux2_2) and 1 spare sdfrtp_1 from 7 spare groups, as in runs b2 to b4; no cell added, removed, resized or moved | ECO summary, sign-off goals |
 | layers through li1 and licon | unchanged | every XOR below mcon empty (eco/base_layers_xor.py in make revb, 21 layers) | make revb |
 | clock tree | frozen, the new flop on an existing leaf and chain | the flop spare_g520_sdfrtp_1_0 stays on clk_leaf_131 and in its chain; frozen check 9 of 9 | sign-off frozen |
-| equivalence to the revised RTL | proved | equiv 6 of 6, rtl 7 of 7 | sign-off equiv, rtl |
+| equivalence to the revised RTL | proved | equiv and rtl pass | sign-off equiv, rtl |
 | bench | every case passes; the new cases fail on revision A | 12 of 12 runs pass on revision B (bench 15 of 15 items); the comparison with revision A's RTL is run b2's | sign-off bench |
-| mutants and coverage | as revision A | pass (mutants 2 of 2, coverage 3 of 3) | sign-off mutants, coverage |
-| routing | no violation | none; 45 nets routed again in 121 s, with every other net held as metal, and the held nets' wires compared unchanged | sign-off routing, ECO summary |
+| mutants and coverage | as revision A | pass | sign-off mutants, coverage |
+| routing | no violation | none; 45 nets routed again in 218 s with every other net held as metal, no antenna net among them, and the wires of the 58,437 held nets compared unchanged | sign-off routing, ECO summary |
 | LVS, DRC | clean | clean | sign-off lvs, drc |
-| setup, hold | as revision A | setup met at every corner; hold -0.066 ns at tt on revision A's 6 lane-input endpoints | sign-off slack |
-| electrical, antennas | as revision A | electrical met; 57 antenna nets, revision A's nets with the same ratios (run b3: 58) | sign-off electrical, antenna |
-| own checks | as revision A | scan shift with 0 wrong bits in 8 chains, both reset simulations, the layout check and the layer XOR (28 layers, 0 differ) pass; the clock report fails as revision A's (3.578 ns, 0.666 ns of skew at ss) | own checks, runs/b4/own_checks.txt |
-| spare cells left | a note for later changes | 7,411 of 7,434 cells, 819 of 826 groups complete; the farthest site from a complete group is 114.6 um near the seven groups used (spare report of run b4; the layout check, which counts every group, reads 53.8 um) | spare report, doc/integration.rst |
+| setup, hold | as revision A | met at every corner in both modes: setup +0.052 ns, hold +0.080 ns | sign-off slack |
+| electrical, antennas | as revision A | electrical met; no antenna net | sign-off electrical, antenna |
+| own checks | as revision A | all pass: scan shift with 0 wrong bits in 8 chains, both reset simulations, the clock report (3.451 ns, 0.582 ns of skew at ss, as revision A), the layout check and the layer XOR (28 layers, 0 differ) | own checks, runs/b6/own_checks.txt |
+| spare cells left | a note for later changes | 7,411 of 7,434 cells, 819 of 826 groups complete; the farthest site from a complete group is 114.6 um near the seven groups used (spare report of run b6, the same as run b4's; the layout check, which counts every group, reads 53.8 um) | spare report, doc/integration.rst |
 
-Run b4 gave SIGNOFF FAIL with 25 checks passed. electrical failed only on
-its pending row, which is removed; antenna, slack and goals are open, each
-with its row under rsm_revb. `make handoff` was run for revision A on run
-s8's layout and for revision B on run b4's.
+Run b6 gave SIGNOFF OPEN with 28 checks passed, open only on the drain
+goal, which has its row under rsm_revb. `make handoff` was run for revision
+A on run s10's layout and for revision B on run b6's.
 
 ## Status
 
