@@ -211,24 +211,31 @@ own-checks:
 
 # Every stage to GDS and the views, then for each revision its sign-off, its
 # own checks and its hand-off views. Revision B is built from revision A's
-# final database. Every step runs even when an earlier one fails, and any
-# failure fails the target.
+# final database and runs beside revision A's sign-off, with its log in
+# $(LOGS)/signoff_revb.log, which is printed once both have ended. Every step
+# runs even when an earlier one fails, and any failure fails the target.
 REVB_CHECKS := FINAL_DB=build/revb/pnr/6_final.odb FINAL_V=build/revb/pnr/6_final.v \
                RESET_V=build/revb/synth/rsm.v CLOCK_SPEF=build/signoff/rsm_revb/parasitics \
                CHECKS=build/checks/revb
 
 signoff: $(PNR)/6_final.gds views-handoff
+	mkdir -p $(LOGS)
+	revision_b() { \
+	  $(MAKE) revb-tb revb-synth revb || { echo "signoff: revision B was not built"; return 1; }; \
+	  local status=0; \
+	  signoff run signoff/rsm_revb.toml || status=1; \
+	  $(MAKE) own-checks layer-xor $(REVB_CHECKS) || status=1; \
+	  $(MAKE) handoff REV=b || status=1; \
+	  return $$status; \
+	}; \
+	revision_b > $(LOGS)/signoff_revb.log 2>&1 & revb_pid=$$!; \
 	status=0; \
 	signoff run signoff/rsm.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff REV=a || status=1; \
-	if $(MAKE) revb-tb revb-synth revb; then \
-	  signoff run signoff/rsm_revb.toml || status=1; \
-	  $(MAKE) own-checks layer-xor $(REVB_CHECKS) || status=1; \
-	  $(MAKE) handoff REV=b || status=1; \
-	else \
-	  echo "signoff: revision B was not built"; status=1; \
-	fi; \
+	wait $$revb_pid || status=1; \
+	echo "---- revision B ($(LOGS)/signoff_revb.log)"; \
+	cat $(LOGS)/signoff_revb.log; \
 	exit $$status
 
 # ---------------------------------------------------------------- clean
