@@ -182,11 +182,12 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make groute`,
 `make eco`, `make final`, `make views-handoff`, `make checks-bad`,
 `make unit`, `make backlog` and `make model`. `make signoff` builds every
 stage of revision A to GDS, the ECO included, runs the sign-off command,
-`make own-checks` and `make handoff REV=a`, then builds revision B from
-revision A's final database (`make revb-tb revb-synth revb`) and runs its
-sign-off (signoff/rsm_revb.toml), its own checks with `make layer-xor` and
-`make handoff REV=b`; each step runs even when an earlier one fails, and
-any failure fails the target. `make handoff REV=a|b` writes each revision's
+`make own-checks` and `make handoff REV=a`. Beside them it builds
+revision B from revision A's final database (`make revb-tb revb-synth
+revb`) and runs its sign-off (signoff/rsm_revb.toml), its own checks with
+`make layer-xor` and `make handoff REV=b`, with its log in
+build/pnr/logs/signoff_revb.log, printed at the end. Each step runs even
+when an earlier one fails, and any failure fails the target. `make handoff REV=a|b` writes each revision's
 GDS, LEF, netlist, Liberty and SPEF at three corners and each mode's SDC to
 build/handoff/. `make revb-rtl` applies the RTL patch to a copy, and
 `make layer-xor-bad` shows the layer XOR failing on a copy with one cell
