@@ -18,7 +18,7 @@ SDC      := constraints/rsm.sdc
 SETUP    := flow/rsm.cfg.tcl flow/setup.tcl $(SDC) $(VIEWS)
 TOOLS    := $(shell openroad -version 2>/dev/null)
 
-.PHONY: all floorplan place groute check-floorplan check-floorplan-bad early ci model unit backlog clean FORCE
+.PHONY: all floorplan place groute check-floorplan check-floorplan-bad early ci model unit backlog drain clean FORCE
 
 all: place
 
@@ -99,6 +99,11 @@ unit:
 # Outside CI: four full lanes over 48 stations for about 630,000 cycles.
 backlog:
 	bash tests/backlog/run.sh
+
+# ---------------------------------------------------------------- release drain
+# Outside CI: cycle accounting of test=stations from a trace of the release.
+drain:
+	bash tests/drain/run.sh
 
 # ---------------------------------------------------------------- protocol models
 # Outside CI: each model runs for minutes.

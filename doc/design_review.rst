@@ -16,7 +16,7 @@ real fault of the plan, and the fix is now part of the specification. R2-5 is
 still open, because the block does not yet meet its rate over many stations.
 The findings L-1 and L-2 were made later, when the window message model was
 run against the built aging rule. L-3 came from the stations run of the block
-testbench and R3-1 from the first global routes, which changed the interface
+testbench, L-4 from its cycle accounting, and R3-1 from the first global routes, which changed the interface
 between the tracker and the release unit. The findings are listed below with the test
 or run that covers each.
 
@@ -277,6 +277,17 @@ A run record is cited by its title.
        over many stations stays open under R2-5.
      - ``test=stations``, figures ``stations_drain_cycles`` and
        ``stations_drain_bound_cycles``.
+   * - L-4
+     - While the release is behind, the scheduler's two-entry candidate
+       queue is nearly always full and a ready station that the scan finds
+       then is dropped until a later sweep. In ``test=stations`` frame 3 of
+       station 8 was complete at cycle 12,404 and its turn started at
+       20,839. No data is lost, since a window whose head has landed is
+       never discarded, but a frame's latency has no bound under this load.
+     - Medium
+     - Open. A ready bit per station, picked in rotation, would bound the
+       wait. It is not made after RTL freeze.
+     - ``make drain``, run record Release drain of the stations run.
    * - R3-1
      - Global routing of the placed block left 21,360 units of overflow in
        one cluster below ``u_sack``. The tracker's 1,536 landed-bit flops
