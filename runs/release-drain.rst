@@ -101,9 +101,55 @@ lost, because a window whose head has landed is never discarded, but the
 latency of a frame is not bounded under this load. This is listed as
 finding L-4 of the design review.
 
+Trials
+======
+
+Two changes that keep to the specification were tried on the RTL of commit
+846a482 and measured, each from the unmodified RTL. Their patches are
+runs/release-drain/trial_A.patch, trial_B.patch and trial_B_ext.patch
+(``git apply``, then ``make drain`` or ``SEED=n make drain``). None is
+applied to rtl/, because none meets the goal and each lengthens paths of a
+block that meets setup by 0.052 ns.
+
+- Trial A sends the ICV bytes that spill past the last MSDU byte with that
+  beat, reading a third queued beat when needed, and compares the CRC state
+  against the residue stepped back through the spilled bytes. The verdict
+  still travels with TLAST and the output's hold register goes. The 111
+  ICV-only bubbles are gone, but the realigner's waits for a second beat
+  rise from 121 to 191 cycles, because the read port is the limit.
+- Trial B gives the realigner a fifth beat-queue entry and loads the
+  parser's position registers straight from the frame end after a header,
+  which removes the 351 decision cycles. Its variant B_ext also lets a
+  stopped sliding turn finish its frame and promise every verified PB.
+
+The excess of each build over five seeds of test=stations is given below.
+Every build passes the twelve block testbench runs and the thirteen tests of
+the release unit testbench.
+
+=========  =====  =====  =====  =====  =====  =====
+Build      1      2      3      4      5      Mean
+=========  =====  =====  =====  =====  =====  =====
+As built   685    541    579    568    449    564
+Trial A    645    584    458    503    527    543
+Trial B    646    597    444    561    561    562
+A and B    645    585    458    503    515    541
+B_ext      697    603    563    760    469    618
+=========  =====  =====  =====  =====  =====  =====
+
+The seed moves the figure over 236 cycles (449 to 685 as built), more than
+any trial gains.
+With the RTL as built (the R2-5 design: the next turn prepared while the
+current one drains, a pending frame's length kept in ``u_ctx`` and its
+header beat read again only from its start, a sliding turn for a station
+alone) these are three attempts that miss the goal, and the bound above
+shows why. The drain goal stays in signoff/pending with the figure of the
+RTL as built.
+
 Not run
 =======
 
-One seed and 48 stations were run, with aging off. The split of idle output
-cycles by cause is attributed three cycles ahead of the output and is
-approximate where both stages are near saturation; the totals are exact.
+The accounting was run on one seed and 48 stations, with aging off. The
+trials had no synthesis, timing run, gate-level simulation, mutant run or
+backlog run. The split of idle output cycles by cause is attributed three
+cycles ahead of the output, so it is approximate where both stages are near
+saturation. The totals are exact.

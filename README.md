@@ -154,9 +154,20 @@ Closed:
   `make layer-xor-bad`). On run s10 all pass.
 
 Open:
-- Release over many stations (its row in signoff/pending): the drain goal misses by 685 cycles with the
-  packet-buffer read port 99% busy; the backlog is bounded. This is the
-  only check that sign-off leaves open on run s10.
+- Release over many stations (its row in signoff/pending): the drain goal
+  misses by 685 cycles with the packet-buffer read port 99% busy. The read
+  port must carry padding beats and header beats read again, and a model of
+  the best release that follows the specification still misses by about 160
+  cycles (`make drain`, run record Release drain of the stations run). Two
+  trials that keep to the specification gave 645 and 646 and are not
+  applied. Meeting the goal needs each station's header residue kept in
+  the context, 320 words at 64 stations against the context SRAM's 256,
+  which is a change of the specification. The backlog is bounded. This is
+  the only check that sign-off leaves open on run s10.
+- Release order under load (design review finding L-4): a ready station is
+  dropped while the scheduler's two-entry candidate queue is full, and in
+  test=stations one frame waited 8,435 cycles for its turn. No data is
+  lost, but a frame's latency has no bound under that load.
 - The block is about 26% above the planned 36,000 cells.
 - No `make signoff` has run on a clean checkout with this flow: run s10 ran
   stage by stage in a cache folder, from run s8's second-round database.
@@ -180,7 +191,7 @@ the die area, are judged by the whole sign-off run.
 Other targets: `make synth`, `make floorplan`, `make place`, `make groute`,
 `make check-floorplan`, `make cts`, `make global-route`, `make route`,
 `make eco`, `make final`, `make views-handoff`, `make checks-bad`,
-`make unit`, `make backlog` and `make model`. `make signoff` builds every
+`make unit`, `make backlog`, `make drain` and `make model`. `make signoff` builds every
 stage of revision A to GDS, the ECO included, runs the sign-off command,
 `make own-checks` and `make handoff REV=a`. Beside them it builds
 revision B from revision A's final database (`make revb-tb revb-synth
@@ -192,7 +203,10 @@ GDS, LEF, netlist, Liberty and SPEF at three corners and each mode's SDC to
 build/handoff/. `make revb-rtl` applies the RTL patch to a copy, and
 `make layer-xor-bad` shows the layer XOR failing on a copy with one cell
 moved. `make backlog` runs four full lanes over 48 stations for about
-630,000 cycles and fails when the release backlog grows.
+630,000 cycles and fails when the release backlog grows. `make drain`
+traces the release through test=stations and accounts for every output and
+read-port cycle of its drain; it fails when its ideal release differs from
+the bench's.
 tests/equiv/mutant109/run.sh proves control-logic mutant 109 equivalent in
 two k-induction runs: with every input of the release unit free, the two
 stalled marks of a station differ only in a cycle in which release reports
