@@ -6,18 +6,8 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=$root/build/drain
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-models=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
-mkdir -p "$build"
 cd "$root"
-
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL -DUNIT_DELAY= --assert --top-module rsm_tb -Mdir "$build/obj" \
-  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-  "$models/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-  $rtl $bench tests/drain/drain_monitor.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+sh tests/build_bench.sh "$build" tests/drain/drain_monitor.sv
 
 "$build/obj/Vrsm_tb" +test=stations +seed=${SEED:-1} +period_ns=13.333 +drain_trace="$build/trace.txt" \
   > "$build/stations.log" 2>&1 || true
