@@ -56,7 +56,7 @@ including eight SRAM clock pins, within 3.5 ns of that pin at the slow corner,
 with at most 0.6 ns of skew. The chip's other trees are built to the same
 insertion target.
 
-The insertion delay of run s10 is listed below, from the project's clock
+The insertion delay of run r4 is listed below, from the project's clock
 report on sign-off's parasitics. The figures are late arrivals with the
 SDC's 5% derate, from the pin to every register and SRAM clock pin, and are
 the same in both modes.
@@ -65,19 +65,20 @@ the same in both modes.
 Corner         clk_core sinks       Skew      SRAM pins,   clk_cfg sinks        Skew
                                               latest
 =============  ===================  ========  ===========  ===================  ========
-ss_100C_1v60   2.869 to 3.451 ns    0.582 ns  3.417 ns     2.695 to 3.148 ns    0.453 ns
-tt_025C_1v80   1.600 to 1.978 ns    0.378 ns  1.957 ns     1.469 to 1.699 ns    0.230 ns
-ff_n40C_1v95   1.056 to 1.297 ns    0.241 ns  1.282 ns     0.964 to 1.117 ns    0.153 ns
+ss_100C_1v60   2.865 to 3.453 ns    0.588 ns  3.416 ns     2.695 to 3.148 ns    0.453 ns
+tt_025C_1v80   1.600 to 1.977 ns    0.377 ns  1.957 ns     1.469 to 1.699 ns    0.230 ns
+ff_n40C_1v95   1.056 to 1.297 ns    0.240 ns  1.282 ns     0.964 to 1.117 ns    0.153 ns
 =============  ===================  ========  ===========  ===================  ========
 
-Run s10 meets both limits at every corner (run s8 missed them at the slow
-corner, with 58 sinks of two south-west branches after 3.5 ns and 0.666 ns
-of skew). The port budgets of section 5 are taken against the mean arrival
-at the block's port registers, which is 2.982 ns for clk_core and 2.901 ns
-for clk_cfg at the slow corner in run s10 (sign-off's clocks check). The
-registers of the chip that face the block's ports must be clocked at that
-latency, so that the budgets hold on both sides. The timing model carries
-the block's insertion as its minimum and maximum clock tree path.
+Run r4 meets both limits at every corner, as run s10 did (run s8 missed them
+at the slow corner, with 58 sinks of two south-west branches after 3.5 ns
+and 0.666 ns of skew). The port budgets of section 5 are taken against the
+mean arrival at the block's port registers, which is 2.982 ns for clk_core
+and 2.901 ns for clk_cfg at the slow corner in run r4 (sign-off's clocks
+check). The registers of the chip that face the block's ports must be
+clocked at that latency, so that the budgets hold on both sides. The timing
+model carries the block's insertion as its minimum and maximum clock tree
+path.
 
 The AXI4-Lite master runs on the chip's ``clk_cfg`` (37.5 MHz), divided from
 ``clk_core`` at the chip's top. The block does not divide ``clk_core`` itself.
@@ -263,9 +264,9 @@ Constants such as ``pb_awlen`` and ``pb_wstrb`` have no arc in the model.
 
 Revision B uses spare cells for its two changes and leaves the rest for later
 metal-only changes. The figures below come from the spare report of the
-hand-off (scripts/spare_report.py) on the final databases of run s10
-(revision A) and run b6 (revision B, built from it); runs s8 and b4 gave
-the same reports. A logic spare counts as
+hand-off (scripts/spare_report.py) on the final databases of run r4
+(revision A and revision B, built from it); runs s10 and b6, and s8 and b4,
+gave the same reports. A logic spare counts as
 used once one of its inputs other than the clock and scan pins leaves its
 group's tie nets, and a tie cell once its nets reach a cell outside the
 spares or a port.

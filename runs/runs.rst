@@ -104,6 +104,8 @@ s9     s8 ECO, rounds 3-5   signoff    +0.05     0         +0.080    0         0
 s10    s8 ECO, rounds 3-6   signoff    +0.05     0         +0.080    0         0      860,630     this table
 b5     s9 final, rev. B     signoff    +0.05     0         +0.080    --        0      860,550     this table
 b6     s10 final, rev. B    signoff    +0.05     0         +0.080    --        0      860,630     this table
+r4     clean clone 846a482  signoff    +0.04     0         +0.080    0         0      860,629     Run r4
+r4     r4 final, rev. B     signoff    +0.04     0         +0.079    --        0      860,629     Run r4
 =====  ===================  =========  ========  ========  ========  ========  =====  ==========  ================================
 
 Runs p9 and g7 give the README's placement figures, from the flow of commit
@@ -681,3 +683,66 @@ setup +0.052 ns, hold +0.080 ns, no antenna net. Its own checks all pass,
 the layer XOR with 28 layers and 0 differences among them, and make handoff
 ran for it. The spare reports of runs s10 and b6 are the same as those of
 runs s8 and b4.
+
+Run r4: make signoff on a clean clone
+=====================================
+
+Run r4 is ``make signoff`` on a clean clone of commit 846a482 with an
+empty build folder, the first clean-checkout run of this flow to its end.
+Synthesis to the final GDS and the views took 2 hours 57 minutes (01:48 to
+04:45). The netlist is byte for byte run s8's, and the global route and the
+two whole ECO rounds end with run s8's figures (137, 79 and 57 antenna
+nets, setup -0.398, +0.197 and +0.046 ns). Those two rounds route fewer nets
+again than run s8's did (870 and 345 against 1,315 and 512), because a cell
+that keeps its place now routes only a moved pin's old and new nets, so
+rounds 3 to 6 start from a different layout than run s10's. The held rounds
+are listed below, in the columns of the table above.
+
+=====  =====  ========  ========  ==========  =======  =====  ==========
+run    round  setup     hold      cells       nets     viol.  antenna
+=====  =====  ========  ========  ==========  =======  =====  ==========
+r4     3      +0.046    +0.003    4           3        0      58
+r4     4      +0.066    +0.032    95          271      0      15
+r4     5      +0.052    +0.080    40          88       0      2
+r4     6      +0.049    +0.080    9           21       0      0
+=====  =====  ========  ========  ==========  =======  =====  ==========
+
+The sign-off of both revisions started at 04:45, with ``signoff run
+--release`` on each configuration beside it. Four runs need more memory
+than the machine has: the kernel stopped both release runs (and one LVS
+extraction of theirs), and at 05:20 the end of the controlling shell
+stopped make signoff during sign-off. ``make signoff`` was run again in the
+same folder at 05:27. Every stage's content stamp matched, so it ran only
+the sign-off steps (revision B's bench copy was made again, its netlist and
+layout were kept). The release runs were not started again.
+
+Revision A's sign-off run gave SIGNOFF FAIL with 28 checks passed
+(runs/r4/signoff.log): rtl failed and goals is open on the drain goal.
+Setup +0.045 ns at ss_100C_1v60 (the path of runs s8 to s10), hold +0.080 ns
+at ff_n40C_1v95 and +0.169 ns at tt_025C_1v80, no antenna net, routing, DRC
+(in 6,042 s), LVS, equiv and the electrical limits met, IR drop 0.89%
+(estimate), and the record check passed against runs s10 and b6. The rtl
+check, which had the machine's memory exhausted around it, reported 4
+outputs, 863 registers and 38 SRAM inputs unmatched against the RTL, and
+took 4,246 s. Run alone on the same files at 06:52 (``signoff run
+signoff/rsm.toml --only rtl``, runs/r4/rtl_alone.log) it passed 7 of 7 in
+398 s with run s10's notes, and equiv passed in the run itself, so the
+netlist is taken to be right and the failure to lie with the memory. The
+verdict of the run stays FAIL. The own checks all pass
+(runs/r4/own_checks.txt): clk_core 2.865 to 3.453 ns at the slow corner
+(SRAM pins up to 3.416 ns) and 0.588 ns of skew, clk_cfg 0.453 ns; scan
+shift with 0 wrong bits in 8 chains; both reset simulations; the layout
+check (45.97%, spares 11.85%, 53.8 um).
+
+Revision B, built inside the same make signoff from run r4's revision-A
+layout, uses 22 gates and 1 spare flop from the same 7 groups as runs b2 to
+b6, routes 45 nets again in 225 s with no violation and no antenna net,
+leaves the wires of the 58,435 held nets unchanged and every XOR below mcon
+empty. Its sign-off run gave SIGNOFF OPEN with 30 checks passed, open only
+on the drain goal (runs/r4/revb/signoff.log): setup +0.045 ns, hold
++0.079 ns, rtl and equiv against the revised RTL passed, frozen 9 of 9.
+Its own checks all pass (runs/r4/revb/own_checks.txt), with revision A's
+clock report figures, and the layer XOR finds 0 differences in 28 layers.
+
+``signoff run --release`` was not run again after the two that the kernel
+stopped, so neither configuration has a release verdict.

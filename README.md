@@ -11,42 +11,49 @@ sky130 (sky130_fd_sc_hd, eight sky130_sram_macros) at 75 MHz.
 
 ![Routed rsm block](runs/figures/rsm_routed.png)
 
-The picture shows the routed block of run s10: the four staging SRAMs in the
-west half around the 610 um corridor, the station-record, descriptor and
-context SRAMs in the east half, and the logic in the corridor and the bands
-north and south of the SRAMs. Excerpts of its reports (worst path of each
-mode, corner and check, the worst setup path, the IR drop, the project's own
-checks and the sign-off run's own lines) are in runs/s10/, those of earlier
-runs in runs/s9/, runs/s8/, runs/s7/, runs/s5/, runs/s1/, runs/r2/ and
-runs/r3/. Global route left no overflow (run d8);
+The picture shows the routed block of run r4, the first `make signoff` on
+a clean clone of this flow: the four staging SRAMs in the west half around
+the 610 um corridor, the station-record, descriptor and context SRAMs in the
+east half, and the logic in the corridor and the bands north and south of
+the SRAMs. Excerpts of its reports (worst path of each mode, corner and
+check, the worst setup path, the IR drop, the project's own checks and the
+sign-off runs' own lines) are in runs/r4/, those of earlier runs in
+runs/s10/, runs/s9/, runs/s8/, runs/s7/, runs/s5/, runs/s1/, runs/r2/ and
+runs/r3/. Global route left no overflow in run r4, as in run d8;
 runs/figures/rsm_groute_congestion.png maps the overflow that run s5's
 global route left, for the record.
 
 ## Targets and results, revision A
 
-Run s10 is the netlist of commit 400f08d placed at a density of 0.32 (run
-d8), taken through detailed routing and the two whole ECO rounds of run s8,
-then through the four held ECO rounds of commit 14901a7, finishing, the
-views, the sign-off run with --record and the own checks, with make stage
-by stage in a cache build folder. The rest of its tree is that of commit
-66f4274 (run s8's), with the pending rows of this commit. It is not a
-clean-clone run. Its sign-off run gave SIGNOFF OPEN with 27 checks passed:
-every check passes but goals, which is open on the drain goal alone. Every
-figure that rests on the SRAMs' timing rests on their typical-only views and
-is an estimate. Figures of run s8 are given where they differ.
+Run r4 is `make signoff` on a clean clone of commit 846a482 with an empty
+build folder: synthesis, every layout stage, the six ECO rounds, the views,
+the sign-off runs and own checks of both revisions and `make handoff` for
+both. It was stopped once during sign-off, by the end of its controlling
+shell, and run again in the same folder, which redid only the sign-off
+steps because every stage's content stamp matched (runs of the rsm flow,
+section Run r4). Its sign-off run of revision A gave SIGNOFF FAIL with 28
+checks passed, failed on rtl and open on the drain goal. The rtl check ran
+while the machine was out of memory, with two release runs beside the
+sign-off of both revisions (the kernel stopped three of their processes),
+and found 863 registers unmatched. Run alone on the same files afterwards
+(`signoff run signoff/rsm.toml --only rtl`, runs/r4/rtl_alone.log), it
+passed 7 of 7 items, with the figures of run s10. Every figure that rests
+on the SRAMs' timing rests on their typical-only views and is an estimate.
 
-| Target | Requirement | Measured (run s10) | Source |
+| Target | Requirement | Measured (run r4) | Source |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 | met: +0.052 ns at ss_100C_1v60 in func (u_release/u_fetch/probe_valid to u_tracker/p3_landed[11]), +3.320 ns at tt, +4.411 ns at ff; shift met (run s8: +0.043 ns) | sign-off slack |
-| hold, every mode and corner | slack >= 0 | met: +0.080 ns at ff_n40C_1v95, +0.169 ns at tt, +0.387 ns at ss (run s8: -0.066 ns at tt on 6 lane-input endpoints) | sign-off slack |
-| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.869 to 3.451 ns at ss_100C_1v60 (SRAM pins up to 3.417 ns), 1.600 to 1.978 ns at tt, 1.056 to 1.297 ns at ff; clk_cfg 2.695 to 3.148 ns at ss; both modes alike (run s8: up to 3.578 ns, 58 sinks over) | own clock report |
-| clock skew | <= 0.6 ns | clk_core 0.582 ns at ss, 0.378 ns at tt, 0.241 ns at ff; clk_cfg 0.453, 0.230 and 0.153 ns (run s8: 0.666 ns at ss) | own clock report |
+| setup, every mode and corner | slack >= 0 | met: +0.045 ns at ss_100C_1v60 in func (u_release/u_fetch/probe_valid to u_tracker/p3_landed[11]), +3.320 ns at tt, +4.411 ns at ff; shift met (run s10: +0.052 ns) | sign-off slack |
+| hold, every mode and corner | slack >= 0 | met: +0.080 ns at ff_n40C_1v95, +0.169 ns at tt, +0.385 ns at ss | sign-off slack |
+| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.865 to 3.453 ns at ss_100C_1v60 (SRAM pins up to 3.416 ns), 1.600 to 1.977 ns at tt, 1.056 to 1.297 ns at ff; clk_cfg 2.695 to 3.148 ns at ss; both modes alike (run s10: up to 3.451 ns) | own clock report |
+| clock skew | <= 0.6 ns | clk_core 0.588 ns at ss, 0.377 ns at tt, 0.240 ns at ff; clk_cfg 0.453, 0.230 and 0.153 ns (run s10: 0.582 ns at ss) | own clock report |
 | clock pin slew | <= 150 ps at tt_025C_1v80 | 136 ps | sign-off clocks |
-| routing | met1 to met4, no violation | none; each held ECO round ended clean (runs of the rsm flow, section Runs t9, s9 and s10) | sign-off routing |
-| global-route overflow before detailed routing | none | none after each of the three routes (run d8) | flow log |
-| antennas | none | none, after 8,429 diodes at global route, 1,049 and 492 in the two whole ECO rounds, layer changes on 56 nets and 3 diodes on clock nets in the fourth held round, 19 diodes and 5 SRAM-pin buffers in the fifth and sixth (run s8: 57 nets) | sign-off antenna |
+| routing | met1 to met4, no violation | none; every ECO round ended clean | sign-off routing |
+| global-route overflow before detailed routing | none | none | flow log |
+| antennas | none | none, after 8,429 diodes at global route, 1,049 and 492 in the two whole ECO rounds, layer changes on the 58 antenna nets and 3 diodes on clock nets in the fourth held round, 21 diodes and 5 SRAM-pin buffers in the fifth and 8 diodes in the sixth | sign-off antenna |
 | DRC | clean | clean (the kit's deck, density not checked) | sign-off drc |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off lvs |
+| equivalence, synthesis to layout | proved | equiv passes | sign-off equiv |
+| equivalence, RTL to layout | proved | failed in run r4's sign-off run (863 registers unmatched, out of memory); passed run alone on the same files | sign-off rtl, runs/r4/rtl_alone.log |
 | electrical | within the Liberty and SDC limits | met at every corner | sign-off electrical |
 | static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.89% on VPWR and 0.86% on VGND at 145 mW (estimate) | sign-off ir |
 | scan | 8 chains within 5% | 8 chains of 1,781 to 1,782 flops (0.06%); shift simulation flushes every chain of the final netlist with 0 wrong bits | own checks |
@@ -57,17 +64,16 @@ is an estimate. Figures of run s8 are given where they differ.
 | SACK latency, four last words on one edge | 12 cycles (specified bound) | 12 | bench, test=sack_latency |
 | lane throughput | no stall at one word per cycle | 0 stall cycles | bench, test=workload |
 | release throughput | >= 15.5 MSDU bytes per cycle | 15.56 | bench, test=workload |
-| release over all stations | drain within an ideal release + 68 cycles | 2,635 against 1,950 (missed by 685); the backlog at four full lanes over 48 stations is bounded (tests/backlog) | bench, test=stations and test=backlog |
+| release over all stations | drain within an ideal release + 68 cycles | 2,635 against 1,950 (missed by 685); the best release that follows the specification misses by about 160 in a model (`make drain`); the backlog at four full lanes over 48 stations is bounded (tests/backlog) | bench, test=stations and test=backlog |
 | mutants | 85% of all, 70% of control | 100% of all (30), 95% of control (19 of 20; the 20th is proved equivalent) | sign-off mutants, tests/equiv/mutant109 |
 | coverage | 90% of lines and branches | 99.08% of lines, 98.63% of branches | sign-off coverage |
 | size | about 36,000 cells | 45,275 cells at STATIONS = 48 (26% over; the specification's estimate is about 45,000, and sign-off's ceiling of 72,000 is a bound) | sign-off size |
 
-Run s10's sign-off run gave SIGNOFF OPEN with 27 checks passed and goals
-open on the drain goal, which has its row in signoff/pending; the own
-checks all pass. The record check wrote run s10's figures to
-runs/signoff.csv. Run s9, the same layout through rounds 3 to 5 as first
-written, met setup, hold and the clock report too, but left 6 antenna nets,
-five of them on SRAM inputs (runs/s9/).
+The record check passes: run r4's figures lie within 2% of
+runs/signoff.csv, which holds runs s10 and b6 (`--record` was not used in
+run r4). `signoff run --release` was started on both configurations beside
+run r4's sign-off and stopped by the kernel for want of memory, and has not
+been run again, so no release verdict exists and no release is named.
 
 ## Revision B
 
@@ -79,30 +85,29 @@ the revision-A flow stay as they are. eco/revb_eco.tcl maps the change onto
 spare cells of revision A's final database and routes only the changed
 nets, in a scratch session where every other net is held as metal.
 
-Run b6 built revision B from run s10's final layout with the committed
-scripts (`make revb-tb revb-synth revb` in run s10's cache folder) and
-signed it off with `signoff run signoff/rsm_revb.toml --record`
-(runs/b6/signoff.log). Its figures below are that run's; run b4 built it on
-run s8's layout with the same gates and groups.
+Run r4 built revision B from its revision-A layout with the committed
+scripts (`make revb-tb revb-synth revb` inside make signoff) and signed it
+off with `signoff run signoff/rsm_revb.toml` (runs/r4/revb/signoff.log),
+which gave SIGNOFF OPEN with 30 checks passed, open only on the drain goal,
+which has its row under rsm_revb. Its figures are listed below. Runs b2 to
+b6 built it on earlier layouts with the same gates and groups.
 
-| Target | Requirement | Measured (run b6) | Source |
+| Target | Requirement | Measured (run r4) | Source |
 |---|---|---|---|
-| gates | at most 30, all spare cells | 22 gates (10 nand2_2, 1 nor2_2, 6 inv_2, 5 mux2_2) and 1 spare sdfrtp_1 from 7 spare groups, as in runs b2 to b4; no cell added, removed, resized or moved | ECO summary, sign-off goals |
+| gates | at most 30, all spare cells | 22 gates (10 nand2_2, 1 nor2_2, 6 inv_2, 5 mux2_2) and 1 spare sdfrtp_1 from 7 spare groups, as in runs b2 to b6; no cell added, removed, resized or moved | ECO summary, sign-off goals |
 | layers through li1 and licon | unchanged | every XOR below mcon empty (eco/base_layers_xor.py in make revb, 21 layers) | make revb |
 | clock tree | frozen, the new flop on an existing leaf and chain | the flop spare_g520_sdfrtp_1_0 stays on clk_leaf_131 and in its chain; frozen check 9 of 9 | sign-off frozen |
 | equivalence to the revised RTL | proved | equiv and rtl pass | sign-off equiv, rtl |
 | bench | every case passes; the new cases fail on revision A | 12 of 12 runs pass on revision B (bench 15 of 15 items); the comparison with revision A's RTL is run b2's | sign-off bench |
 | mutants and coverage | as revision A | pass | sign-off mutants, coverage |
-| routing | no violation | none; 45 nets routed again in 218 s with every other net held as metal, no antenna net among them, and the wires of the 58,437 held nets compared unchanged | sign-off routing, ECO summary |
+| routing | no violation | none; 45 nets routed again in 225 s with every other net held as metal, no antenna net among them, and the wires of the 58,435 held nets compared unchanged | sign-off routing, ECO summary |
 | LVS, DRC | clean | clean | sign-off lvs, drc |
-| setup, hold | as revision A | met at every corner in both modes: setup +0.052 ns, hold +0.080 ns | sign-off slack |
+| setup, hold | as revision A | met at every corner in both modes: setup +0.045 ns, hold +0.079 ns | sign-off slack |
 | electrical, antennas | as revision A | electrical met; no antenna net | sign-off electrical, antenna |
-| own checks | as revision A | all pass: scan shift with 0 wrong bits in 8 chains, both reset simulations, the clock report (3.451 ns, 0.582 ns of skew at ss, as revision A), the layout check and the layer XOR (28 layers, 0 differ) | own checks, runs/b6/own_checks.txt |
-| spare cells left | a note for later changes | 7,411 of 7,434 cells, 819 of 826 groups complete; the farthest site from a complete group is 114.6 um near the seven groups used (spare report of run b6, the same as run b4's; the layout check, which counts every group, reads 53.8 um) | spare report, doc/integration.rst |
+| own checks | as revision A | all pass: scan shift with 0 wrong bits in 8 chains, both reset simulations, the clock report (3.453 ns, 0.588 ns of skew at ss, as revision A), the layout check and the layer XOR (28 layers, 0 differ) | own checks, runs/r4/revb/own_checks.txt |
+| spare cells left | a note for later changes | 7,411 of 7,434 cells, 819 of 826 groups complete; the farthest site from a complete group is 114.6 um near the seven groups used (spare report of run r4, the same as runs b6 and b4; the layout check, which counts every group, reads 53.8 um) | spare report, doc/integration.rst |
 
-Run b6 gave SIGNOFF OPEN with 28 checks passed, open only on the drain
-goal, which has its row under rsm_revb. `make handoff` was run for revision
-A on run s10's layout and for revision B on run b6's.
+`make handoff` wrote the views of both revisions in run r4 (build/handoff/rev_a and rev_b: GDS, LEF, netlist, Liberty and SPEF at three corners, each corner in a session of its own, and both modes' SDC). make signoff exited with an error, on revision A's rtl check alone.
 
 ## Status
 
@@ -123,7 +128,8 @@ Closed:
 - Python reference model with 44 tests, and Murphi models of the window
   protocol and the tracker pipeline (`make model`, outside CI; both pass).
 - RTL of every unit at full size, STATIONS = 48; the rtl and equiv checks
-  pass on the final netlist of run s10.
+  pass on the final netlist of run s10; on run r4's the rtl check passed
+  when run alone (see Open).
 - Self-checking top-level bench of twelve runs, all passing, with coverage
   and mutants in CI. Control-logic mutants: 19 of 20 caught; the 20th,
   mutant 109, is proved equivalent by k-induction
@@ -139,19 +145,23 @@ Closed:
   repair, antenna layer changes, diodes and SRAM-pin buffers), finishing,
   GDS, views, sign-off of both revisions, the own checks of both, and
   `make handoff` for both.
-- Setup and hold are met at every corner in both modes (run s10, +0.052 ns
-  and +0.080 ns), and so are the clock report's insertion and skew limits
-  (3.451 ns, 0.582 ns), after the held ECO rounds (runs of the rsm flow,
-  section Runs t9, s9 and s10); run s8 missed hold by 0.066 ns and the
-  clock limits, from one trimmed branch that the second whole route moved.
-- Antennas: no net breaks a rule in run s10 (run s8: 57).
-- Routing, DRC, LVS and the electrical limits are met on run s10's final
-  layout, and on runs s9, s8 and b4.
-- Global route ends with no overflow (run d8, which runs s8 to s10 continue).
+- `make signoff` on a clean checkout ran to its end (run r4, commit
+  846a482), building both revisions, their sign-off runs, own checks and
+  hand-off views.
+- Setup and hold are met at every corner in both modes (run r4, +0.045 ns
+  and +0.080 ns; run s10, +0.052 ns and +0.080 ns), and so are the clock
+  report's insertion and skew limits (3.453 ns, 0.588 ns), after the held
+  ECO rounds (runs of the rsm flow, sections Runs t9, s9 and s10 and Run
+  r4); run s8 missed hold by 0.066 ns and the clock limits, from one
+  trimmed branch that the second whole route moved.
+- Antennas: no net breaks a rule in runs r4 and s10 (run s8: 57).
+- Routing, DRC, LVS and the electrical limits are met on the final layouts
+  of runs r4, s10, s9, s8 and b4.
+- Global route ends with no overflow (runs d8 and r4).
 - The own checks (flow/checks.mk, flow/handoff.mk): scan shift simulation,
   four-state reset simulation, clock report, spare and chain check, and the
   layer XOR below mcon; each fails on a damaged input (`make checks-bad`,
-  `make layer-xor-bad`). On run s10 all pass.
+  `make layer-xor-bad`). On runs r4 and s10 all pass.
 
 Open:
 - Release over many stations (its row in signoff/pending): the drain goal
@@ -163,18 +173,25 @@ Open:
   applied. Meeting the goal needs each station's header residue kept in
   the context, 320 words at 64 stations against the context SRAM's 256,
   which is a change of the specification. The backlog is bounded. This is
-  the only check that sign-off leaves open on run s10.
+  the only check that sign-off leaves open on runs s10 and r4 besides the
+  rtl check below.
 - Release order under load (design review finding L-4): a ready station is
   dropped while the scheduler's two-entry candidate queue is full, and in
   test=stations one frame waited 8,435 cycles for its turn. No data is
   lost, but a frame's latency has no bound under that load.
 - The block is about 26% above the planned 36,000 cells.
-- No `make signoff` has run on a clean checkout with this flow: run s10 ran
-  stage by stage in a cache folder, from run s8's second-round database.
+- The rtl check failed in run r4's sign-off run of revision A (863
+  registers unmatched) while the machine's memory was exhausted by two
+  release runs beside it, and passed 7 of 7 when run alone on the same
+  files. Run r4's verdict for revision A is SIGNOFF FAIL on that check.
+- `signoff run --release` has not been run to its end on either
+  configuration: both runs, started beside run r4's sign-off, were stopped
+  by the kernel for want of memory.
 
 The design is not signed off. signoff/pending lists every open sign-off item
 with its figure. The block is hardened as one level, so flat timing across a
-hierarchy does not apply. No release 1.0 is named.
+hierarchy does not apply. No release 1.0 is named, because no release run
+has given its verdict.
 
 ## Build and test
 
@@ -249,7 +266,7 @@ sky130_sram_macros under $PDK_ROOT.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | top-level testbench |
-| tests/ | model tests, unit benches, scan and reset simulations, the backlog run, the mutant 109 equivalence setup, SRAM models, test inputs (cases/) |
+| tests/ | model tests, unit benches, scan and reset simulations, the backlog run and the drain accounting, the mutant 109 equivalence setup, SRAM models, test inputs (cases/) |
 | model/ | Python reference model, Murphi models |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | synthesis and OpenROAD scripts by stage, the project's check and hand-off targets |
@@ -257,4 +274,4 @@ sky130_sram_macros under $PDK_ROOT.
 | scripts/ | CI, floorplan, scan, clock and report scripts |
 | signoff/ | sign-off configurations of both revisions, their shared entries, locked limits, open items |
 | doc/ | specification, interface manual, integration notes, review table |
-| runs/ | table of runs and run records |
+| runs/ | table of runs, run records and the release drain trials' patches |
