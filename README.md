@@ -53,7 +53,7 @@ on the SRAMs' timing rests on their typical-only views and is an estimate.
 | DRC | clean | clean (the kit's deck, density not checked) | sign-off drc |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off lvs |
 | equivalence, synthesis to layout | proved | equiv passes | sign-off equiv |
-| equivalence, RTL to layout | proved | failed in run r4's sign-off run (863 registers unmatched, out of memory); passed run alone on the same files | sign-off rtl, runs/r4/rtl_alone.log |
+| equivalence, RTL to layout | proved | failed in run r4's sign-off run (863 registers unmatched, out of memory); passed on the same files run alone and in the release run | sign-off rtl, runs/r4/rtl_alone.log, runs/r4/release.log |
 | electrical | within the Liberty and SDC limits | met at every corner | sign-off electrical |
 | static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.89% on VPWR and 0.86% on VGND at 145 mW (estimate) | sign-off ir |
 | scan | 8 chains within 5% | 8 chains of 1,781 to 1,782 flops (0.06%); shift simulation flushes every chain of the final netlist with 0 wrong bits | own checks |
@@ -71,9 +71,10 @@ on the SRAMs' timing rests on their typical-only views and is an estimate.
 
 The record check passes: run r4's figures lie within 2% of
 runs/signoff.csv, which holds runs s10 and b6 (`--record` was not used in
-run r4). `signoff run --release` was started on both configurations beside
-run r4's sign-off and stopped by the kernel for want of memory, and has not
-been run again, so no release verdict exists and no release is named.
+run r4). `signoff run --release` on run r4's build folder, with no other
+sign-off run beside it, gave SIGNOFF FAIL with 29 checks passed, failed
+only on the drain goal, which a release run takes as a failure while it is
+pending; rtl passed 7 of 7 there (runs/r4/release.log).
 
 ## Revision B
 
@@ -107,7 +108,7 @@ b6 built it on earlier layouts with the same gates and groups.
 | own checks | as revision A | all pass: scan shift with 0 wrong bits in 8 chains, both reset simulations, the clock report (3.453 ns, 0.588 ns of skew at ss, as revision A), the layout check and the layer XOR (28 layers, 0 differ) | own checks, runs/r4/revb/own_checks.txt |
 | spare cells left | a note for later changes | 7,411 of 7,434 cells, 819 of 826 groups complete; the farthest site from a complete group is 114.6 um near the seven groups used (spare report of run r4, the same as runs b6 and b4; the layout check, which counts every group, reads 53.8 um) | spare report, doc/integration.rst |
 
-`make handoff` wrote the views of both revisions in run r4 (build/handoff/rev_a and rev_b: GDS, LEF, netlist, Liberty and SPEF at three corners, each corner in a session of its own, and both modes' SDC). make signoff exited with an error, on revision A's rtl check alone.
+`make handoff` wrote the views of both revisions in run r4 (build/handoff/rev_a and rev_b: GDS, LEF, netlist, Liberty and SPEF at three corners, each corner in a session of its own, and both modes' SDC). make signoff exited with an error, on revision A's rtl check alone. `signoff run signoff/rsm_revb.toml --release` on run r4's layout gave SIGNOFF FAIL with 30 checks passed, failed only on the drain goal (runs/r4/revb/release.log).
 
 ## Status
 
@@ -183,15 +184,17 @@ Open:
 - The rtl check failed in run r4's sign-off run of revision A (863
   registers unmatched) while the machine's memory was exhausted by two
   release runs beside it, and passed 7 of 7 when run alone on the same
-  files. Run r4's verdict for revision A is SIGNOFF FAIL on that check.
-- `signoff run --release` has not been run to its end on either
-  configuration: both runs, started beside run r4's sign-off, were stopped
-  by the kernel for want of memory.
+  files and in the release run. Run r4's verdict for revision A is
+  SIGNOFF FAIL on that check.
+- `signoff run --release` on run r4's layouts gives SIGNOFF FAIL for both
+  revisions (29 and 30 checks passed), each failed only on the drain goal
+  (runs/r4/release.log, runs/r4/revb/release.log).
 
 The design is not signed off. signoff/pending lists every open sign-off item
 with its figure. The block is hardened as one level, so flat timing across a
-hierarchy does not apply. No release 1.0 is named, because no release run
-has given its verdict.
+hierarchy does not apply. No release 1.0 is named yet: both release runs
+have given their verdicts, and the release waits for a clean-checkout run
+whose sign-off of revision A is not disturbed.
 
 ## Build and test
 
