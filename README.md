@@ -23,6 +23,16 @@ runs/r3/. Global route left no overflow in run r4, as in run d8;
 runs/figures/rsm_groute_congestion.png maps the overflow that run s5's
 global route left, for the record.
 
+Release 1.0 is commit 846a482, built from a clean checkout by run r4
+(`make signoff`: both revisions, their sign-off runs, own checks and
+hand-off views) and judged by `signoff run --release` on both
+configurations. Both release verdicts are SIGNOFF FAIL, each failed only on
+the drain goal over many stations, which stays open in signoff/pending
+after three attempts: the design is not signed off. Commits after it
+change only run records, documents, the wording of the drain goal's
+pending row and the drain and backlog scripts, none of which the build
+reads.
+
 ## Targets and results, revision A
 
 Run r4 is `make signoff` on a clean clone of commit 846a482 with an empty
@@ -192,9 +202,8 @@ Open:
 
 The design is not signed off. signoff/pending lists every open sign-off item
 with its figure. The block is hardened as one level, so flat timing across a
-hierarchy does not apply. No release 1.0 is named yet: both release runs
-have given their verdicts, and the release waits for a clean-checkout run
-whose sign-off of revision A is not disturbed.
+hierarchy does not apply. Release 1.0 is commit 846a482 (run r4 and its
+two release runs), not signed off, with the drain goal open as above.
 
 ## Build and test
 
