@@ -158,18 +158,33 @@ $(PNR)/5_route.odb: $(STAMPS)/5_route.sig
 # whole block again from its guides (about 50 minutes); the second also
 # sets the clock branches; the last four set the branches again, repair
 # timing and antennas, each routing only the nets it changed with every
-# other wire held. Finishing reads the last round's database.
-ECO_ROUNDS := 1 2 3 4 5 6
+# other wire held. While the last round leaves antenna nets (antenna_nets
+# in its summary), up to four more rounds repeat it with diodes sized to
+# each clock gate's ratio (flow/eco.tcl); a trial on run r5's sixth round
+# needed three. Finishing reads the last round's database.
+ECO_ROUNDS       := 1 2 3 4 5 6
+ECO_EXTRA_ROUNDS := 7 8 9 10
 
 eco: $(PNR)/5_eco.odb
 
 $(PNR)/5_eco.odb: $(STAMPS)/5_eco.sig
 	mkdir -p $(LOGS)
+	rm -f $(PNR)/5_eco_[0-9]*.odb
 	for round in $(ECO_ROUNDS); do \
 	  RSM_ECO_ROUND=$$round $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_eco_$${round}_extract.log; \
 	  RSM_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco_$$round.log; \
 	done
-	cp $(PNR)/5_eco_$(lastword $(ECO_ROUNDS)).odb $@
+	last=$(lastword $(ECO_ROUNDS)); \
+	for round in $(ECO_EXTRA_ROUNDS); do \
+	  summary=$(REPORTS)/5_eco_$${last}_summary.rpt; \
+	  grep -q '^antenna_nets [0-9]' $$summary || { echo "eco: no antenna count in $$summary"; exit 1; }; \
+	  grep -qx 'antenna_nets 0' $$summary && break; \
+	  echo "eco: round $$last left antenna nets, round $$round repeats it"; \
+	  RSM_ECO_ROUND=$$round $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_eco_$${round}_extract.log; \
+	  RSM_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco_$$round.log; \
+	  last=$$round; \
+	done; \
+	test -s $(PNR)/5_eco_$$last.odb && cp $(PNR)/5_eco_$$last.odb $@
 
 # The GDS takes the kit's cell layouts and the SRAM layouts, with every LEF
 # named by an absolute path.

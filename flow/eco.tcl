@@ -21,7 +21,21 @@ set_thread_count $route_thread_count
 # whose route is whole routes the whole block again from its guides; one
 # whose route is held routes only the nets it changed, with every other
 # wire held as it is (flow/held_route.tcl). Round n writes 5_eco_n.odb.
-set eco_plan     [dict get $eco_rounds $eco_round]
+# A round after the table's last repeats the last, with the diodes of
+# clock nets sized to their ratio (below): make runs such rounds only while
+# the round before them leaves antenna nets. Run r5's sixth round left
+# three, on a layout whose placement differed from run r4's by the
+# orientation of three spare flops.
+set eco_last_round [lindex [lsort -integer [dict keys $eco_rounds]] end]
+set eco_sized 0
+if {[dict exists $eco_rounds $eco_round]} {
+  set eco_plan [dict get $eco_rounds $eco_round]
+} elseif {$eco_round > $eco_last_round} {
+  set eco_plan [dict get $eco_rounds $eco_last_round]
+  set eco_sized 1
+} else {
+  error "ECO round $eco_round is not in eco_rounds"
+}
 set eco_trim     [dict get $eco_plan trim]
 set eco_repair   [dict get $eco_plan repair]
 set eco_antennas [dict get $eco_plan antennas]
@@ -233,13 +247,73 @@ set diodes 0
 # diode beside it. With antennas diodes, every gate that breaks the rule
 # gets one, and every SRAM pin a buffer. A diode or buffer starts at its
 # pin and is legalised with the other new cells.
+#
+# A round after the table's last sizes the diodes of clock nets: each gate
+# of a clock net that breaks the rule gets as many diodes as its worst
+# layer needs. The ECO's route keeps a clock net's wires, so its ratio
+# stays, and the required ratio grows with the diffusion on the net along
+# the layer's PWL in the technology LEF (400 per um2 on the metal side
+# areas of sky130hd, 174 for each diode_2 of 0.4347 um2). In a trial on
+# run r5's sixth round, clk_south_west_0_net's met3 ratio of 5,588 needed
+# 3,643 with six diodes, 4,339 with ten (one diode a round beside each of
+# its two gates), and passed with sixteen more at once. A gate of a signal
+# net still gets one diode a round: in a first trial, six at once beside
+# net488's gate moved two of the held nets routed again over them into
+# violation, while one a round cleared net488 in the next round. With
+# sized clock diodes the trial's rounds 7 to 9 left 2, 1 and 0 antenna
+# nets: u_tracker/request_tag[1] kept a met1 limit of 400, the value with
+# no diffusion, until its fifth diode, as the earlier ones joined the net
+# above met1. The margin of 10% covers the metal of the diodes' own
+# connections.
+set sized_diode_margin 10
+proc antenna_pwl_slopes {tech_lef} {
+  # Slope of the last piece of each layer's diffusion PWL, by kind.
+  set handle [open $tech_lef]
+  set layer ""
+  set slopes [dict create]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} { set layer $name }
+    if {[regexp {^\s*(ANTENNADIFF(?:SIDE)?AREARATIO)\s+PWL\s+(.*);} $line -> kind points]} {
+      set pairs [regexp -all -inline {\(\s*[-0-9.e]+\s+[-0-9.e]+\s*\)} $points]
+      if {[llength $pairs] < 2} { error "antenna: unreadable PWL of $layer in $tech_lef: $line" }
+      lassign [string map {( {} ) {}} [lindex $pairs end-1]] d1 r1
+      lassign [string map {( {} ) {}} [lindex $pairs end]] d2 r2
+      dict set slopes $layer $kind [expr {($r2 - $r1) / ($d2 - $d1)}]
+    }
+  }
+  close $handle
+  return $slopes
+}
+proc master_pin_diff_area {cell_lef master pin} {
+  # ANTENNADIFFAREA of one pin of one cell, read line by line.
+  set handle [open $cell_lef]
+  set in_master 0
+  set in_pin 0
+  set area ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} { set in_master [expr {$name eq $master}] }
+    if {$in_master && [regexp {^\s*PIN\s+(\S+)} $line -> name]} { set in_pin [expr {$name eq $pin}] }
+    if {$in_master && $in_pin && [regexp {^\s*ANTENNADIFFAREA\s+([0-9.]+)} $line -> area]} break
+  }
+  close $handle
+  if {$area eq ""} { error "antenna: no ANTENNADIFFAREA for $master/$pin in $cell_lef" }
+  return $area
+}
 set antenna_route {}
+set sized_diodes [dict create]
+set wire_pins [dict create]
 if {$eco_antennas in {reroute diodes}} {
+  if {$eco_sized} {
+    set pwl_slopes [antenna_pwl_slopes $tech_lef]
+    set diode_area [master_pin_diff_area $cell_lef $antenna_diode DIODE]
+  }
   set handle [open $reports/${eco_tag}_antennas_before.rpt]
   set text [split [read $handle] \n]
   close $handle
   set net NULL
   set pin ""
+  set layer ""
+  set ratio ""
   set guarded [dict create]
   foreach line $text {
     if {[regexp {^Net: (\S+)} $line -> name]} {
@@ -248,10 +322,35 @@ if {$eco_antennas in {reroute diodes}} {
       if {$net eq "NULL"} { error "the antenna report names $name, which the block does not have" }
       if {$eco_antennas eq "reroute" && [$net getSigType] ne "CLOCK"} { lappend antenna_route [$net getName] }
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+    } elseif {[regexp {^\s+(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> ratio]} {
     } elseif {[string match *VIOLATED* $line] && $net ne "NULL"
               && ($eco_antennas eq "diodes" || [$net getSigType] eq "CLOCK")} {
       dict set guarded $pin $net
+      if {$eco_sized && [$net getSigType] eq "CLOCK"} {
+        if {![regexp {Required ratio:\s+([0-9.]+)\s+\((Gate area|Side area)\)} $line -> required kind]} {
+          error "antenna: unread violation of $pin on $layer: $line"
+        }
+        set kind [expr {$kind eq "Side area" ? "ANTENNADIFFSIDEAREARATIO" : "ANTENNADIFFAREARATIO"}]
+        if {![dict exists $pwl_slopes $layer $kind]} { error "antenna: $tech_lef gives $layer no $kind" }
+        set gain [expr {[dict get $pwl_slopes $layer $kind] * $diode_area}]
+        set count [expr {max(1, int(ceil(($ratio * (1 + $sized_diode_margin / 100.0) - $required) / $gain)))}]
+        # Gates that report the same ratio on the same layer of one net
+        # hang on the same wire, and a diode beside any of them adds to its
+        # diffusion, so they share the count.
+        dict lappend wire_pins [list [$net getName] $layer $ratio $count] $pin
+      }
     }
+  }
+  dict for {wire pins} $wire_pins {
+    lassign $wire name layer ratio count
+    set share [expr {int(ceil(double($count) / [llength $pins]))}]
+    foreach pin $pins {
+      if {![dict exists $sized_diodes $pin] || [dict get $sized_diodes $pin] < $share} {
+        dict set sized_diodes $pin $share
+      }
+    }
+    puts "eco: $name on $layer at ratio $ratio wants $count diodes, $share beside each of [llength $pins] gates"
   }
   set antenna_buffers 0
   dict for {pin net} $guarded {
@@ -284,12 +383,15 @@ if {$eco_antennas in {reroute diodes}} {
       incr antenna_buffers
       continue
     }
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] eco${eco_round}_antenna_$diodes]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    puts "eco: diode [$diode getName] on net [$net getName] beside $pin"
-    incr diodes
+    set count [expr {[dict exists $sized_diodes $pin] ? [dict get $sized_diodes $pin] : 1}]
+    for {set k 0} {$k < $count} {incr k} {
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] eco${eco_round}_antenna_$diodes]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      puts "eco: diode [$diode getName] on net [$net getName] beside $pin"
+      incr diodes
+    }
   }
   puts $summary "antenna_buffers $antenna_buffers"
   puts $summary "antenna_nets_routed_again [llength $antenna_route]"
