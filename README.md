@@ -29,9 +29,13 @@ hand-off views) and judged by `signoff run --release` on both
 configurations. Both release verdicts are SIGNOFF FAIL, each failed only on
 the drain goal over many stations, which stays open in signoff/pending
 after three attempts: the design is not signed off. Commits after it
-change only run records, documents, the wording of the drain goal's
-pending row and the drain and backlog scripts, none of which the build
-reads.
+change run records, documents, the wording of the drain goal's pending
+row, the drain and backlog scripts, and the ECO stage (commit 43eb7b1),
+which now repeats its last round while that leaves antenna nets. A second
+clean-checkout run of the release's flow (run r5) placed three spare flops
+in another orientation, and its layout failed the antenna check; the extra
+rounds clear it (run r5b). On run r4's layout, whose sixth round leaves no
+antenna net, the change runs no extra round.
 
 ## Targets and results, revision A
 
@@ -153,7 +157,9 @@ Closed:
   antenna diodes, decap, detailed routing, six ECO rounds on the extracted
   routed block (two whole routes, then four that route only the nets they
   change with every other wire held: the clock branches set again, timing
-  repair, antenna layer changes, diodes and SRAM-pin buffers), finishing,
+  repair, antenna layer changes, diodes and SRAM-pin buffers), up to four
+  more held rounds while the last leaves antenna nets (clock nets' diodes
+  sized to their ratio), finishing,
   GDS, views, sign-off of both revisions, the own checks of both, and
   `make handoff` for both.
 - `make signoff` on a clean checkout ran to its end (run r4, commit
@@ -165,7 +171,8 @@ Closed:
   ECO rounds (runs of the rsm flow, sections Runs t9, s9 and s10 and Run
   r4); run s8 missed hold by 0.066 ns and the clock limits, from one
   trimmed branch that the second whole route moved.
-- Antennas: no net breaks a rule in runs r4 and s10 (run s8: 57).
+- Antennas: no net breaks a rule in runs r4, s10 and r5b (run s8: 57; run
+  r5, before the extra ECO rounds: 3).
 - Routing, DRC, LVS and the electrical limits are met on the final layouts
   of runs r4, s10, s9, s8 and b4.
 - Global route ends with no overflow (runs d8 and r4).
@@ -196,6 +203,20 @@ Open:
   release runs beside it, and passed 7 of 7 when run alone on the same
   files and in the release run. Run r4's verdict for revision A is
   SIGNOFF FAIL on that check.
+- The placement stage does not repeat every time. Run r5, `make signoff`
+  on a clean clone of the same flow, got run r4's netlist but placed three
+  spare flops in another orientation (the detailed placer mirrored 20,071
+  cells against 20,070); two more runs of the stage from its floorplan
+  gave run r4's placement byte for byte, and the cause was not found.
+  Run r5's layout then left three antenna nets after the sixth ECO round,
+  and its sign-off runs gave SIGNOFF FAIL on antenna and record for both
+  revisions (runs/r5/signoff.log, runs/r5/revb/signoff.log). Commit
+  43eb7b1 adds ECO rounds while antenna nets remain; on run r5's database
+  they left none, and sign-off of that layout (run r5b) failed only on
+  record (runs/r5/r5b_signoff.log). The record check holds the count of
+  excepted endpoints exactly, and a layout other than run r4's gives 6,832
+  against the 6,834 recorded; why two endpoints fewer fall under an
+  exception there was not examined.
 - `signoff run --release` on run r4's layouts gives SIGNOFF FAIL for both
   revisions (29 and 30 checks passed), each failed only on the drain goal
   (runs/r4/release.log, runs/r4/revb/release.log).
