@@ -12,12 +12,12 @@ sky130 (sky130_fd_sc_hd, eight sky130_sram_macros) at 75 MHz.
 ![Routed rsm block](runs/figures/rsm_routed.png)
 
 The picture shows the routed block of run r4, the first `make signoff` on
-a clean clone of this flow: the four staging SRAMs in the west half around
+a clean clone of this flow, whose layout run r6 built again byte for byte: the four staging SRAMs in the west half around
 the 610 um corridor, the station-record, descriptor and context SRAMs in the
 east half, and the logic in the corridor and the bands north and south of
 the SRAMs. Excerpts of its reports (worst path of each mode, corner and
 check, the worst setup path, the IR drop, the project's own checks and the
-sign-off runs' own lines) are in runs/r4/, those of earlier runs in
+sign-off runs' own lines) are in runs/r6/ and runs/r4/, those of earlier runs in
 runs/s10/, runs/s9/, runs/s8/, runs/s7/, runs/s5/, runs/s1/, runs/r2/ and
 runs/r3/. Global route left no overflow in run r4, as in run d8;
 runs/figures/rsm_groute_congestion.png maps the overflow that run s5's
@@ -39,6 +39,15 @@ antenna net, the change runs no extra round.
 
 ## Targets and results, revision A
 
+Run r6 is `make signoff` on a clean clone of commit 43eb7b1 with an empty
+build folder. It ran to its end with status 0 in 3 hours 45 minutes and
+gave SIGNOFF OPEN for both revisions, open only on the drain goal
+(revision A 29 checks passed, runs/r6/signoff.log; revision B 30,
+runs/r6/revb/signoff.log), with every own check passing. Its placement,
+routed block, ECO rounds and final database are run r4's byte for byte,
+and every figure below is the same in both runs (runs of the rsm flow,
+section Run r6).
+
 Run r4 is `make signoff` on a clean clone of commit 846a482 with an empty
 build folder: synthesis, every layout stage, the six ECO rounds, the views,
 the sign-off runs and own checks of both revisions and `make handoff` for
@@ -54,7 +63,7 @@ and found 863 registers unmatched. Run alone on the same files afterwards
 passed 7 of 7 items, with the figures of run s10. Every figure that rests
 on the SRAMs' timing rests on their typical-only views and is an estimate.
 
-| Target | Requirement | Measured (run r4) | Source |
+| Target | Requirement | Measured (runs r4 and r6) | Source |
 |---|---|---|---|
 | setup, every mode and corner | slack >= 0 | met: +0.045 ns at ss_100C_1v60 in func (u_release/u_fetch/probe_valid to u_tracker/p3_landed[11]), +3.320 ns at tt, +4.411 ns at ff; shift met (run s10: +0.052 ns) | sign-off slack |
 | hold, every mode and corner | slack >= 0 | met: +0.080 ns at ff_n40C_1v95, +0.169 ns at tt, +0.385 ns at ss | sign-off slack |
@@ -67,7 +76,7 @@ on the SRAMs' timing rests on their typical-only views and is an estimate.
 | DRC | clean | clean (the kit's deck, density not checked) | sign-off drc |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off lvs |
 | equivalence, synthesis to layout | proved | equiv passes | sign-off equiv |
-| equivalence, RTL to layout | proved | failed in run r4's sign-off run (863 registers unmatched, out of memory); passed on the same files run alone and in the release run | sign-off rtl, runs/r4/rtl_alone.log, runs/r4/release.log |
+| equivalence, RTL to layout | proved | passed in run r6's sign-off run (7 of 7); failed in run r4's (863 registers unmatched, out of memory) and passed on the same files run alone and in the release run | sign-off rtl, runs/r6/signoff.log, runs/r4/rtl_alone.log, runs/r4/release.log |
 | electrical | within the Liberty and SDC limits | met at every corner | sign-off electrical |
 | static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.89% on VPWR and 0.86% on VGND at 145 mW (estimate) | sign-off ir |
 | scan | 8 chains within 5% | 8 chains of 1,781 to 1,782 flops (0.06%); shift simulation flushes every chain of the final netlist with 0 wrong bits | own checks |
@@ -163,8 +172,9 @@ Closed:
   GDS, views, sign-off of both revisions, the own checks of both, and
   `make handoff` for both.
 - `make signoff` on a clean checkout ran to its end (run r4, commit
-  846a482), building both revisions, their sign-off runs, own checks and
-  hand-off views.
+  846a482; run r6, commit 43eb7b1, with status 0 and SIGNOFF OPEN for both
+  revisions, open only on the drain goal), building both revisions, their
+  sign-off runs, own checks and hand-off views.
 - Setup and hold are met at every corner in both modes (run r4, +0.045 ns
   and +0.080 ns; run s10, +0.052 ns and +0.080 ns), and so are the clock
   report's insertion and skew limits (3.453 ns, 0.588 ns), after the held
@@ -191,8 +201,8 @@ Open:
   applied. Meeting the goal needs each station's header residue kept in
   the context, 320 words at 64 stations against the context SRAM's 256,
   which is a change of the specification. The backlog is bounded. This is
-  the only check that sign-off leaves open on runs s10 and r4 besides the
-  rtl check below.
+  the only check that sign-off leaves open on runs s10 and r6, and on run
+  r4 besides the rtl check below.
 - Release order under load (design review finding L-4): a ready station is
   dropped while the scheduler's two-entry candidate queue is full, and in
   test=stations one frame waited 8,435 cycles for its turn. No data is
@@ -202,7 +212,8 @@ Open:
   registers unmatched) while the machine's memory was exhausted by two
   release runs beside it, and passed 7 of 7 when run alone on the same
   files and in the release run. Run r4's verdict for revision A is
-  SIGNOFF FAIL on that check.
+  SIGNOFF FAIL on that check; run r6, with the same layout and no other
+  sign-off run beside it, passed it.
 - The placement stage does not repeat every time. Run r5, `make signoff`
   on a clean clone of the same flow, got run r4's netlist but placed three
   spare flops in another orientation (the detailed placer mirrored 20,071
