@@ -23,19 +23,22 @@ runs/r3/. Global route left no overflow in run r4, as in run d8;
 runs/figures/rsm_groute_congestion.png maps the overflow that run s5's
 global route left, for the record.
 
-Release 1.0 is commit 846a482, built from a clean checkout by run r4
+Release 1.1 is commit 43eb7b1, built from a clean checkout by run r6
 (`make signoff`: both revisions, their sign-off runs, own checks and
-hand-off views) and judged by `signoff run --release` on both
-configurations. Both release verdicts are SIGNOFF FAIL, each failed only on
-the drain goal over many stations, which stays open in signoff/pending
-after three attempts: the design is not signed off. Commits after it
-change run records, documents, the wording of the drain goal's pending
-row, the drain and backlog scripts, and the ECO stage (commit 43eb7b1),
-which now repeats its last round while that leaves antenna nets. A second
-clean-checkout run of the release's flow (run r5) placed three spare flops
+hand-off views, status 0) and judged by `signoff run --release` on both
+configurations in run r6's build folder. Both release verdicts are SIGNOFF
+FAIL, each failed only on the drain goal over many stations, which stays
+open in signoff/pending after three attempts: the design is not signed
+off. Release 1.1 differs from release 1.0 (commit 846a482, run r4 and its
+two release runs, with the same verdicts) in run records, documents, the
+wording of the drain goal's pending row, the drain and backlog scripts, and
+the ECO stage's extra rounds, which repeat the last round while it leaves
+antenna nets: a second
+clean-checkout run of release 1.0's flow (run r5) placed three spare flops
 in another orientation, and its layout failed the antenna check; the extra
-rounds clear it (run r5b). On run r4's layout, whose sixth round leaves no
-antenna net, the change runs no extra round.
+rounds clear it (run r5b). Run r6 built run r4's layout again byte for
+byte and ran no extra round. Commits after 43eb7b1 change only run records
+and the README.
 
 ## Targets and results, revision A
 
@@ -228,14 +231,16 @@ Open:
   excepted endpoints exactly, and a layout other than run r4's gives 6,832
   against the 6,834 recorded; why two endpoints fewer fall under an
   exception there was not examined.
-- `signoff run --release` on run r4's layouts gives SIGNOFF FAIL for both
+- `signoff run --release` on run r6's layouts gives SIGNOFF FAIL for both
   revisions (29 and 30 checks passed), each failed only on the drain goal
+  (runs/r6/release.log, runs/r6/revb/release.log), as on run r4's
   (runs/r4/release.log, runs/r4/revb/release.log).
 
 The design is not signed off. signoff/pending lists every open sign-off item
 with its figure. The block is hardened as one level, so flat timing across a
-hierarchy does not apply. Release 1.0 is commit 846a482 (run r4 and its
-two release runs), not signed off, with the drain goal open as above.
+hierarchy does not apply. Release 1.1 is commit 43eb7b1 (run r6 and its
+two release runs) and release 1.0 commit 846a482 (run r4 and its two
+release runs); neither is signed off, with the drain goal open as above.
 
 ## Build and test
 
