@@ -101,6 +101,7 @@ module rsm_release_fetch #(
   logic        others;
   logic [14:0] frame_end;
   logic [6:0]  pb;
+  logic        first_pb;
   logic [4:0]  slot;
   logic [4:0]  first_beat;
   logic [4:0]  last_beat;
@@ -125,7 +126,9 @@ module rsm_release_fetch #(
                     && (cand_dead || (cand_ready && start && !turn_full));
 
   assign slot        = head + pb[4:0];
-  assign first_beat  = (pb == 7'd0) ? ctx_offset[8:4] : 5'd0;
+  // pb counts modulo 128 and a sliding turn runs on past that, so the turn's
+  // first PB has a flag of its own.
+  assign first_beat  = first_pb ? ctx_offset[8:4] : 5'd0;
   assign final_now   = ending && pb == final_pb;
   assign last_beat   = !final_now ? 5'd31 : final_short ? first_beat : resync_short ? resync_beat : final_beat;
   assign desc_select = station[5];
@@ -332,6 +335,7 @@ module rsm_release_fetch #(
   logic        yield;
   logic        stop_hit;
   logic        dry;
+  logic        end_now;
 
   assign open      = slide && !ending && state != F_IDLE && state != F_PREP1 && state != F_PREP2
                      && state != F_LOOK && state != F_LOOK_WAIT && state != F_CHOOSE && state != F_EXTEND;
@@ -344,6 +348,7 @@ module rsm_release_fetch #(
   assign yield     = (cand_valid && !cand_dead) || !start;
   assign stop_hit  = stop_valid && stop_station == station;
   assign dry       = hold && !probe_valid && !probe_sample && (probe_miss || !settle_ok);
+  assign end_now   = open && (yield || stop_hit || dry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -388,13 +393,14 @@ module rsm_release_fetch #(
       arvalid   <= 1'b0;
       info_push <= 1'b0;
       pb        <= '0;
+      first_pb  <= 1'b0;
       ending    <= 1'b0;
     end else begin
       turn_push <= 1'b0;
       desc_ren  <= '0;
       info_push <= 1'b0;
 
-      if (open && (yield || stop_hit || dry))
+      if (end_now)
         ending <= 1'b1;
 
       case (state)
@@ -427,6 +433,7 @@ module rsm_release_fetch #(
         F_PREP2: begin
           turn_push <= !resync_short;
           pb        <= '0;
+          first_pb  <= 1'b1;
           ending    <= !slide;
           state     <= F_NEXT;
         end
@@ -450,7 +457,7 @@ module rsm_release_fetch #(
         F_WAIT3: begin
           if (info_room) begin
             arvalid   <= 1'b1;
-            turn_push <= resync_short && pb == 7'd0;
+            turn_push <= resync_short && first_pb;
             state     <= F_ADDR;
           end
         end
@@ -459,6 +466,7 @@ module rsm_release_fetch #(
             arvalid   <= 1'b0;
             info_push <= 1'b1;
             pb        <= pb + 7'd1;
+            first_pb  <= 1'b0;
             state     <= info_last ? F_IDLE : F_NEXT;
           end
         end
@@ -503,7 +511,9 @@ module rsm_release_fetch #(
     end else begin
       if (probe_sample && probe_row[probe_slot] && open)
         verified <= verified + 7'd1;
-      if (open && commit != verified && ((commit - pb) < 7'(LOOKAHEAD) || (commit - pb) >= 7'd64))
+      // The promise holds still on the edge that ends the turn, which takes
+      // its last PB from this value of commit.
+      if (open && !end_now && commit != verified && ((commit - pb) < 7'(LOOKAHEAD) || (commit - pb) >= 7'd64))
         commit <= commit + 7'd1;
     end
   end
@@ -587,7 +597,7 @@ module rsm_release_fetch #(
       turn_state   <= ctx_state;
       turn_offset  <= ctx_offset;
       turn_limit_high <= limit_bytes[15:4];
-    end else if (state == F_WAIT3 && resync_short && pb == 7'd0) begin
+    end else if (state == F_WAIT3 && resync_short && first_pb) begin
       turn_limit_high <= resync_bytes[15:4];
     end
   end
