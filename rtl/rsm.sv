@@ -356,6 +356,11 @@ module rsm #(
   logic [15:0]            wev_head;
   logic                   busy_valid;
   logic [5:0]             busy_station;
+  logic [STATIONS-1:0]    claimed;
+  logic [1:0]             queue_valid;
+  logic [1:0][5:0]        queue_station;
+  logic                   queue_pop;
+  logic [5:0]             discard_station;
   logic [STATIONS-1:0]    stalled;
 
   rsm_tracker #(
@@ -413,11 +418,16 @@ module rsm #(
     .wev_head           (wev_head),
     .busy_valid         (busy_valid),
     .busy_station       (busy_station),
+    .claimed            (claimed),
+    .queue_valid        (queue_valid),
+    .queue_station      (queue_station),
+    .queue_pop          (queue_pop),
     .stalled            (stalled),
     .verdict_event      (verdict_event),
     .verdict_code       (verdict_code),
     .landed_event       (landed_event),
     .discard_event      (discard_event),
+    .discard_station    (discard_station),
     .discard_data_event (discard_data_event)
   );
 
@@ -499,6 +509,12 @@ module rsm #(
     .adv_station     (adv_station),
     .busy_valid      (busy_valid),
     .busy_station    (busy_station),
+    .claimed         (claimed),
+    .queue_valid     (queue_valid),
+    .queue_station   (queue_station),
+    .queue_pop       (queue_pop),
+    .drop_valid      (discard_event),
+    .drop_station    (discard_station),
     .stalled         (stalled),
     .desc_ann_valid  (desc_ann_valid),
     .desc_ann_select (desc_ann_select),

@@ -33,6 +33,12 @@ module rsm_release #(
 
   output logic                   busy_valid,
   output logic [5:0]             busy_station,
+  output logic [STATIONS-1:0]    claimed,
+  output logic [1:0]             queue_valid,
+  output logic [1:0][5:0]        queue_station,
+  output logic                   queue_pop,
+  input  logic                   drop_valid,
+  input  logic [5:0]             drop_station,
   output logic [STATIONS-1:0]    stalled,
 
   input  logic                   desc_ann_valid,
@@ -105,7 +111,6 @@ module rsm_release #(
   logic [24:0]         cand_ctx;
   logic                cand_others;
   logic                cand_pop;
-  logic [STATIONS-1:0] claimed;
 
   logic                upd_valid;
   logic [5:0]          upd_station;
@@ -385,6 +390,7 @@ module rsm_release #(
       aq_count[aq_rptr] <= aq_count[aq_rptr] - 6'd1;
   end
 
+  assign queue_pop       = cand_pop;
   assign unclaim_valid   = retire;
   assign unclaim_station = tt_station[tt_rptr[1:0]];
 
@@ -419,6 +425,10 @@ module rsm_release #(
     .kill_valid      (kill_valid),
     .kill_station    (ev_station),
     .claimed         (claimed),
+    .queue_valid     (queue_valid),
+    .queue_station   (queue_station),
+    .drop_valid      (drop_valid),
+    .drop_station    (drop_station),
     .probe_valid     (probe_valid),
     .probe_next      (probe_next),
     .probe_station   (probe_station),

@@ -24,6 +24,10 @@ module rsm_release_sched #(
   input  logic                   kill_valid,
   input  logic [5:0]             kill_station,
   output logic [STATIONS-1:0]    claimed,
+  output logic [1:0]             queue_valid,
+  output logic [1:0][5:0]        queue_station,
+  input  logic                   drop_valid,
+  input  logic [5:0]             drop_station,
 
   input  logic                   probe_valid,
   input  logic                   probe_next,
@@ -145,7 +149,8 @@ module rsm_release_sched #(
     if (!rst_n)
       s2_valid <= 1'b0;
     else
-      s2_valid <= s1_valid && !(upd_valid && upd_station == s1_station);
+      s2_valid <= s1_valid && !(upd_valid && upd_station == s1_station)
+                  && !(drop_valid && drop_station == s1_station);
   end
 
   always_ff @(posedge clk) begin
@@ -175,7 +180,8 @@ module rsm_release_sched #(
     if (!rst_n)
       s3_valid <= 1'b0;
     else
-      s3_valid <= s2_valid && !(upd_valid && upd_station == s2_station);
+      s3_valid <= s2_valid && !(upd_valid && upd_station == s2_station)
+                  && !(drop_valid && drop_station == s2_station);
   end
 
   always_ff @(posedge clk) begin
@@ -190,7 +196,8 @@ module rsm_release_sched #(
   // The jump back to a retired station can scan a station a second time
   // before its first pass is pushed, so a claimed station is dropped here.
   assign s3_ready = s3_valid && (s3_run > {1'b0, s3_need}) && !claimed[s3_station]
-                    && !(upd_valid && upd_station == s3_station);
+                    && !(upd_valid && upd_station == s3_station)
+                    && !(drop_valid && drop_station == s3_station);
 
   // ---------------------------------------------------------------- candidate queue
   logic        q_valid [2];
@@ -222,7 +229,7 @@ module rsm_release_sched #(
   assign push        = s3_ready && !(q_valid[1] && !cand_pop);
   assign queue_empty = !q_valid[0] && !s3_ready;
   assign forward  = ctx_wload && ctx_wload_addr == {2'b00, s3_station};
-  assign dead_pop = cand_pop && q_dead[0];
+  assign dead_pop = cand_pop && cand_dead;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -243,9 +250,11 @@ module rsm_release_sched #(
       end
     end
 
-    // window event kill
+    // window event kill, and the announcement of an aging discard
     for (int i = 0; i < 2; i++) begin
       if (kill_valid && q_valid[i] && q_station[i] == kill_station)
+        n_dead[i] = 1'b1;
+      if (drop_valid && q_valid[i] && q_station[i] == drop_station)
         n_dead[i] = 1'b1;
     end
 
@@ -354,12 +363,22 @@ module rsm_release_sched #(
 
   // ---------------------------------------------------------------- candidate view
   assign cand_valid   = q_valid[0];
-  assign cand_dead    = q_dead[0];
+  assign cand_dead    = q_dead[0] || (drop_valid && q_station[0] == drop_station);
   assign cand_ready   = q_ok[0];
   assign cand_station = q_station[0];
   assign cand_head    = q_head[0];
   assign cand_landed  = q_run[0];
   assign cand_ctx     = q_ctx[0];
   assign cand_others  = (q_valid[1] && !q_dead[1]) || s3_ready;
+
+  // ---------------------------------------------------------------- aging discards
+  // The tracker holds an aging discard of a claimed station unless its claim
+  // is a candidate still in this queue, and so needs the queue. A discard is
+  // announced on the edge after its decision (drop_valid): it marks the
+  // station's queued candidates dead at once, as a window event does later,
+  // so none of them starts a turn, and it drops the station from the scan
+  // stages, whose row reads may predate the decision.
+  assign queue_valid   = {q_valid[1], q_valid[0]};
+  assign queue_station = {q_station[1], q_station[0]};
 
 endmodule

@@ -70,12 +70,17 @@ module rsm_tracker
 
   input  logic                   busy_valid,
   input  logic [5:0]             busy_station,
+  input  logic [STATIONS-1:0]    claimed,
+  input  logic [1:0]             queue_valid,
+  input  logic [1:0][5:0]        queue_station,
+  input  logic                   queue_pop,
   input  logic [STATIONS-1:0]    stalled,
 
   output logic                   verdict_event,
   output logic [2:0]             verdict_code,
   output logic                   landed_event,
   output logic                   discard_event,
+  output logic [5:0]             discard_station,
   output logic                   discard_data_event
 );
 
@@ -516,9 +521,25 @@ module rsm_tracker
   logic [4:0]  highest;
   logic [15:0] discard_head;
 
+  // A discard waits while the release side works on the station or is about
+  // to start on it: a station claimed other than by a queued candidate (a
+  // popped candidate and every turn in flight, until the turn retires), and
+  // the station whose candidate the fetch section pops on this edge. A queued
+  // candidate is marked dead by the discard's announcement (discard_station)
+  // before it can be popped.
   // Release keeps busy_valid up until its advance is taken; the two advance
   // terms cover the handshake edge itself.
+  logic claim_hit;
+
+  always_comb begin
+    claim_hit = (claimed[p3_station]
+                 & ~(queue_valid[0] & (queue_station[0] == p3_station))
+                 & ~(queue_valid[1] & (queue_station[1] == p3_station)))
+              | (queue_pop & queue_valid[0] & (queue_station[0] == p3_station));
+  end
+
   assign blocked = p3_busy
+                 | claim_hit
                  | (adv_valid & (adv_station == p3_station))
                  | (p1_valid & (p1_kind == KIND_ADVANCE) & (p1_station == p3_station));
 
@@ -744,6 +765,7 @@ module rsm_tracker
       verdict_code       <= VERDICT_ACCEPTED;
       landed_event       <= 1'b0;
       discard_event      <= 1'b0;
+      discard_station    <= '0;
       discard_data_event <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -754,6 +776,7 @@ module rsm_tracker
       verdict_code       <= code;
       landed_event       <= land_valid;
       discard_event      <= closes | discards;
+      discard_station    <= p3_station;
       discard_data_event <= discards;
     end
   end
