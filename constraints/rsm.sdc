@@ -142,6 +142,7 @@ set_input_delay  {*}$cfg -max $budget(cfg) $inputs
 set_input_delay  {*}$cfg -min 0.0          $inputs
 set_output_delay {*}$cfg -max $budget(cfg) $outputs
 set_output_delay {*}$cfg -min 0.0          $outputs
+set cfg_outputs $outputs
 
 # clk_cfg phase from the chip divider
 set inputs [get_ports {clk_cfg_phase}]
@@ -165,6 +166,45 @@ set resets [get_ports {rst_core_n rst_cfg_n}]
 set reset_bound [expr {$core_period - $budget(reset)}]
 set_max_delay $reset_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# The chip asserts each reset from a clk_core register (integration notes,
+# resets), and an assertion reaches the other domain through clear arcs:
+# rst_core_n through the clear of core_up (clk_cfg) to the channel's
+# hand-over flops and the cfg_awready, cfg_wready and cfg_arready ports, and
+# rst_cfg_n through the clear of write_request to write_go (clk_core). STA
+# times through preset and clear arcs only with this variable set, so it is
+# set here, and the bound above then holds those paths too.
+set ::sta_preset_clear_arcs_enabled 1
+
+# An assertion into its own domain is a false path: every flop there with a
+# reset is cleared by the same assertion, and one without holds data that is
+# not used before it is written again (interface manual, sections 10.2 and
+# 10.3). For rst_core_n these are the paths through the clear of a clk_core
+# register other than the reset synchronisers, which carry the assertion on
+# to the other domain; what reaches clk_cfg through them is qualified there
+# by core_up, which stays bounded. For rst_cfg_n they are the paths to the
+# data pins of clk_cfg registers.
+# all_registers takes the registers of clk_cfg, a clock generated from
+# clk_core, into those of clk_core too, so they are left out by name.
+set cfg_registers {}
+foreach pin [all_registers -clock clk_cfg -output_pins] {
+  dict set cfg_registers [get_full_name $pin] 1
+}
+set core_cleared {}
+foreach pin [all_registers -clock clk_core -output_pins] {
+  set name [get_full_name $pin]
+  if {![string match u_clocking/* $name] && ![dict exists $cfg_registers $name]} {
+    lappend core_cleared $pin
+  }
+}
+set_false_path -setup -fall_from [get_ports rst_core_n] -through $core_cleared
+set_false_path -setup -fall_from [get_ports rst_cfg_n] -to [all_registers -clock clk_cfg -data_pins]
+
+# The AXI4-Lite outputs fall or clear with either reset. A bound on a path to
+# an output port has the port's output budget taken off, so the bound here is
+# the reset bound plus the clk_cfg budget, which holds the path inside the
+# block to the reset bound.
+set_max_delay [expr {$reset_bound + $budget(cfg)}] -ignore_clock_latency -from $resets -to $cfg_outputs
 
 # ---------------------------------------------------------------- slew
 # The SRAMs' Liberty limits address and mask slew to 0.04 ns, the edge of its

@@ -29,6 +29,19 @@ foreach sdc $sdc_files {
 }
 write_sdc -no_timestamp $views/${design_name}_$mode.sdc
 
+# write_sdc keeps no STA variable. The reset bounds reach the other clock
+# domain through clear arcs, which STA times only with this one set
+# (constraints/rsm.sdc, resets), so the hand-off file sets it first.
+set sdc_file $views/${design_name}_$mode.sdc
+set stream [open $sdc_file r]
+set body [read $stream]
+close $stream
+set stream [open $sdc_file w]
+puts $stream "# Time through preset and clear arcs: the reset bounds below hold paths through them."
+puts $stream "set ::sta_preset_clear_arcs_enabled 1"
+puts -nonewline $stream $body
+close $stream
+
 puts [format "mode_sdc: %s at %s, mean arrival clk_core %.3f ns, clk_cfg %.3f ns" $mode $library \
         [mean_clock_arrival clk_core] [mean_clock_arrival clk_cfg]]
 report_worst_slack -max
