@@ -220,7 +220,8 @@ staging about 265 cycles after its word 0 while the PB two places later starts
 260 cycles after it, and it causes no stall. Only when word 0 of a PB meets
 three busy slots is ``rxN_tready`` held low, which is the only stall in normal
 operation. Four lanes at one word per cycle must run with no stall cycle while
-``pb_awready``, ``pb_wready`` and ``sack_ready`` are held high.
+``pb_awready``, ``pb_wready`` and ``sack_ready`` are held high and every B
+response arrives within 100 cycles of its burst's last W beat.
 
 ``rxN_tready`` comes from a register. One verdict per lane is outstanding at a
 time, so a lane that accepts a word with ``tlast`` while the verdict of its
@@ -357,11 +358,12 @@ Bits     Field
 =======  ===============================================================
 [15:0]   SSN of the PB
 [31:16]  Head SSN after the verdict, 0 when the station is not active
+         or at or above STATIONS
 [37:32]  Station as received, also when at or above STATIONS
 [39:38]  Lane
 [47:40]  Burst tag
 [50:48]  Verdict code (section 4.1)
-[51]     Station active after the verdict
+[51]     Station active after the verdict, 0 at or above STATIONS
 [63:52]  Zero
 =======  ===============================================================
 
@@ -390,9 +392,11 @@ edges 7, 9, 11 and 13. Because a lane has only one verdict outstanding and the
 lanes are served round-robin, at most three verdicts can be ahead of any one.
 
 The contended bound is therefore 12 edges for four verdicts whose last words
-are accepted on one edge, and 13 edges for any verdict in any traffic. These
-figures replace the 9 cycles given for this case in the first plan, which did
-not count the two reads of each verdict.
+are accepted on one edge, and 13 edges for any verdict in any traffic. A
+transfer whose last word is accepted while its lane's previous verdict is
+outstanding (section 3.2) is counted from the edge at which that record is
+taken. These figures replace the 9 cycles given for this case in the first
+plan, which did not count the two reads of each verdict.
 
 Both bounds assume that the release side keeps taking window events. A verdict
 for a PB with OPF and an aging request each need room for a window event (three
@@ -556,9 +560,9 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit data. Address bits
 One write and one read are handled at a time, independently of each other,
 and AW and W may arrive in either order or together, with any gap. Writes
 honour ``wstrb`` byte by byte, and a write with no strobe bit set changes
-nothing and is answered OKAY. A write to an unmapped address or to a
-read-only register (ID, STATUS or a counter) is answered with SLVERR (2'b10)
-and changes nothing. A read of an unmapped address returns 0 with SLVERR.
+nothing and is answered OKAY, or SLVERR at a read-only or unmapped address.
+A write to an unmapped address or to a read-only register (ID, STATUS or a
+counter) is answered with SLVERR (2'b10) and changes nothing. A read of an unmapped address returns 0 with SLVERR.
 Every other access is answered OKAY. Reserved bits read 0 and ignore writes,
 so ``wdata[19:16]`` reaches no register.
 
@@ -631,7 +635,9 @@ The configuration fields take effect as listed below.
 Field           Effect
 ==============  ===================================================================
 LANE_EN[n]      Sampled when word 0 of a PB is accepted on lane n
-RELEASE_EN      At 0 no new station turn starts, and a turn in progress ends normally
+RELEASE_EN      At 0 no new station turn starts. Turns already taken, of at most four
+                stations, are read and streamed to their end, so reads and MSDUs of
+                those stations can follow the change.
 AGING_EN        At 0 the station visits stop, and the tick count keeps running
 PB_BASE.BASE    Used for every burst, changed only with the block idle (section 6.1)
 AGE_LIMIT       Used at the next visit
@@ -728,7 +734,10 @@ reports.
      - Read while the counter increments
      - The read returns the count of the events sampled at clk_core edges
        before its hand-over edge. An event sampled at the hand-over edge is
-       counted and appears in the next read. No increment is lost.
+       counted and appears in the next read. No increment is lost. An R
+       beat's error is sampled at the first clk_core edge after its
+       handshake, a B response's error at the second, and a PB's landing at
+       the third after its eighth B handshake.
    * - IRQ_STATUS bit
      - Write of 1 and a new event for that bit
      - An event sampled at the clk_core edge that carries out the clear wins,
@@ -780,7 +789,7 @@ either side, so no reset length can make a reset of this block alone safe
 while a burst is outstanding. The MAC controller, which takes the SACK records,
 is reset with it too.
 
-After ``core_rst_n`` is released, the block clears every station record
+After ``rst_core_n`` is released, the block clears every station record
 (2 x STATIONS words, one a cycle) and every release context (STATIONS words,
 in parallel). ``STATUS.READY`` rises when both are done, about 2 x STATIONS + 4
 clk_core cycles after ``rst_core_n`` rises and never later than 300 cycles. The
@@ -807,8 +816,8 @@ loses its R response.
 
 The AXI4-Lite channel state is not cleared by ``rst_core_n``. Every request
 accepted before or during a core reset gets exactly one response. A request
-held when the core reset asserts waits and is handed over at the second
-clk_cfg edge after ``core_rst_n`` is released, so a write then acts on the
+held when the core reset asserts waits and is handed over at the third
+clk_cfg edge after ``rst_core_n`` rises, so a write then acts on the
 reset configuration and a read returns values from after the reset. A write
 handed over in the clk_core cycle before the assertion is answered OKAY, but
 the reset clears its effect. Pending B and R responses are kept and
@@ -858,10 +867,11 @@ Figure                                 Measurement                              
 =====================================  ====================================================  ===========
 ``lane_stall_cycles``                  Cycles with ``tvalid`` high and ``tready`` low on     0
                                        any lane during the sustained four-lane phase
-``release_bytes_per_cycle``            MSDU bytes over cycles of a release burst of two      at least
-                                       1,500-byte MSDUs from every station, every PB         15.5
-                                       landed before the release is enabled, with a fixed
-                                       read latency and ``msdu_tready`` high
+``release_bytes_per_cycle``            MSDU bytes over the cycles from the first to the      at least
+                                       last MSDU beat of a release burst of two 1,500-byte   15.5
+                                       MSDUs from every station, every PB landed before
+                                       the release is enabled, with a fixed read latency
+                                       of up to 16 cycles and ``msdu_tready`` high
 ``sack_latency_cycles``                Largest latency of section 5.2 in a run without       at most 6
                                        contention
 ``sack_contended_latency_cycles``      Largest latency of four lanes whose last words are    at most 12

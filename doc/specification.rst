@@ -178,7 +178,9 @@ holds the port for one more edge, which gives 13 edges. A second storage read
 in parallel would bring four verdicts back to 9 edges, but it costs a ninth
 SRAM or 2,048 more flops for a case that only four simultaneous last words
 create. The bound of 12 edges, and 13 for any verdict, is specified instead
-and replaces the 9 cycles of the first plan.
+and replaces the 9 cycles of the first plan. A transfer whose last word is
+accepted while its lane's previous verdict is outstanding (interface manual,
+section 3.2) is counted from the edge at which that record is taken.
 
 2.4 Descriptors
 ---------------
