@@ -43,6 +43,12 @@ foreach inst $plain_flops {
 }
 puts "scan: [llength $plain_flops] flops replaced by scan flops"
 
+# The swap destroys every flop, and with it the pins that the reset
+# exceptions list, so the constraints are read again on the scan flops.
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+
 # ---------------------------------------------------------------- clock gate test enable
 # Synthesis ties the gates' test enable low, which would stop the clock to
 # every gated register in shift.
