@@ -238,19 +238,23 @@ REVB_CHECKS := FINAL_DB=build/revb/pnr/6_final.odb FINAL_V=build/revb/pnr/6_fina
                RESET_V=build/revb/synth/rsm.v CLOCK_SPEF=build/signoff/rsm_revb/parasitics \
                CHECKS=build/checks/revb
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: $(PNR)/6_final.gds views-handoff
 	mkdir -p $(LOGS)
 	revision_b() { \
 	  $(MAKE) revb-tb revb-synth revb || { echo "signoff: revision B was not built"; return 1; }; \
 	  local status=0; \
-	  signoff run signoff/rsm_revb.toml || status=1; \
+	  signoff run signoff/rsm_revb.toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks layer-xor $(REVB_CHECKS) || status=1; \
 	  $(MAKE) handoff REV=b || status=1; \
 	  return $$status; \
 	}; \
 	revision_b > $(LOGS)/signoff_revb.log 2>&1 & revb_pid=$$!; \
 	status=0; \
-	signoff run signoff/rsm.toml || status=1; \
+	signoff run signoff/rsm.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff REV=a || status=1; \
 	wait $$revb_pid || status=1; \
