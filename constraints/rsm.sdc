@@ -201,7 +201,8 @@ set_false_path -setup -fall_from [get_ports rst_core_n] -through $core_cleared
 set_false_path -setup -fall_from [get_ports rst_cfg_n] -to [all_registers -clock clk_cfg -data_pins]
 
 # A synchroniser's output rises at a clock edge and falls only through its
-# clear, so a clocked path with that output falling is false. Without this
+# clear (assertion no_clocked_fall in rsm_reset_sync, checked in every bench
+# run), so a clocked path with that output falling is false. Without this
 # the clear arcs carry such paths on through every flop of the domain.
 set reset_outputs [get_pins u_clocking/u_*_reset/stage_last*/Q]
 set_false_path -setup -from [all_clocks] -fall_through $reset_outputs

@@ -23,6 +23,10 @@ module rsm_reset_sync (
     end
   end
 
+  // The output falls only through the clear, never at a clock edge. The
+  // constraints rely on it to drop clocked paths with the output falling.
+  no_clocked_fall: assert property (@(posedge clk) disable iff (!reset_in_n) !$fell(stage_last));
+
   // In test mode the raw reset drives the domain, so that scan controls
   // every reset pin. The bypass is one kit mux to keep it a known cell.
   sky130_fd_sc_hd__mux2_1 u_bypass (
