@@ -156,7 +156,13 @@ Scan (``scan_*``, test_mode)    South         5.3 ns in func, 10 ns of 40 ns in 
 
 The resets have no input delay. Their paths inside the block are held to what
 the chip's share leaves of a clk_core period, 8.033 ns in func and 30 ns in
-shift, with no hold check. The chip's drivers and loads are taken as a
+shift, with no hold check. This bound also holds an assertion's path through
+the clear of a register into the other clock domain (``rst_core_n`` through
+the channel's core status to the AXI4-Lite hand-over and ready outputs,
+``rst_cfg_n`` through the write request to the clk_core register file) and
+to the AXI4-Lite outputs, measured to the port. STA times such paths only
+with ``sta_preset_clear_arcs_enabled`` set, which the hand-off SDC sets in its
+first line, and the chip's timing must keep it set. The chip's drivers and loads are taken as a
 sky130_fd_sc_hd__buf_4 and 15 fF in the SDC. A stronger load at a port needs a
 buffer in the chip.
 
