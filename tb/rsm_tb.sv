@@ -3354,14 +3354,19 @@ module rsm_tb;
     check_irq("backlog", 6'h00);
   endtask
 
+  // ---------------------------------------------------------------- release and aging repairs
+  `include "rsm_tb_slide_long.svh"
+  `include "rsm_tb_slide_end.svh"
+  `include "rsm_tb_discard_claim.svh"
+
   // ---------------------------------------------------------------- test selection
   // Each test runs in a process of its own, which keeps every process a moderate size to compile.
   int selected = -1;
 
   initial begin
-    string names [12];
+    string names [15];
     names = '{"workload", "sack_latency", "random", "errors", "aging", "window_cases", "reset_core", "reset_cfg",
-              "reset_both", "registers", "stations", "backlog"};
+              "reset_both", "registers", "stations", "backlog", "slide_long", "slide_end", "discard_claim"};
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     prng_seed(32'(seed));
@@ -3450,6 +3455,24 @@ module rsm_tb;
   initial begin
     wait (selected == 11);
     test_backlog();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 12);
+    test_slide_long();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 13);
+    test_slide_end();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 14);
+    test_discard_claim();
     test_done = 1'b1;
   end
 

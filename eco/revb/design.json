@@ -77,7 +77,10 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=registers",
-      "+test=stations"
+      "+test=stations",
+      "+test=slide_long",
+      "+test=slide_end",
+      "+test=discard_claim"
     ]
   },
   "spec": "doc/interface.rst",
