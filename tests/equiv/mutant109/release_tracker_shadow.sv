@@ -109,6 +109,11 @@ module release_tracker_shadow #(
   logic [15:0]         wev_head;
   logic                busy_valid;
   logic [5:0]          busy_station;
+  logic [STATIONS-1:0] claimed;
+  logic [1:0]          queue_valid;
+  logic [1:0][5:0]     queue_station;
+  logic                queue_pop;
+  logic [5:0]          discard_station;
   logic [STATIONS-1:0] stalled;
   logic [STATIONS-1:0] stalled_mutant;
 
@@ -167,6 +172,10 @@ module release_tracker_shadow #(
     .wev_head           (wev_head),
     .busy_valid         (busy_valid),
     .busy_station       (busy_station),
+    .claimed            (claimed),
+    .queue_valid        (queue_valid),
+    .queue_station      (queue_station),
+    .queue_pop          (queue_pop),
     .stalled            (stalled),
     .stalled_mutant     (stalled_mutant),
     .discards_differ    (differ),
@@ -174,6 +183,7 @@ module release_tracker_shadow #(
     .verdict_code       (outputs.verdict_code),
     .landed_event       (outputs.landed_event),
     .discard_event      (outputs.discard_event),
+    .discard_station    (discard_station),
     .discard_data_event (outputs.discard_data_event)
   );
 
@@ -200,6 +210,12 @@ module release_tracker_shadow #(
     .adv_station       (adv_station),
     .busy_valid        (busy_valid),
     .busy_station      (busy_station),
+    .claimed           (claimed),
+    .queue_valid       (queue_valid),
+    .queue_station     (queue_station),
+    .queue_pop         (queue_pop),
+    .drop_valid        (outputs.discard_event),
+    .drop_station      (discard_station),
     .stalled           (stalled),
     .stalled_mutant    (stalled_mutant),
     .desc_ann_valid    (desc_ann_valid),

@@ -31,6 +31,10 @@ module tracker_marks #(
   input  logic                wev_ready,
   input  logic                busy_valid,
   input  logic [5:0]          busy_station,
+  input  logic [STATIONS-1:0] claimed,
+  input  logic [1:0]          queue_valid,
+  input  logic [1:0][5:0]     queue_station,
+  input  logic                queue_pop,
   input  logic [STATIONS-1:0] stalled,
   input  logic [STATIONS-1:0] stalled_mutant
 );
@@ -92,6 +96,10 @@ module tracker_marks #(
     .wev_head           (),
     .busy_valid         (busy_valid),
     .busy_station       (busy_station),
+    .claimed            (claimed),
+    .queue_valid        (queue_valid),
+    .queue_station      (queue_station),
+    .queue_pop          (queue_pop),
     .stalled            (stalled),
     .stalled_mutant     (stalled_mutant),
     .discards_differ    (differ),
@@ -99,6 +107,7 @@ module tracker_marks #(
     .verdict_code       (),
     .landed_event       (),
     .discard_event      (),
+    .discard_station    (),
     .discard_data_event ()
   );
 

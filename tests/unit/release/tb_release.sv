@@ -46,6 +46,12 @@ module tb_release;
   logic [5:0]             adv_station;
   logic                   busy_valid;
   logic [5:0]             busy_station;
+  logic [STATIONS-1:0]    claimed;
+  logic [1:0]             queue_valid;
+  logic [1:0][5:0]        queue_station;
+  logic                   queue_pop;
+  logic                   drop_valid;
+  logic [5:0]             drop_station;
   logic [STATIONS-1:0]    stalled;
   logic                   desc_ann_valid;
   logic                   desc_ann_select;
@@ -108,6 +114,12 @@ module tb_release;
     .adv_station       (adv_station),
     .busy_valid        (busy_valid),
     .busy_station      (busy_station),
+    .claimed           (claimed),
+    .queue_valid       (queue_valid),
+    .queue_station     (queue_station),
+    .queue_pop         (queue_pop),
+    .drop_valid        (drop_valid),
+    .drop_station      (drop_station),
     .stalled           (stalled),
     .desc_ann_valid    (desc_ann_valid),
     .desc_ann_select   (desc_ann_select),
@@ -324,6 +336,14 @@ module tb_release;
 
   function automatic int ssn_of(int st, int pb);
     return (base[st] + pb) & 16'hffff;
+  endfunction
+
+  // An aging discard waits while release has the station other than as a
+  // queued candidate, or pops its candidate on this edge.
+  function automatic bit release_holds(int st);
+    bit queued;
+    queued = (queue_valid[0] && queue_station[0] == 6'(st)) || (queue_valid[1] && queue_station[1] == 6'(st));
+    return (claimed[st] && !queued) || (queue_pop && queue_valid[0] && queue_station[0] == 6'(st));
   endfunction
 
   // Accept a PB into the window: descriptor write now, landing later.
@@ -922,6 +942,7 @@ module tb_release;
     done = 0;
     while (done < nst) begin
       @(posedge clk);
+      drop_valid <= 1'b0;
       done = 0;
       for (int s = 0; s < nst; s++) begin
         if (next_pb[s] >= pb_count[s]) begin
@@ -939,7 +960,7 @@ module tb_release;
         end
         // discard at the hole once release reports the station stalled
         if (s == hole_st && pb_lost[s][hole_pb] && trk_head[s] == hole_wait && stalled[s] && !(busy_valid && busy_station == 6'(s))
-            && land_q.size() == 0 && !adv_valid) begin
+            && !release_holds(s) && land_q.size() == 0 && !adv_valid) begin
           int high;
           int stop_pb;
           event_t e;
@@ -963,12 +984,16 @@ module tb_release;
           e.head = high + 1;
           ev_q.push_back(e);
           ev_pending[s]++;
+          drop_valid   <= 1'b1;
+          drop_station <= 6'(s);
           pb_lost[s][hole_pb] = 1'b0;
           pb_sent[s][hole_pb] = 1'b1;
           $display("discard station %0d at pb %0d, head %0d, new head %0d at %0d", s, hole_pb, trk_head[s], high + 1, cycle);
         end
       end
     end
+    @(posedge clk);
+    drop_valid <= 1'b0;
     wait_idle(400000);
     for (int s = 0; s < nst; s++)
       check_drained(s);
@@ -1187,6 +1212,8 @@ module tb_release;
     land_delay       = 12;
     row_asked        = 0;
     row_refused      = 0;
+    drop_valid       = 1'b0;
+    drop_station     = '0;
     if (!$value$plusargs("row_share=%d", row_share))
       row_share = 25;
     for (int s = 0; s < STATIONS; s++) begin

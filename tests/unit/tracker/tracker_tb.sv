@@ -69,12 +69,19 @@ module tracker_tb;
   logic [15:0]            wev_head;
   logic                   busy_valid = 1'b0;
   logic [5:0]             busy_station = '0;
+  logic [STATIONS-1:0]    claimed;
+  logic [1:0]             queue_valid = '0;
+  logic [1:0][5:0]        queue_station = '0;
+  logic                   queue_pop = 1'b0;
   logic [STATIONS-1:0]    stalled = '0;
   logic                   verdict_event;
   logic [2:0]             verdict_code;
   logic                   landed_event;
   logic                   discard_event;
+  logic [5:0]             discard_station;
   logic                   discard_data_event;
+
+  assign claimed = busy_valid ? STATIONS'(1) << busy_station : '0;
 
   // age requests come from the bench or from the aging scanner
   logic                   bench_age_valid = 1'b0;
@@ -148,11 +155,16 @@ module tracker_tb;
     .wev_head           (wev_head),
     .busy_valid         (busy_valid),
     .busy_station       (busy_station),
+    .claimed            (claimed),
+    .queue_valid        (queue_valid),
+    .queue_station      (queue_station),
+    .queue_pop          (queue_pop),
     .stalled            (stalled),
     .verdict_event      (verdict_event),
     .verdict_code       (verdict_code),
     .landed_event       (landed_event),
     .discard_event      (discard_event),
+    .discard_station    (discard_station),
     .discard_data_event (discard_data_event)
   );
 
@@ -195,6 +207,7 @@ module tracker_tb;
   int          expected_sack_start [$];
   bit          expected_vrsp [LANES][$];
   logic [22:0] expected_event [$];
+  logic [5:0]  expected_discard [$];
   logic [46:0] expected_desc [$];
   int          expected_verdicts;
   int          expected_discards;
@@ -231,6 +244,7 @@ module tracker_tb;
     expected_sack.delete();
     expected_sack_start.delete();
     expected_event.delete();
+    expected_discard.delete();
     expected_desc.delete();
     for (int l = 0; l < LANES; l++) begin
       expected_vrsp[l].delete();
@@ -329,6 +343,7 @@ module tracker_tb;
     if (model_bitmap[station] == 32'd0) begin
       model_active[station] = 1'b0;
       expected_discards++;
+      expected_discard.push_back(6'(station));
       return;
     end
     if ((model_bitmap[station] & ~model_landed[station]) != 32'd0) begin
@@ -355,6 +370,7 @@ module tracker_tb;
     model_stamp[station]  = age_now;
     expected_discards++;
     expected_data_discards++;
+    expected_discard.push_back(6'(station));
     expected_event.push_back({WINDOW_DISCARDED, 6'(station), model_head[station]});
   endfunction
 
@@ -475,6 +491,11 @@ module tracker_tb;
     end
     if (discard_event) begin
       discard_events++;
+      if (expected_discard.size() == 0) begin
+        fail($sformatf("unexpected discard of station %0d", discard_station));
+      end else if (discard_station !== expected_discard.pop_front()) begin
+        fail($sformatf("discard of station %0d out of turn", discard_station));
+      end
     end
     if (discard_data_event) begin
       data_discard_events++;
