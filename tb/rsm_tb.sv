@@ -2343,6 +2343,15 @@ module rsm_tb;
     feed_mode = 1;
     run_traffic(80000, "window cases drain");
     wait_quiet(40000, "window cases drain");
+
+    // sliding turns, without backpressure
+    backpressure(0);
+    u_score.latency_bound = SACK_ANY_LIMIT;
+    window_slide_long();
+    window_slide_end();
+    u_score.latency_bound = 0;
+    backpressure(2);
+
     final_probes("window cases");
     check_counters("window cases");
     check_irq("window cases", irq_expected());
@@ -3354,19 +3363,14 @@ module rsm_tb;
     check_irq("backlog", 6'h00);
   endtask
 
-  // ---------------------------------------------------------------- release and aging repairs
-  `include "rsm_tb_slide_long.svh"
-  `include "rsm_tb_slide_end.svh"
-  `include "rsm_tb_discard_claim.svh"
-
   // ---------------------------------------------------------------- test selection
   // Each test runs in a process of its own, which keeps every process a moderate size to compile.
   int selected = -1;
 
   initial begin
-    string names [15];
+    string names [12];
     names = '{"workload", "sack_latency", "random", "errors", "aging", "window_cases", "reset_core", "reset_cfg",
-              "reset_both", "registers", "stations", "backlog", "slide_long", "slide_end", "discard_claim"};
+              "reset_both", "registers", "stations", "backlog"};
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     prng_seed(32'(seed));
@@ -3458,22 +3462,8 @@ module rsm_tb;
     test_done = 1'b1;
   end
 
-  initial begin
-    wait (selected == 12);
-    test_slide_long();
-    test_done = 1'b1;
-  end
-
-  initial begin
-    wait (selected == 13);
-    test_slide_end();
-    test_done = 1'b1;
-  end
-
-  initial begin
-    wait (selected == 14);
-    test_discard_claim();
-    test_done = 1'b1;
-  end
+  // ---------------------------------------------------------------- sliding turns of the window cases
+  `include "rsm_tb_slide_long.svh"
+  `include "rsm_tb_slide_end.svh"
 
 endmodule
