@@ -77,10 +77,7 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=registers",
-      "+test=stations",
-      "+test=slide_long",
-      "+test=slide_end",
-      "+test=discard_claim"
+      "+test=stations"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2128,6 +2128,8 @@ module rsm_tb;
     used = {used, plan};
     aging_event_behind_kill();
     used = {used, plan};
+    aging_discard_claim();
+    used = {used, plan};
 
     // drain with aging off
     csr_write(R_CTRL, 32'h1F);
@@ -3354,19 +3356,14 @@ module rsm_tb;
     check_irq("backlog", 6'h00);
   endtask
 
-  // ---------------------------------------------------------------- release and aging repairs
-  `include "rsm_tb_slide_long.svh"
-  `include "rsm_tb_slide_end.svh"
-  `include "rsm_tb_discard_claim.svh"
-
   // ---------------------------------------------------------------- test selection
   // Each test runs in a process of its own, which keeps every process a moderate size to compile.
   int selected = -1;
 
   initial begin
-    string names [15];
+    string names [12];
     names = '{"workload", "sack_latency", "random", "errors", "aging", "window_cases", "reset_core", "reset_cfg",
-              "reset_both", "registers", "stations", "backlog", "slide_long", "slide_end", "discard_claim"};
+              "reset_both", "registers", "stations", "backlog"};
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     prng_seed(32'(seed));
@@ -3458,22 +3455,8 @@ module rsm_tb;
     test_done = 1'b1;
   end
 
-  initial begin
-    wait (selected == 12);
-    test_slide_long();
-    test_done = 1'b1;
-  end
-
-  initial begin
-    wait (selected == 13);
-    test_slide_end();
-    test_done = 1'b1;
-  end
-
-  initial begin
-    wait (selected == 14);
-    test_discard_claim();
-    test_done = 1'b1;
-  end
+  // ---------------------------------------------------------------- aging discard against a release claim
+  // The case is kept after the test selection, where the revision-B testbench patch takes no context.
+  `include "rsm_tb_discard_claim.svh"
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// rsm_tb_discard_claim.svh  Aging discard against a release claim
+// rsm_tb_discard_claim.svh  Aging case of a discard against a release claim
 // ============================================================================
 
   // ================================================================ discard against a claimed station
@@ -25,7 +25,7 @@
   localparam int CLAIM_OPEN_AT     = 840;
   localparam int CLAIM_ROUND_LIMIT = 5000;
 
-  int claim_station    = 11;
+  int claim_station    = 21;
   int claim_others [2] = '{34, 35};
   int claim_other_seg [2];
 
@@ -169,21 +169,44 @@
   endtask
 
   // ---------------------------------------------------------------- case
-  // Station 11 meets its aging visit with a stale stalled mark, a hole at its third PB and its
+  // Station 21 meets its aging visit with a stale stalled mark, a hole at its third PB and its
   // candidate queued behind the turns of stations 34 and 35, whose reads wait for a held AR
   // channel. Each round ends the hold one cycle later, so the candidate leaves the queue at a
   // swept distance from the visit. The discard must wait for the turn or kill the candidate, and
   // no frame of the dropped window may be streamed after it.
-  task automatic test_discard_claim();
-    int id;
-    int rounds;
-    bring_up(1'b0);
-    configure(32'h3F, 12'h0B7, CLAIM_TICK_CYCLES - 1, CLAIM_LIMIT_TICKS, 1536, 6'h04);
-    backpressure(0);
+  task automatic aging_discard_claim();
+    int          id;
+    int          rounds;
+    int          ar_stall;
+    logic [31:0] ctrl;
+    logic [31:0] tick;
+    logic [31:0] limit;
+    logic [31:0] irq_enable;
+    logic [31:0] frame_errors;
+    ctrl = shadow_ctrl;
+    tick = shadow_tick;
+    limit = shadow_limit;
+    irq_enable = shadow_irq_enable;
+    ar_stall = pbm_ar_stall;
+    wait_quiet(20000, "before the discard claim");
+    csr_read(R_COUNTERS + 12'(4 * C_FRAME_ERROR), frame_errors);
+
+    // Irq marks each discard, so it follows DISCARD alone, and every window of the earlier cases
+    // closes first, because a closing sets DISCARD as well.
+    csr_write(R_IRQ_ENABLE, 32'h04);
+    csr_write(R_AGE_TICK, 32'(CLAIM_TICK_CYCLES - 1));
+    csr_write(R_AGE_LIMIT, 32'(CLAIM_LIMIT_TICKS));
+    csr_write(R_CTRL, 32'h3F);
+    wait_cycles(CLAIM_TICK_CYCLES * (CLAIM_LIMIT_TICKS + 2) + 8 * stations);
+    for (int s = 0; s < stations; s++) begin
+      id = tx_probe(s % LANES, s, 16'(ssn_base[s] - 16'd20000), 1'b0);
+      tx_send(id);
+    end
+    wait_lanes(6000, "windows closed before the discard claim");
+
     rounds = 2 * CLAIM_SWEEP + 2;
-    min_records = 5 * rounds;
-    min_msdus = 2 * rounds;
-    gen_pad_pct = 0;
+    min_records += 5 * rounds;
+    min_msdus += 2 * rounds;
     plan_clear();
 
     // Every PB of the other stations ends the frame of the PB before and starts the next, so
@@ -217,9 +240,24 @@
     aging_on = 1'b1;
     id = probe(0, claim_station, V_DUPLICATE, ssn_of(claim_station, seg_total(claim_station)), 1);
     wait_verdict(id);
+
+    // The other streams end in an open frame, which is closed and sent in full, so that their
+    // windows empty and can close in the later steps of the run.
+    for (int i = 0; i < 2; i++) begin
+      gen_to_segs(claim_others[i], seg_total(claim_others[i]) + 1);
+      send_rest(claim_others[i], claim_other_seg[i]);
+    end
     wait_quiet(20000, "discard claim");
     u_score.expect_count[C_DISCARD_DATA] = data_discards;
-    u_score.expect_count[C_DISCARD] = data_discards;
+    u_score.expect_count[C_DISCARD] = data_discards + u_score.deactivations;
+    u_score.expect_count[C_FRAME_ERROR] = int'(frame_errors);
     check_counters("discard claim");
     check_irq("discard claim", irq_expected());
+
+    // settings of the run restored
+    pbm_ar_stall = ar_stall;
+    csr_write(R_AGE_TICK, tick);
+    csr_write(R_AGE_LIMIT, limit);
+    csr_write(R_IRQ_ENABLE, irq_enable);
+    csr_write(R_CTRL, ctrl);
   endtask
