@@ -2128,6 +2128,8 @@ module rsm_tb;
     used = {used, plan};
     aging_event_behind_kill();
     used = {used, plan};
+    aging_discard_claim();
+    used = {used, plan};
 
     // drain with aging off
     csr_write(R_CTRL, 32'h1F);
@@ -3462,8 +3464,9 @@ module rsm_tb;
     test_done = 1'b1;
   end
 
-  // ---------------------------------------------------------------- sliding turns of the window cases
+  // ---------------------------------------------------------------- cases kept outside the revision-B patch context
   `include "rsm_tb_slide_long.svh"
   `include "rsm_tb_slide_end.svh"
+  `include "rsm_tb_discard_claim.svh"
 
 endmodule
