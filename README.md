@@ -149,6 +149,39 @@ bench, coverage and mutants give the same figures on it (specification
 sections 2.3 and 2.5, run record Row port: the scanner's station flop and
 the placement density).
 
+Three repairs of faults that corrupt or lose data followed, with one
+constraint repair, after release 1.1:
+- Commit e2daaae: a sliding turn longer than 128 PBs read PB 128 of the
+  turn from the turn's starting beat (the turn's PB count wraps), and a
+  sliding turn that ended promised the parser one PB more than it read. The
+  first PB of a turn now has a flag of its own, and the promise holds still
+  on the edge that ends the turn.
+- Commit 3c7c010: an aging discard could be decided while the release side
+  had popped the station's candidate or ran a turn other than the oldest,
+  and that turn then advanced the moved head. The tracker now holds a
+  discard while the scheduler claims the station other than by a queued
+  candidate, and a discard marks the station's queued candidates dead on
+  the next edge.
+- Commits 511b0b5, 8d187bd and 4d13718: each reset's assertion into the
+  other clock domain, through the clear of a register (core_up, write_request),
+  was untimed, because STA does not time through clear arcs by default. The
+  SDC now sets sta_preset_clear_arcs_enabled and holds those paths to the
+  reset bound; the assertion of a reset into its own domain is a false path,
+  and so is a clocked path with a synchroniser's output falling, which the
+  assertion no_clocked_fall in rsm_reset_sync checks in every bench run
+  (it fails on a synchroniser that toggles). The hand-off SDC sets the same
+  variable.
+
+The bench has a directed case for each fault: window_slide_long and
+window_slide_end in test=window_cases and aging_discard_claim in
+test=aging. Each fails on the RTL of release 1.1 (a read of PB 17380 from
+beat 30, an MSDU taken from a PB never read, a frame of a discarded window
+streamed after the discard and the tracker's advance_landed assertion) and
+passes on the repaired RTL; the bench, coverage and mutants pass (control
+survivor: sign-off's mutant 110, the stalled-mark mutant proved equivalent
+by tests/equiv/mutant109). The layout figures in the tables above are of
+release 1.1's RTL and constraints.
+
 Closed:
 - Specification, interface manual (revision B in section 12), integration
   notes and review table (doc/).
@@ -159,8 +192,9 @@ Closed:
   when run alone (see Open).
 - Self-checking top-level bench of twelve runs, all passing, with coverage
   and mutants in CI. Control-logic mutants: 19 of 20 caught; the 20th,
-  mutant 109, is proved equivalent by k-induction
-  (tests/equiv/mutant109/run.sh, 3 minutes).
+  the stalled-mark mutant (sign-off's number 110 on the present RTL, 109
+  before the repairs), is proved equivalent by k-induction
+  (tests/equiv/mutant109/run.sh, 4 minutes, proof PASS on the present RTL).
 - The release backlog at four full lanes over 48 stations is bounded
   (`make backlog`).
 - The flow, all scripted stages of `make signoff`: synthesis, the fixed
@@ -273,7 +307,8 @@ moved. `make backlog` runs four full lanes over 48 stations for about
 traces the release through test=stations and accounts for every output and
 read-port cycle of its drain; it fails when its ideal release differs from
 the bench's.
-tests/equiv/mutant109/run.sh proves control-logic mutant 109 equivalent in
+tests/equiv/mutant109/run.sh proves the stalled-mark mutant (the project's
+label 109) equivalent in
 two k-induction runs: with every input of the release unit free, the two
 stalled marks of a station differ only in a cycle in which release reports
 that station busy, and the tracker, given exactly that, takes the same
