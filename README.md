@@ -23,6 +23,10 @@ runs/r3/. Global route left no overflow in run r4, as in run d8;
 runs/figures/rsm_groute_congestion.png maps the overflow that run s5's
 global route left, for the record.
 
+The present commit repairs three RTL faults and one constraint of
+release 1.1 (see Status); its layout and sign-off are open, so the figures
+below are release 1.1's.
+
 Release 1.1 is commit 43eb7b1, built from a clean checkout by run r6
 (`make signoff`: both revisions, their sign-off runs, own checks and
 hand-off views, status 0) and judged by `signoff run --release` on both
@@ -229,6 +233,14 @@ Closed:
   `make layer-xor-bad`). On runs r4 and s10 all pass.
 
 Open:
+- Layout and sign-off of the repaired RTL and constraints. Run r10, `make`
+  of the layout stages on a clean clone of commit 4d13718, had placed,
+  built the tree, routed with no overflow and no routing violation, and was
+  in its first ECO round when this was written (runs of the rsm flow,
+  section Runs r7 to r10). Until `make signoff` has run on the present
+  commit, the figures and verdicts in the tables above are release 1.1's,
+  whose RTL has the three faults and whose constraints leave the reset
+  assertion into the other domain untimed.
 - Release over many stations (its row in signoff/pending): the drain goal
   misses by 685 cycles with the packet-buffer read port 99% busy. The read
   port must carry padding beats and header beats read again, and a model of
