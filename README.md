@@ -235,9 +235,10 @@ Closed:
 Open:
 - Layout and sign-off of the repaired RTL and constraints. Run r10, `make`
   of the layout stages on a clean clone of commit 4d13718, had placed,
-  built the tree, routed with no overflow and no routing violation, and was
-  in its first ECO round when this was written (runs of the rsm flow,
-  section Runs r7 to r10). Until `make signoff` has run on the present
+  built the tree and routed with no overflow and no routing violation; its
+  fourth ECO round left setup at -0.49 ns (cause not examined), and it was
+  stopped in the fifth round (runs of the rsm flow, section Runs r7 to
+  r10). Until `make signoff` has run on the present
   commit, the figures and verdicts in the tables above are release 1.1's,
   whose RTL has the three faults and whose constraints leave the reset
   assertion into the other domain untimed.
