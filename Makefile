@@ -126,7 +126,7 @@ VIEWS_OUT  := $(PNR)/views
 $(STAMPS)/3_cts.sig:     $(SETUP) $(PNR)/2_place.odb flow/cts.tcl flow/netlist.tcl $(CLOCKS)
 $(STAMPS)/4_groute.sig:  $(SETUP) $(PNR)/3_cts.odb flow/route.tcl flow/layout_edits.tcl $(CLOCKS)
 $(STAMPS)/5_route.sig:   $(SETUP) $(PNR)/4_groute.odb flow/droute.tcl flow/layout_edits.tcl
-$(STAMPS)/5_eco.sig:     $(SETUP) $(PNR)/5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/clock_trim.tcl \
+$(STAMPS)/5_eco.sig:     $(SETUP) $(PNR)/5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/or_split.tcl flow/clock_trim.tcl \
                          flow/layout_edits.tcl flow/held_route.tcl flow/held_wires.py $(CLOCKS)
 $(STAMPS)/6_final.sig:   $(SETUP) $(PNR)/5_eco.odb flow/finish.tcl flow/layout_edits.tcl $(CLOCKS) scripts/def2gds.py
 $(STAMPS)/views.sig:     $(SETUP) $(PNR)/6_final.odb flow/views.tcl
@@ -158,7 +158,8 @@ $(PNR)/5_route.odb: $(STAMPS)/5_route.sig
 # whole block again from its guides (about 50 minutes); the second also
 # sets the clock branches; the last four set the branches again, repair
 # timing and antennas, each routing only the nets it changed with every
-# other wire held. While the last round leaves antenna nets (antenna_nets
+# other wire held; the sixth also rebuilds slow OR gates on failing paths
+# (flow/or_split.tcl). While the last round leaves antenna nets (antenna_nets
 # in its summary), up to four more rounds repeat it with diodes sized to
 # each clock gate's ratio (flow/eco.tcl); a trial on run r5's sixth round
 # needed three. Finishing reads the last round's database.

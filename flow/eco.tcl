@@ -43,6 +43,9 @@ set eco_held     [expr {[dict get $eco_plan route] eq "held"}]
 if {[dict get $eco_plan route] ni {whole held}} {
   error "ECO round $eco_round: unknown route [dict get $eco_plan route]"
 }
+if {$eco_repair ni {0 1 split}} {
+  error "ECO round $eco_round: unknown repair $eco_repair"
+}
 if {$eco_antennas ni {none repair reroute diodes} || ($eco_antennas eq "repair") == $eco_held} {
   error "ECO round $eco_round: antennas $eco_antennas does not go with a [dict get $eco_plan route] route"
 }
@@ -428,11 +431,23 @@ if {$eco_trim} {
 
 # ---------------------------------------------------------------- timing
 set_placement_padding -masters $tie_master -left $place_pad_tie -right $place_pad_tie
-if {$eco_repair} {
+# A round whose repair is split also rebuilds the slow OR gates of failing
+# paths (flow/or_split.tcl) and repairs setup without pin swaps: run r10's
+# sixth round stopped in a pin swap (a crash in GlobalRouter::addDirtyNet
+# on the swapped pin's net).
+if {$eco_repair ne "0"} {
+  set setup_options {}
   repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
+  if {$eco_repair eq "split"} {
+    source flow/or_split.tcl
+    set split [split_slow_ors $eco_split_margin eco$eco_round $reports/${eco_tag}_or_split.rpt]
+    puts "eco: $split OR gates rebuilt from NOR and NAND"
+    puts $summary "or_gates_split $split"
+    set setup_options {-skip_pin_swap}
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options
   repair_timing -hold -hold_margin $eco_hold_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options
 }
 
 # Cells that kept their master stay where they are while the new and

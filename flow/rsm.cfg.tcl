@@ -366,8 +366,14 @@ set eco_rounds {
   3 {trim 1 repair 0 antennas none    route held}
   4 {trim 0 repair 1 antennas reroute route held}
   5 {trim 0 repair 1 antennas diodes  route held}
-  6 {trim 0 repair 1 antennas diodes  route held}
+  6 {trim 0 repair split antennas diodes route held}
 }
+# The sixth round also rebuilds each or3 and or4 whose output has less setup
+# slack than this (ns) from NOR and NAND (flow/or_split.tcl). The fourth and
+# fifth rounds of run r10 ended at +0.05 and +0.03 ns on the repair's
+# estimate and at -0.49 and -0.38 ns on extraction, on paths through such
+# gates; the margin also takes gates on paths that only just meet.
+set eco_split_margin 0.2
 # With every other wire held, only the rerouted nets' parasitics change, so
 # the held rounds repair with smaller margins; the hold margin still covers
 # the typical corner, which the ECO does not load (run s8: -0.041 ns at the
