@@ -126,7 +126,7 @@ VIEWS_OUT  := $(PNR)/views
 $(STAMPS)/3_cts.sig:     $(SETUP) $(PNR)/2_place.odb flow/cts.tcl flow/netlist.tcl $(CLOCKS)
 $(STAMPS)/4_groute.sig:  $(SETUP) $(PNR)/3_cts.odb flow/route.tcl flow/layout_edits.tcl $(CLOCKS)
 $(STAMPS)/5_route.sig:   $(SETUP) $(PNR)/4_groute.odb flow/droute.tcl flow/layout_edits.tcl
-$(STAMPS)/5_eco.sig:     $(SETUP) $(PNR)/5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/or_split.tcl flow/clock_trim.tcl \
+$(STAMPS)/5_eco.sig:     $(SETUP) $(PNR)/5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/or_split.tcl flow/eco_cleanup.tcl flow/clock_trim.tcl \
                          flow/layout_edits.tcl flow/held_route.tcl flow/held_wires.py $(CLOCKS)
 $(STAMPS)/6_final.sig:   $(SETUP) $(PNR)/5_eco.odb flow/finish.tcl flow/layout_edits.tcl $(CLOCKS) scripts/def2gds.py
 $(STAMPS)/views.sig:     $(SETUP) $(PNR)/6_final.odb flow/views.tcl
@@ -162,7 +162,11 @@ $(PNR)/5_route.odb: $(STAMPS)/5_route.sig
 # (flow/or_split.tcl). While the last round leaves antenna nets (antenna_nets
 # in its summary), up to four more rounds repeat it with diodes sized to
 # each clock gate's ratio (flow/eco.tcl); a trial on run r5's sixth round
-# needed three. Finishing reads the last round's database.
+# needed three. A last step (flow/eco_cleanup.tcl) then upsizes the driver
+# of each net over its slew limit that the repair left (a net held constant
+# by case analysis), and routes again those drivers' nets and the nets that
+# a held route of any round left in violation, with the nets of the cells
+# under each violation, into 5_eco.odb, which finishing reads.
 ECO_ROUNDS       := 1 2 3 4 5 6
 ECO_EXTRA_ROUNDS := 7 8 9 10
 
@@ -170,7 +174,7 @@ eco: $(PNR)/5_eco.odb
 
 $(PNR)/5_eco.odb: $(STAMPS)/5_eco.sig
 	mkdir -p $(LOGS)
-	rm -f $(PNR)/5_eco_[0-9]*.odb
+	rm -f $(PNR)/5_eco_[0-9]*.odb $(REPORTS)/5_eco_*
 	for round in $(ECO_ROUNDS); do \
 	  RSM_ECO_ROUND=$$round $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_eco_$${round}_extract.log; \
 	  RSM_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco_$$round.log; \
@@ -185,7 +189,9 @@ $(PNR)/5_eco.odb: $(STAMPS)/5_eco.sig
 	  RSM_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco_$$round.log; \
 	  last=$$round; \
 	done; \
-	test -s $(PNR)/5_eco_$$last.odb && cp $(PNR)/5_eco_$$last.odb $@
+	test -s $(PNR)/5_eco_$$last.odb; \
+	RSM_ECO_LAST=$$last $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_eco_cleanup_extract.log; \
+	RSM_ECO_LAST=$$last $(OPENROAD) flow/eco_cleanup.tcl 2>&1 | tee $(LOGS)/5_eco_cleanup.log
 
 # The GDS takes the kit's cell layouts and the SRAM layouts, with every LEF
 # named by an absolute path.
