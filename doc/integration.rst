@@ -56,7 +56,7 @@ including eight SRAM clock pins, within 3.5 ns of that pin at the slow corner,
 with at most 0.6 ns of skew. The chip's other trees are built to the same
 insertion target.
 
-The insertion delay of run r4 is listed below, from the project's clock
+The insertion delay of run r10 is listed below, from the project's clock
 report on sign-off's parasitics. The figures are late arrivals with the
 SDC's 5% derate, from the pin to every register and SRAM clock pin, and are
 the same in both modes.
@@ -65,16 +65,16 @@ the same in both modes.
 Corner         clk_core sinks       Skew      SRAM pins,   clk_cfg sinks        Skew
                                               latest
 =============  ===================  ========  ===========  ===================  ========
-ss_100C_1v60   2.865 to 3.453 ns    0.588 ns  3.416 ns     2.695 to 3.148 ns    0.453 ns
-tt_025C_1v80   1.600 to 1.977 ns    0.377 ns  1.957 ns     1.469 to 1.699 ns    0.230 ns
-ff_n40C_1v95   1.056 to 1.297 ns    0.240 ns  1.282 ns     0.964 to 1.117 ns    0.153 ns
+ss_100C_1v60   2.926 to 3.439 ns    0.513 ns  3.264 ns     2.854 to 3.299 ns    0.446 ns
+tt_025C_1v80   1.611 to 1.944 ns    0.333 ns  1.854 ns     1.550 to 1.774 ns    0.224 ns
+ff_n40C_1v95   1.064 to 1.281 ns    0.216 ns  1.218 ns     1.018 to 1.161 ns    0.143 ns
 =============  ===================  ========  ===========  ===================  ========
 
-Run r4 meets both limits at every corner, as run s10 did (run s8 missed them
+Run r10 meets both limits at every corner, as runs r4 and s10 did (run s8 missed them
 at the slow corner, with 58 sinks of two south-west branches after 3.5 ns
 and 0.666 ns of skew). The port budgets of section 5 are taken against the
-mean arrival at the block's port registers, which is 2.982 ns for clk_core
-and 2.901 ns for clk_cfg at the slow corner in run r4 (sign-off's clocks
+mean arrival at the block's port registers, which is 3.028 ns for clk_core
+and 3.044 ns for clk_cfg at the slow corner in run r10 (sign-off's clocks
 check). The registers of the chip that face the block's ports must be
 clocked at that latency, so that the budgets hold on both sides. The timing
 model carries the block's insertion as its minimum and maximum clock tree
@@ -270,9 +270,9 @@ Constants such as ``pb_awlen`` and ``pb_wstrb`` have no arc in the model.
 
 Revision B uses spare cells for its two changes and leaves the rest for later
 metal-only changes. The figures below come from the spare report of the
-hand-off (scripts/spare_report.py) on the final databases of run r4
-(revision A and revision B, built from it); runs s10 and b6, and s8 and b4,
-gave the same reports. A logic spare counts as
+hand-off (scripts/spare_report.py) on the final databases of run r10
+(revision A and revision B, built from it). Runs r4, s10 and b6 gave the
+same counts by type on the layout of release 1.1, with other groups. A logic spare counts as
 used once one of its inputs other than the clock and scan pins leaves its
 group's tie nets, and a tie cell once its nets reach a cell outside the
 spares or a port.
@@ -299,31 +299,31 @@ one. A group is complete when none of its cells is used.
 Region          Groups      Complete after revision B
 ==============  ==========  ===========================
 North west      69          69
-North centre    85          82
+North centre    85          83
 North east      74          74
-Middle west     119         115
-Middle centre   126         126
+Middle west     121         116
+Middle centre   124         124
 Middle east     130         130
-South west      73          73
-South centre    78          78
+South west      74          74
+South centre    77          77
 South east      72          72
 All             826         819
 ==============  ==========  ===========================
 
 Revision B took its cells from seven groups. The arbiter's mask uses groups
-spare_g316, spare_g317, spare_g332 and spare_g333, at x 708 to 795 um and
-y 1,100 to 1,174 um, beside the merge unit in the corridor. The status bit
-uses spare_g520, spare_g532 and spare_g772 at x 1,759 to 1,841 um and
-y 1,728 to 1,775 um, north of ``u_sack``, among them the flop
+spare_g130, spare_g316, spare_g317, spare_g332 and spare_g333, at x 706 to
+801 um and y 1,100 to 1,247 um, beside the merge unit in the corridor. The
+status bit uses spare_g520 and spare_g532 at x 1,761 to 1,844 um and
+y 1,772 to 1,778 um, north of ``u_sack``, among them the flop
 spare_g520_sdfrtp_1_0, which stays on its clk_core leaf and in its scan
 chain.
 
-In revision A no row site is farther than 53.8 um from a group, against the
+In revision A no row site is farther than 53.7 um from a group, against the
 60 um of the specification. After revision B the farthest site from a
-complete group is 114.6 um, at the seven groups revision B used. Measured to
-a free cell of each type instead, the farthest site is 54.5 um (nor2_2),
-54.7 um (inv_2), 63.7 um (sdfrtp_1), 64.1 um (conb_1, which stands at the end
-of each group), 88.1 um (nand2_2) and 111.9 um (mux2_2). A later change in
-that part of the corridor therefore takes its NAND and MUX cells from the
-next groups, about 75 um away.
+complete group is 114.9 um, at the seven groups revision B used. Measured to
+a free cell of each type instead, the farthest site is 54.7 um (nor2_2),
+63.7 um (sdfrtp_1), 64.1 um (conb_1, which stands at the end of each
+group), 74.6 um (inv_2), 78.7 um (nand2_2) and 111.9 um (mux2_2). A later
+change in that part of the corridor therefore takes its NAND, inverter and
+MUX cells from the next groups, about 75 um away.
 

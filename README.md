@@ -11,85 +11,66 @@ sky130 (sky130_fd_sc_hd, eight sky130_sram_macros) at 75 MHz.
 
 ![Routed rsm block](runs/figures/rsm_routed.png)
 
-The picture shows the routed block of run r4, the first `make signoff` on
-a clean clone of this flow, whose layout run r6 built again byte for byte: the four staging SRAMs in the west half around
-the 610 um corridor, the station-record, descriptor and context SRAMs in the
-east half, and the logic in the corridor and the bands north and south of
-the SRAMs. Excerpts of its reports (worst path of each mode, corner and
-check, the worst setup path, the IR drop, the project's own checks and the
-sign-off runs' own lines) are in runs/r6/ and runs/r4/, those of earlier runs in
+The picture shows the routed block of run r10, the layout of release 1.2:
+the four staging SRAMs in the west half around the 610 um corridor, the
+station-record, descriptor and context SRAMs in the east half, and the
+logic in the corridor and the bands north and south of the SRAMs. Excerpts
+of its reports (worst path of each mode, corner and check, the worst setup
+path, the IR drop, the project's own checks and the sign-off runs' own
+lines) are in runs/r10/, those of earlier runs in runs/r6/, runs/r4/,
 runs/s10/, runs/s9/, runs/s8/, runs/s7/, runs/s5/, runs/s1/, runs/r2/ and
-runs/r3/. Global route left no overflow in run r4, as in run d8;
+runs/r3/. Global route left no overflow in run r10, as in runs r4 and d8;
 runs/figures/rsm_groute_congestion.png maps the overflow that run s5's
 global route left, for the record.
 
-The present commit repairs three RTL faults and one constraint of
-release 1.1 (see Status); its layout and sign-off are open, so the figures
-below are release 1.1's.
-
-Release 1.1 is commit 43eb7b1, built from a clean checkout by run r6
-(`make signoff`: both revisions, their sign-off runs, own checks and
-hand-off views, status 0) and judged by `signoff run --release` on both
-configurations in run r6's build folder. Both release verdicts are SIGNOFF
-FAIL, each failed only on the drain goal over many stations, which stays
-open in signoff/pending after three attempts: the design is not signed
-off. Release 1.1 differs from release 1.0 (commit 846a482, run r4 and its
-two release runs, with the same verdicts) in run records, documents, the
-wording of the drain goal's pending row, the drain and backlog scripts, and
-the ECO stage's extra rounds, which repeat the last round while it leaves
-antenna nets: a second
-clean-checkout run of release 1.0's flow (run r5) placed three spare flops
-in another orientation, and its layout failed the antenna check; the extra
-rounds clear it (run r5b). Run r6 built run r4's layout again byte for
-byte and ran no extra round. Commits after 43eb7b1 change only run records
-and the README.
+Release 1.2 is commit 9d1a5cc: release 1.1 with three RTL faults and one
+constraint repaired (see Status), and two additions to the ECO stage that
+its layout needed. It was built by run r10 and judged by its sign-off runs
+(SIGNOFF OPEN for both revisions, open only on the drain goal over many
+stations, which stays open in signoff/pending after three attempts) and by
+`signoff run --release` on revision A (see below): the design is not
+signed off. Run r10 is not one `make signoff` from an empty folder: it is
+a clean clone of commit 4d13718 built to its fifth ECO round, carried on by
+hand in the same folder with the flow of commits bd6cae3 and 9d1a5cc,
+whose rounds one to five are those of 4d13718 (runs of the rsm flow,
+sections Runs r7 to r10 and Run r10 continued). A `make signoff` of
+9d1a5cc from an empty folder has not been run. Release 1.1 is commit
+43eb7b1 (run r6) and release 1.0 commit 846a482 (run r4), each with the
+same verdicts; their figures are in runs/r6/, runs/r4/ and the run records.
 
 ## Targets and results, revision A
 
-Run r6 is `make signoff` on a clean clone of commit 43eb7b1 with an empty
-build folder. It ran to its end with status 0 in 3 hours 45 minutes and
-gave SIGNOFF OPEN for both revisions, open only on the drain goal
-(revision A 29 checks passed, runs/r6/signoff.log; revision B 30,
-runs/r6/revb/signoff.log), with every own check passing. Its placement,
-routed block, ECO rounds and final database are run r4's byte for byte,
-and every figure below is the same in both runs (runs of the rsm flow,
-section Run r6).
+Run r10 built release 1.2's layout (runs of the rsm flow, sections Runs
+r7 to r10 and Run r10 continued). Its sign-off run of revision A
+(`signoff run signoff/rsm.toml --record`, runs/r10/signoff.log) gave
+SIGNOFF OPEN with 27 checks passed, open only on the drain goal; lock was
+not applicable there, since the run's folder has no locked limits beside
+it, and `signoff lock` in the working checkout passes. The record check
+wrote its figures to runs/signoff.csv (`--record`, since the repairs moved
+the recorded counts). Every own check passes (runs/r10/own_checks.txt).
+Every figure that rests on the SRAMs' timing rests on their typical-only
+views and is an estimate.
 
-Run r4 is `make signoff` on a clean clone of commit 846a482 with an empty
-build folder: synthesis, every layout stage, the six ECO rounds, the views,
-the sign-off runs and own checks of both revisions and `make handoff` for
-both. It was stopped once during sign-off, by the end of its controlling
-shell, and run again in the same folder, which redid only the sign-off
-steps because every stage's content stamp matched (runs of the rsm flow,
-section Run r4). Its sign-off run of revision A gave SIGNOFF FAIL with 28
-checks passed, failed on rtl and open on the drain goal. The rtl check ran
-while the machine was out of memory, with two release runs beside the
-sign-off of both revisions (the kernel stopped three of their processes),
-and found 863 registers unmatched. Run alone on the same files afterwards
-(`signoff run signoff/rsm.toml --only rtl`, runs/r4/rtl_alone.log), it
-passed 7 of 7 items, with the figures of run s10. Every figure that rests
-on the SRAMs' timing rests on their typical-only views and is an estimate.
-
-| Target | Requirement | Measured (runs r4 and r6) | Source |
+| Target | Requirement | Measured (run r10) | Source |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 | met: +0.045 ns at ss_100C_1v60 in func (u_release/u_fetch/probe_valid to u_tracker/p3_landed[11]), +3.320 ns at tt, +4.411 ns at ff; shift met (run s10: +0.052 ns) | sign-off slack |
-| hold, every mode and corner | slack >= 0 | met: +0.080 ns at ff_n40C_1v95, +0.169 ns at tt, +0.385 ns at ss | sign-off slack |
-| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.865 to 3.453 ns at ss_100C_1v60 (SRAM pins up to 3.416 ns), 1.600 to 1.977 ns at tt, 1.056 to 1.297 ns at ff; clk_cfg 2.695 to 3.148 ns at ss; both modes alike (run s10: up to 3.451 ns) | own clock report |
-| clock skew | <= 0.6 ns | clk_core 0.588 ns at ss, 0.377 ns at tt, 0.240 ns at ff; clk_cfg 0.453, 0.230 and 0.153 ns (run s10: 0.582 ns at ss) | own clock report |
+| setup, every mode and corner | slack >= 0 | met: +0.127 ns at ss_100C_1v60 in func (u_release/u_parse/lane_hot[0] to the clock gate clock_gate_8_copy1), +3.424 ns at tt, +4.438 ns at ff; shift +16.558 ns at ss | sign-off slack |
+| hold, every mode and corner | slack >= 0 | met: +0.082 ns at ff_n40C_1v95, +0.154 ns at tt, +0.387 ns at ss, in both modes | sign-off slack |
+| insertion delay, clk_core and clk_cfg | <= 3.5 ns at every corner, SRAM pins included | clk_core 2.926 to 3.439 ns at ss_100C_1v60 (SRAM pins up to 3.264 ns), 1.611 to 1.944 ns at tt, 1.064 to 1.281 ns at ff; clk_cfg 2.854 to 3.299 ns at ss; both modes alike | own clock report |
+| clock skew | <= 0.6 ns | clk_core 0.513 ns at ss, 0.333 ns at tt, 0.216 ns at ff; clk_cfg 0.446, 0.224 and 0.143 ns | own clock report |
 | clock pin slew | <= 150 ps at tt_025C_1v80 | 136 ps | sign-off clocks |
-| routing | met1 to met4, no violation | none; every ECO round ended clean | sign-off routing |
+| routing | met1 to met4, no violation | none, after the ECO stage's last step routed again the two met1 spacing violations that the fifth round's held route left | sign-off routing |
 | global-route overflow before detailed routing | none | none | flow log |
-| antennas | none | none, after 8,429 diodes at global route, 1,049 and 492 in the two whole ECO rounds, layer changes on the 58 antenna nets and 3 diodes on clock nets in the fourth held round, 21 diodes and 5 SRAM-pin buffers in the fifth and 8 diodes in the sixth | sign-off antenna |
+| antennas | none | none, after 9,655 diodes at global route, 1,148 and 439 in the two whole ECO rounds, layer changes on 47 antenna nets and 2 diodes in the fourth held round, 6 in the fifth, and one a round in the sixth to tenth beside one scan input | sign-off antenna |
 | DRC | clean | clean (the kit's deck, density not checked) | sign-off drc |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off lvs |
 | equivalence, synthesis to layout | proved | equiv passes | sign-off equiv |
-| equivalence, RTL to layout | proved | passed in run r6's sign-off run (7 of 7); failed in run r4's (863 registers unmatched, out of memory) and passed on the same files run alone and in the release run | sign-off rtl, runs/r6/signoff.log, runs/r4/rtl_alone.log, runs/r4/release.log |
-| electrical | within the Liberty and SDC limits | met at every corner | sign-off electrical |
-| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.89% on VPWR and 0.86% on VGND at 145 mW (estimate) | sign-off ir |
-| scan | 8 chains within 5% | 8 chains of 1,781 to 1,782 flops (0.06%); shift simulation flushes every chain of the final netlist with 0 wrong bits | own checks |
-| clock gating | throughout | 92.7% of flops (12,443 of 13,425) behind 414 inferred gates | `make synth` |
-| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601, 5,837,464 um2), 45.97% in the layout check | floorplan log, own layout check |
-| spare cells | >= 2% of instances, <= 60 um | 826 groups, 11.85% of instances, farthest site 53.8 um | own layout check |
+| equivalence, RTL to layout | proved | rtl passes, 7 of 7 (12 of 40,660 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl |
+| electrical | within the Liberty and SDC limits | met at every corner, after the ECO stage's last step took the test_mode port buffer from buf_4 to buf_6 (1.525 ns against 1.5 ns before) | sign-off electrical |
+| static IR drop | <= 2.5% per rail, fed at the met5 strap ends | 0.88% on VPWR and 0.87% on VGND at 145 mW (estimate) | sign-off ir |
+| scan | 8 chains within 5% | 8 chains of 1,782 to 1,783 flops (0.06%); shift simulation flushes every chain of the final netlist with 0 wrong bits | own checks |
+| clock gating | throughout | 92.6% of flops (12,444 of 13,432) behind 414 inferred gates | `make synth` |
+| outline | 1.6:1, 46% utilisation | die 3057.16 x 1909.44 um (1.601, 5,837,464 um2), 45.98% in the layout check | floorplan log, own layout check |
+| spare cells | >= 2% of instances, <= 60 um | 826 groups, 11.83% of instances, farthest site 53.7 um | own layout check |
 | SACK latency without contention | <= 6 cycles | 6 | bench, test=sack_latency |
 | SACK latency, four last words on one edge | 12 cycles (specified bound) | 12 | bench, test=sack_latency |
 | lane throughput | no stall at one word per cycle | 0 stall cycles | bench, test=workload |
@@ -97,14 +78,16 @@ on the SRAMs' timing rests on their typical-only views and is an estimate.
 | release over all stations | drain within an ideal release + 68 cycles | 2,635 against 1,950 (missed by 685); the best release that follows the specification misses by about 160 in a model (`make drain`); the backlog at four full lanes over 48 stations is bounded (tests/backlog) | bench, test=stations and test=backlog |
 | mutants | 85% of all, 70% of control | 100% of all (30), 95% of control (19 of 20; the 20th is proved equivalent) | sign-off mutants, tests/equiv/mutant109 |
 | coverage | 90% of lines and branches | 99.08% of lines, 98.63% of branches | sign-off coverage |
-| size | about 36,000 cells | 45,275 cells at STATIONS = 48 (26% over; the specification's estimate is about 45,000, and sign-off's ceiling of 72,000 is a bound) | sign-off size |
+| size | about 36,000 cells | 45,365 cells at STATIONS = 48 (26% over; the specification's estimate is about 45,000, and sign-off's ceiling of 72,000 is a bound) | sign-off size |
 
-The record check passes: run r4's figures lie within 2% of
-runs/signoff.csv, which holds runs s10 and b6 (`--record` was not used in
-run r4). `signoff run --release` on run r4's build folder, with no other
-sign-off run beside it, gave SIGNOFF FAIL with 29 checks passed, failed
-only on the drain goal, which a release run takes as a failure while it is
-pending; rtl passed 7 of 7 there (runs/r4/release.log).
+`signoff run signoff/rsm.toml --release` on run r10's build folder (with
+its own output folder, from 04:32 to 05:45, beside revision B's sign-off
+run) gave SIGNOFF FAIL with 28 checks passed, failed only on the drain
+goal, which a release run takes as a failure while it is pending; record
+passed 23 of 23 against the figures that run r10 had written, and rtl 7 of
+7 (runs/r10/release.log). The release run of revision B was not run on run
+r10's layout, for lack of time in the session; its sign-off run above is
+open only on the same goal.
 
 ## Revision B
 
@@ -116,29 +99,35 @@ the revision-A flow stay as they are. eco/revb_eco.tcl maps the change onto
 spare cells of revision A's final database and routes only the changed
 nets, in a scratch session where every other net is held as metal.
 
-Run r4 built revision B from its revision-A layout with the committed
-scripts (`make revb-tb revb-synth revb` inside make signoff) and signed it
-off with `signoff run signoff/rsm_revb.toml` (runs/r4/revb/signoff.log),
-which gave SIGNOFF OPEN with 30 checks passed, open only on the drain goal,
-which has its row under rsm_revb. Its figures are listed below. Runs b2 to
-b6 built it on earlier layouts with the same gates and groups.
+Run r10 built revision B from its revision-A layout with the committed
+scripts (`make revb-tb revb-synth revb`, run by hand with the final
+database taken as made, see Status) and signed it off with `signoff run
+signoff/rsm_revb.toml --record` (runs/r10/revb/signoff.log), which gave
+SIGNOFF OPEN with 28 checks passed, open only on the drain goal, which has
+its row under rsm_revb; lock was not applicable there, as for revision A.
+Its figures are listed below. Runs r4 and b2 to b6 built it on earlier
+layouts with the same gates.
 
-| Target | Requirement | Measured (run r4) | Source |
+| Target | Requirement | Measured (run r10) | Source |
 |---|---|---|---|
-| gates | at most 30, all spare cells | 22 gates (10 nand2_2, 1 nor2_2, 6 inv_2, 5 mux2_2) and 1 spare sdfrtp_1 from 7 spare groups, as in runs b2 to b6; no cell added, removed, resized or moved | ECO summary, sign-off goals |
+| gates | at most 30, all spare cells | 22 gates (10 nand2_2, 1 nor2_2, 6 inv_2, 5 mux2_2) and 1 spare sdfrtp_1 from 7 spare groups, the same cells as in runs r4 and b2 to b6 from groups of the new layout; no cell added, removed, resized or moved | ECO summary, sign-off goals |
 | layers through li1 and licon | unchanged | every XOR below mcon empty (eco/base_layers_xor.py in make revb, 21 layers) | make revb |
-| clock tree | frozen, the new flop on an existing leaf and chain | the flop spare_g520_sdfrtp_1_0 stays on clk_leaf_131 and in its chain; frozen check 9 of 9 | sign-off frozen |
+| clock tree | frozen, the new flop on an existing leaf and chain | the flop spare_g520_sdfrtp_1_0 stays on clk_leaf_132 and in its chain; frozen check 9 of 9 | sign-off frozen |
 | equivalence to the revised RTL | proved | equiv and rtl pass | sign-off equiv, rtl |
 | bench | every case passes; the new cases fail on revision A | 12 of 12 runs pass on revision B (bench 15 of 15 items); the comparison with revision A's RTL is run b2's | sign-off bench |
 | mutants and coverage | as revision A | pass | sign-off mutants, coverage |
-| routing | no violation | none; 45 nets routed again in 225 s with every other net held as metal, no antenna net among them, and the wires of the 58,435 held nets compared unchanged | sign-off routing, ECO summary |
+| routing | no violation | none; 45 nets routed again in 349 s with every other net held as metal, no antenna net among them, and the wires of the 58,507 held nets compared unchanged | sign-off routing, ECO summary |
 | LVS, DRC | clean | clean | sign-off lvs, drc |
-| setup, hold | as revision A | met at every corner in both modes: setup +0.045 ns, hold +0.079 ns | sign-off slack |
+| setup, hold | as revision A | met at every corner in both modes: setup +0.127 ns, hold +0.082 ns | sign-off slack |
 | electrical, antennas | as revision A | electrical met; no antenna net | sign-off electrical, antenna |
-| own checks | as revision A | all pass: scan shift with 0 wrong bits in 8 chains, both reset simulations, the clock report (3.453 ns, 0.588 ns of skew at ss, as revision A), the layout check and the layer XOR (28 layers, 0 differ) | own checks, runs/r4/revb/own_checks.txt |
-| spare cells left | a note for later changes | 7,411 of 7,434 cells, 819 of 826 groups complete; the farthest site from a complete group is 114.6 um near the seven groups used (spare report of run r4, the same as runs b6 and b4; the layout check, which counts every group, reads 53.8 um) | spare report, doc/integration.rst |
+| own checks | as revision A | all pass: scan shift with 0 wrong bits in 8 chains, both reset simulations, the clock report (3.439 ns, 0.513 ns of skew at ss, as revision A), the layout check and the layer XOR (28 layers, 0 differ) | own checks, runs/r10/revb/own_checks.txt |
+| spare cells left | a note for later changes | 7,411 of 7,434 cells, 819 of 826 groups complete; the farthest site from a complete group is 114.9 um near the seven groups used (spare report of run r10; the layout check, which counts every group, reads 53.7 um) | spare report, doc/integration.rst |
 
-`make handoff` wrote the views of both revisions in run r4 (build/handoff/rev_a and rev_b: GDS, LEF, netlist, Liberty and SPEF at three corners, each corner in a session of its own, and both modes' SDC). make signoff exited with an error, on revision A's rtl check alone. `signoff run signoff/rsm_revb.toml --release` on run r4's layout gave SIGNOFF FAIL with 30 checks passed, failed only on the drain goal (runs/r4/revb/release.log).
+`make handoff` wrote the views of both revisions in run r10
+(build/handoff/rev_a and rev_b: GDS, LEF, netlist, Liberty and SPEF at
+three corners, each corner in a session of its own, and both modes' SDC),
+run by hand with the final databases taken as made; the own checks and
+hand-off steps of both revisions ended with status 0.
 
 ## Status
 
@@ -183,8 +172,8 @@ beat 30, an MSDU taken from a PB never read, a frame of a discarded window
 streamed after the discard and the tracker's advance_landed assertion) and
 passes on the repaired RTL; the bench, coverage and mutants pass (control
 survivor: sign-off's mutant 110, the stalled-mark mutant proved equivalent
-by tests/equiv/mutant109). The layout figures in the tables above are of
-release 1.1's RTL and constraints.
+by tests/equiv/mutant109). The tables above are of run r10, the layout of
+the repaired RTL and constraints.
 
 Closed:
 - Specification, interface manual (revision B in section 12), integration
@@ -192,8 +181,8 @@ Closed:
 - Python reference model with 44 tests, and Murphi models of the window
   protocol and the tracker pipeline (`make model`, outside CI; both pass).
 - RTL of every unit at full size, STATIONS = 48; the rtl and equiv checks
-  pass on the final netlist of run s10; on run r4's the rtl check passed
-  when run alone (see Open).
+  pass on the final netlists of runs r10, r6 and s10; on run r4's the rtl
+  check passed when run alone (see Open).
 - Self-checking top-level bench of twelve runs, all passing, with coverage
   and mutants in CI. Control-logic mutants: 19 of 20 caught; the 20th,
   the stalled-mark mutant (sign-off's number 110 on the present RTL, 109
@@ -209,39 +198,49 @@ Closed:
   change with every other wire held: the clock branches set again, timing
   repair, antenna layer changes, diodes and SRAM-pin buffers), up to four
   more held rounds while the last leaves antenna nets (clock nets' diodes
-  sized to their ratio), finishing,
+  sized to their ratio), the sixth round's rebuild of slow OR gates on
+  failing paths from NOR and NAND, a last step that upsizes the drivers of
+  nets over the slew limit which repair leaves and routes again what a
+  held route left in violation, finishing,
   GDS, views, sign-off of both revisions, the own checks of both, and
   `make handoff` for both.
 - `make signoff` on a clean checkout ran to its end (run r4, commit
   846a482; run r6, commit 43eb7b1, with status 0 and SIGNOFF OPEN for both
   revisions, open only on the drain goal), building both revisions, their
   sign-off runs, own checks and hand-off views.
-- Setup and hold are met at every corner in both modes (run r4, +0.045 ns
-  and +0.080 ns; run s10, +0.052 ns and +0.080 ns), and so are the clock
-  report's insertion and skew limits (3.453 ns, 0.588 ns), after the held
-  ECO rounds (runs of the rsm flow, sections Runs t9, s9 and s10 and Run
-  r4); run s8 missed hold by 0.066 ns and the clock limits, from one
-  trimmed branch that the second whole route moved.
-- Antennas: no net breaks a rule in runs r4, s10 and r5b (run s8: 57; run
-  r5, before the extra ECO rounds: 3).
+- Setup and hold are met at every corner in both modes (run r10,
+  +0.127 ns and +0.082 ns; run r4, +0.045 ns and +0.080 ns; run s10,
+  +0.052 ns and +0.080 ns), and so are the clock report's insertion and
+  skew limits (run r10: 3.439 ns, 0.513 ns), after the held ECO rounds
+  (runs of the rsm flow, sections Run r10 continued, Runs t9, s9 and s10
+  and Run r4); run s8 missed hold by 0.066 ns and the clock limits, from
+  one trimmed branch that the second whole route moved.
+- Antennas: no net breaks a rule in runs r10, r4, s10 and r5b (run s8: 57;
+  run r5, before the extra ECO rounds: 3).
 - Routing, DRC, LVS and the electrical limits are met on the final layouts
-  of runs r4, s10, s9, s8 and b4.
-- Global route ends with no overflow (runs d8 and r4).
+  of runs r10, r4, s10, s9, s8 and b4.
+- Global route ends with no overflow (runs r10, d8 and r4).
 - The own checks (flow/checks.mk, flow/handoff.mk): scan shift simulation,
   four-state reset simulation, clock report, spare and chain check, and the
   layer XOR below mcon; each fails on a damaged input (`make checks-bad`,
-  `make layer-xor-bad`). On runs r4 and s10 all pass.
+  `make layer-xor-bad`). On runs r10, r4 and s10 all pass.
 
 Open:
-- Layout and sign-off of the repaired RTL and constraints. Run r10, `make`
-  of the layout stages on a clean clone of commit 4d13718, had placed,
-  built the tree and routed with no overflow and no routing violation; its
-  fourth ECO round left setup at -0.49 ns (cause not examined), and it was
-  stopped in the fifth round (runs of the rsm flow, section Runs r7 to
-  r10). Until `make signoff` has run on the present
-  commit, the figures and verdicts in the tables above are release 1.1's,
-  whose RTL has the three faults and whose constraints leave the reset
-  assertion into the other domain untimed.
+- Run r10, whose layout the tables above describe, is not one `make
+  signoff` from an empty folder. A clean clone of commit 4d13718 was built
+  to its fifth ECO round; the sixth round, the extra antenna rounds, the
+  ECO stage's last step, finishing, the views, both sign-off runs, the own
+  checks and `make handoff` ran by hand in the same folder with the flow
+  of commits bd6cae3 and 9d1a5cc, whose rounds one to five are those of
+  4d13718, and make was told to take the earlier stages as made (`make -o`),
+  since flow/rsm.cfg.tcl, an input of every stage, changed only in the ECO
+  round table. In the first of those sign-off runs, revision B's sub-make,
+  which `make -o` does not reach, rebuilt the floorplan, placement and
+  tree databases from the same netlist with the present flow before it was
+  stopped, so run r10's own databases of those three stages are no longer
+  kept; the routed block and every later database are run r10's own (runs
+  of the rsm flow, section Run r10 continued). A `make signoff` of the
+  present flow from an empty folder has not been run.
 - Release over many stations (its row in signoff/pending): the drain goal
   misses by 685 cycles with the packet-buffer read port 99% busy. The read
   port must carry padding beats and header beats read again, and a model of
@@ -251,8 +250,8 @@ Open:
   applied. Meeting the goal needs each station's header residue kept in
   the context, 320 words at 64 stations against the context SRAM's 256,
   which is a change of the specification. The backlog is bounded. This is
-  the only check that sign-off leaves open on runs s10 and r6, and on run
-  r4 besides the rtl check below.
+  the only check that sign-off leaves open on runs r10, r6 and s10, and on
+  run r4 besides the rtl check below.
 - Release order under load (design review finding L-4): a ready station is
   dropped while the scheduler's two-entry candidate queue is full, and in
   test=stations one frame waited 8,435 cycles for its turn. No data is
@@ -275,9 +274,12 @@ Open:
   43eb7b1 adds ECO rounds while antenna nets remain; on run r5's database
   they left none, and sign-off of that layout (run r5b) failed only on
   record (runs/r5/r5b_signoff.log). The record check holds the count of
-  excepted endpoints exactly, and a layout other than run r4's gives 6,832
-  against the 6,834 recorded; why two endpoints fewer fall under an
-  exception there was not examined.
+  excepted endpoints exactly, and a layout other than run r4's gave 6,832
+  against the 6,834 recorded; why two endpoints fewer fell under an
+  exception there was not examined. runs/signoff.csv now holds run r10's
+  figures (122,960 excepted endpoints under the reset constraints of
+  release 1.2), so another layout of the same flow may again differ in
+  that count.
 - `signoff run --release` on run r6's layouts gives SIGNOFF FAIL for both
   revisions (29 and 30 checks passed), each failed only on the drain goal
   (runs/r6/release.log, runs/r6/revb/release.log), as on run r4's
@@ -285,9 +287,10 @@ Open:
 
 The design is not signed off. signoff/pending lists every open sign-off item
 with its figure. The block is hardened as one level, so flat timing across a
-hierarchy does not apply. Release 1.1 is commit 43eb7b1 (run r6 and its
+hierarchy does not apply. Release 1.2 is commit 9d1a5cc (run r10), release
+1.1 commit 43eb7b1 (run r6 and its
 two release runs) and release 1.0 commit 846a482 (run r4 and its two
-release runs); neither is signed off, with the drain goal open as above.
+release runs); none is signed off, with the drain goal open as above.
 
 ## Build and test
 
@@ -347,10 +350,17 @@ the third sets the clock branches again and reports each move's measured
 shift, the fourth repairs timing and routes the antenna nets again with
 layer changes, and the fifth and sixth repair timing again and put a diode
 beside each gate, and a buffer ahead of each SRAM input, that still breaks
-an antenna rule. RSM_ECO_KEEP_WIRES=1 makes a whole round keep every wire
+an antenna rule; the sixth also rebuilds each or3 and or4 whose output has
+less than 0.2 ns of setup slack from nor2 and nand2 (flow/or_split.tcl)
+and repairs setup without pin swaps. A last step (flow/eco_cleanup.tcl, on
+the last round's extraction) upsizes the driver of each net over its slew
+limit that the repair left, such as a net held constant by case analysis,
+and routes again, held, those drivers' nets and the nets that any round's
+held route left in violation, with the nets of the cells under each
+violation; it writes 5_eco.odb. RSM_ECO_KEEP_WIRES=1 makes a whole round keep every wire
 but those of the changed nets as a start, for bring-up only: on run s8's
 routed block it left 11,076 violations after 16 passes (run k8). The ECO is
-a stage of `make signoff`, and finishing reads its last round's database.
+a stage of `make signoff`, and finishing reads 5_eco.odb.
 
 Tools: the `signoff` sign-off command, OpenROAD, Yosys with read_slang,
 Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, rumur for the
