@@ -32,7 +32,7 @@ step model python3 -m pytest -q tests/test_model.py
 # ---------------------------------------------------------------- function
 # The goals include the die area, which only a layout gives, so they are
 # judged by make signoff.
-step function signoff run signoff/rsm.toml --only lock,design,bench,coverage,mutants --out $CI/function
+step function signoff run signoff/rsm.toml --only lock,design,bench,coverage,mutants,faults --out $CI/function
 
 # ---------------------------------------------------------------- flow through placement
 step synth make synth

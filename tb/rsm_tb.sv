@@ -2130,6 +2130,8 @@ module rsm_tb;
     used = {used, plan};
     aging_discard_claim();
     used = {used, plan};
+    aging_unread_landed();
+    used = {used, plan};
 
     // drain with aging off
     csr_write(R_CTRL, 32'h1F);
@@ -3468,5 +3470,6 @@ module rsm_tb;
   `include "rsm_tb_slide_long.svh"
   `include "rsm_tb_slide_end.svh"
   `include "rsm_tb_discard_claim.svh"
+  `include "rsm_tb_unread_landed.svh"
 
 endmodule
