@@ -37,6 +37,8 @@ sections Runs r7 to r10 and Run r10 continued). A `make signoff` of
 9d1a5cc from an empty folder has not been run. Release 1.1 is commit
 43eb7b1 (run r6) and release 1.0 commit 846a482 (run r4), each with the
 same verdicts; their figures are in runs/r6/, runs/r4/ and the run records.
+Commit 333fa56, after release 1.2, changes only the bench and the fault
+list of the sign-off configuration, which no stage of the layout reads.
 
 ## Targets and results, revision A
 
@@ -77,7 +79,7 @@ views and is an estimate.
 | release throughput | >= 15.5 MSDU bytes per cycle | 15.56 | bench, test=workload |
 | release over all stations | drain within an ideal release + 68 cycles | 2,635 against 1,950 (missed by 685); the best release that follows the specification misses by about 160 in a model (`make drain`); the backlog at four full lanes over 48 stations is bounded (tests/backlog) | bench, test=stations and test=backlog |
 | mutants | 85% of all, 70% of control | 100% of all (30), 95% of control (19 of 20; the 20th is proved equivalent) | sign-off mutants, tests/equiv/mutant109 |
-| coverage | 90% of lines and branches | 99.08% of lines, 98.63% of branches | sign-off coverage |
+| coverage | 90% of lines and branches | 99.08% of lines, 98.63% of branches; 99.08% and 98.75% on the bench of commit 333fa56, which adds one aging case (`signoff run signoff/rsm.toml --only lock,design,bench,coverage,mutants`, outside a layout run) | sign-off coverage |
 | size | about 36,000 cells | 45,365 cells at STATIONS = 48 (26% over; the specification's estimate is about 45,000, and sign-off's ceiling of 72,000 is a bound) | sign-off size |
 
 `signoff run signoff/rsm.toml --release` on run r10's build folder (with
@@ -165,6 +167,22 @@ constraint repair, after release 1.1:
   (it fails on a synchroniser that toggles). The hand-off SDC sets the same
   variable.
 
+The sign-off faults check plants each fault that signoff/rsm.toml lists
+in a copy of the project and requires a bench run that passes without it
+to fail. One is listed (tests/faults/landed_limit.patch): the release
+parser's landed limit (t_landed_limit in rtl/rsm_release_parse.sv) left
+undriven, so that every frame found beyond a turn's read limit marks its
+station stalled. The mark reaches the ports only through an aging discard,
+and the aging case aging_unread_landed in test=aging
+(tb/rsm_tb_unread_landed.svh) shows it: a frame that fills six landed
+PBs, with a lost PB behind them, ends a turn that reads only its header
+beat, the release is held before the next turn, and the window must
+outlive the age limit with its head in place. On the fault the case fails
+(CNT_DISCARD_DATA 20 to 21 over a complete frame, head 1708 instead of
+1700, at seeds 1 to 7); on the RTL it passes, on revision B's patched
+bench too, and the faults check passes 1 of 1. Run r10's sign-off runs
+listed no fault, so faults was not applicable there.
+
 The bench has a directed case for each fault: window_slide_long and
 window_slide_end in test=window_cases and aging_discard_claim in
 test=aging. Each fails on the RTL of release 1.1 (a read of PB 17380 from
@@ -183,8 +201,8 @@ Closed:
 - RTL of every unit at full size, STATIONS = 48; the rtl and equiv checks
   pass on the final netlists of runs r10, r6 and s10; on run r4's the rtl
   check passed when run alone (see Open).
-- Self-checking top-level bench of twelve runs, all passing, with coverage
-  and mutants in CI. Control-logic mutants: 19 of 20 caught; the 20th,
+- Self-checking top-level bench of twelve runs, all passing, with coverage,
+  mutants and the listed fault (sign-off faults, 1 of 1) in CI. Control-logic mutants: 19 of 20 caught; the 20th,
   the stalled-mark mutant (sign-off's number 110 on the present RTL, 109
   before the repairs), is proved equivalent by k-induction
   (tests/equiv/mutant109/run.sh, 4 minutes, proof PASS on the present RTL).
@@ -257,6 +275,10 @@ Open:
   test=stations one frame waited 8,435 cycles for its turn. No data is
   lost, but a frame's latency has no bound under that load.
 - The block is about 26% above the planned 36,000 cells.
+- tests/build_bench.sh, which `make backlog` and `make drain` use, gives
+  Verilator no include path for the bench's .svh files, so both targets
+  stop at the bench's build ("Cannot find include file
+  rsm_tb_slide_long.svh", seen at commit 333fa56); neither is in CI.
 - The rtl check failed in run r4's sign-off run of revision A (863
   registers unmatched) while the machine's memory was exhausted by two
   release runs beside it, and passed 7 of 7 when run alone on the same
@@ -298,8 +320,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference-model tests, the bench, coverage and mutants through
-the sign-off command, synthesis, placement, the early sign-off check on the
+It runs the reference-model tests, the bench, coverage, mutants and the
+listed faults through the sign-off command, synthesis, placement, the early sign-off check on the
 placed database and the floorplan check on the placed database and on a
 damaged copy, and ends with a pass and fail count. The goals, which include
 the die area, are judged by the whole sign-off run.
