@@ -180,8 +180,13 @@ beat, the release is held before the next turn, and the window must
 outlive the age limit with its head in place. On the fault the case fails
 (CNT_DISCARD_DATA 20 to 21 over a complete frame, head 1708 instead of
 1700, at seeds 1 to 7); on the RTL it passes, on revision B's patched
-bench too, and the faults check passes 1 of 1. Run r10's sign-off runs
-listed no fault, so faults was not applicable there.
+bench too, and the faults check passes 1 of 1 (CI's function step on a
+clean clone of commit 333fa56, which passed 7 of 7). Gate simulation of
+that commit's synthesised netlist passes test=aging with the case from
+three random starts and from all ones (`signoff run signoff/rsm.toml
+--only gatesim`: 12 of 13 items; the final netlist's item needs a layout,
+which was not built for this commit). Run r10's sign-off runs listed no
+fault, so faults was not applicable there.
 
 The bench has a directed case for each fault: window_slide_long and
 window_slide_end in test=window_cases and aging_discard_claim in
